@@ -1,0 +1,347 @@
+.. ===========================================================================
+.. specification.rst : design specification of the projector cluster
+.. ===========================================================================
+
+===============================================
+Siddon Projector Cluster: Design Specification
+===============================================
+
+1 Design
+========
+
+The cluster back-projects time-of-flight (TOF) list-mode PET events through
+a 32 x 32 x 16-voxel image subset held in on-chip SRAM. It is built on
+ASAP7 and runs at 1.0667 GHz (937.5 ps), the LPDDR5X controller clock.
+Events arrive on a 128-bit AXI4-Stream, one event a beat. The top
+dispatches each event to one of ``TILES`` projector tiles (12). A tile
+traces the line through the subset twice. The forward pass reads image
+voxels and sums them, each weighted by its TOF kernel weight, into the
+forward sum. The back pass adds the event's ratio, weighted per voxel, into
+the ratio SRAMs. The host unloads the ratio image over a second 128-bit
+stream. Ports, packets and registers are specified in the interface
+specification. This document gives the structure and the arithmetic.
+
+Every result is bit-exact against the reference model. The forward sum is
+exact and the ratio sums are saturating sums of unsigned updates, so final
+memory contents do not depend on the order in which tiles and banks serve
+requests.
+
+2 Levels, Clocks and Modes
+==========================
+
+The following names are used by every script and limit.
+
+================== ==================================================
+Item               Name
+================== ==================================================
+top level          ``proj_cluster``
+hardened partition ``proj_tile``, instances ``u_tile_0`` to ``u_tile_11``
+clock              ``clk``
+reset              ``rst_n``, active low, synchronous
+functional mode    ``func``: ``clk`` at 937.5 ps, ``scan_en`` = 0
+scan shift mode    ``shift``: ``clk`` at 10 ns, ``scan_en`` = 1
+================== ==================================================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Setup
+is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the SRAMs, whose only timing view is typical.
+
+3 Top
+=====
+
+3.1 Units
+---------
+
+The top contains the units in the following table.
+
+======================== ==========================================================
+Unit                     Function
+======================== ==========================================================
+stream input             skid register, event and header decode
+configuration            barrier, origin and kernel-scale broadcast, operation start
+dispatcher               round-robin event dispatch to tiles with an event credit
+request crossbar         per tile a read and an update ingress queue of 8 entries;
+                         one round-robin arbiter per bank
+image bank (16)          ``fakeram_256x64`` behind ``sram_image``; one read a cycle
+ratio bank (16)          ``fakeram_256x128`` behind ``sram_ratio``; read-modify-write
+                         of one update every second cycle with forwarding
+return crossbar          per bank a return queue under credit; per tile one return
+                         a cycle, round robin over banks
+load, clear and unload   address-major engines over all banks
+crossing bus             two register stages, no reset, no clock gate
+reset tree               retime, stretch and register tree to tiles and banks
+clock gates              one per tile datapath and one per bank
+======================== ==========================================================
+
+3.2 Links Between Top and Tiles
+-------------------------------
+
+Every tile port is registered inside the tile and again at the top. A
+request leaves the tile's request FIFO under a link credit. The tile keeps
+two credit counters, one for the top's read ingress queue and one for its
+update ingress queue, each starting at the queue's depth of 8. The top
+returns a credit on ``req_credit[0]`` when an entry leaves the read queue
+and on ``req_credit[1]`` when an entry leaves the update queue, both in the
+same cycle if both leave. The credit loop is five cycles long, so eight
+entries let a tile issue one request a cycle.
+
+Events flow under event credits. The dispatcher starts with two credits for
+each tile, the depth of the tile's event buffer, and the tile pulses
+``evt_credit`` when an event leaves that buffer for setup.
+
+3.3 Ratio Bank Pipeline
+-----------------------
+
+A ratio bank accepts an update on even cycles of its own phase counter. The
+pipeline reads the word in cycle 0, registers the read data in cycle 1,
+adds the update with saturation in the same cycle and writes the word back
+in cycle 1. An update to the word that is being added in cycle 1 takes its
+old value from the adder's output instead of the SRAM (forwarding by
+address match). The SRAM has no write mask, so the written word carries all
+four lanes.
+
+3.4 Barrier
+-----------
+
+The barrier of the interface specification, section 4.4, is evaluated at
+the top. Each tile holds ``tile_busy`` high while it holds an event, while
+any request is in its FIFO or port registers, while any read of its forward
+passes has not returned, and while either link credit counter is below its
+initial value. The top's outstanding count rises when a request enters an
+ingress queue and falls when an update has been written or a return has
+been delivered to its tile's port register.
+
+4 Tile
+======
+
+4.1 Units
+---------
+
+The tile's data flows from its event edge to its crossbar edge through the
+units in the following table.
+
+================= =========================================================
+Unit              Function
+================= =========================================================
+event buffer      two entries; ``evt_credit`` when one leaves for setup
+event slots       three line contexts: setup, forward pass, back pass
+setup engine      microsequencer on one shared pipelined 32 x 32
+                  multiplier; computes the line context of section 5 and
+                  the event's ratio of section 5.8
+stepper           one voxel boundary per cycle, section 5.5
+weight pipeline   stages ``tof_s1`` to ``tof_sN``; kernel units, erf ROM,
+                  difference, and in the back pass the update multiply
+request port      FIFO of 20 entries, read and update link credits
+forward sum       multiplies each returned voxel by its weight and
+                  accumulates exactly
+================= =========================================================
+
+4.2 Tile Ports
+--------------
+
+The tile's ports are listed in the following table. Directions are seen
+from the tile. Every port is registered inside the tile, and the top
+registers each of them again on its side.
+
+==================== ===== ===== =====================================================
+Port                 Dir   Width Function
+==================== ===== ===== =====================================================
+``clk``              in    1     core clock
+``rst_n``            in    1     reset leaf from the top's tree, active low
+``scan_en``          in    1     scan shift enable
+``scan_in``          in    6     scan chain inputs (``TILE_SCAN_CHAINS``)
+``scan_out``         out   6     scan chain outputs, tied low before stitching
+``evt_valid``        in    1     event beat valid, sent only under an event credit
+``evt_data``         in    128   event beat, interface specification section 4.2
+``evt_credit``       out   1     one event has left the event buffer
+``cfg_valid``        in    1     configuration write
+``cfg_addr``         in    2     0: origin, 1: kernel scale, 2 and 3: no effect
+``cfg_data``         in    48    origin {oz, oy, ox}, ox in 15:0; or kscale in 15:0
+``tile_busy``        out   1     the tile holds work (section 3.4)
+``req_valid``        out   1     request valid, sent only under a link credit
+``req_write``        out   1     0: image read, 1: ratio update
+``req_bank``         out   4     bank
+``req_addr``         out   8     word address
+``req_lane``         out   2     lane
+``req_data``         out   16    read: weight; update: update value
+``req_tag``          out   1     forward pass parity (reads)
+``req_credit``       in    2     bit 0: read queue entry freed; bit 1: update queue
+``ret_valid``        in    1     read return valid, at most one a cycle, never stalled
+``ret_tag``          in    1     the read's ``req_tag``
+``ret_voxel``        in    16    image voxel
+``ret_weight``       in    16    the read's weight
+==================== ===== ===== =====================================================
+
+The top writes configuration only while the barrier is met, and sends an
+event only under an event credit. A tile always accepts a return.
+
+4.3 Pass Order
+--------------
+
+The stepper interleaves passes. It runs the forward pass of event n+1 while
+the returns of event n drain and its ratio is formed, then the back pass of
+event n. ``req_tag`` carries the parity of the forward pass's sequence
+number, so returns of two forward passes can be told apart.
+
+4.4 Fixed Latency and Credit Pool
+---------------------------------
+
+The latency from the stepper's boundary register to the request port
+register is the same for every boundary and at most 15 cycles. The stepper
+takes one pool credit for every boundary it emits, and the credit returns
+when the request (or its dropped slot, for a zero weight or update) leaves
+the FIFO. The pool holds 20 credits, so nothing between the stepper and the
+port can stall.
+
+4.5 Setup Engine Interface
+--------------------------
+
+The setup engine (``tile_setup``) serves two kinds of jobs on the shared
+multiplier: line setup and ratio. A ratio job has priority when both wait.
+Both use valid and ready handshakes. The fields are listed in the following
+tables.
+
+The line setup job takes the event beat and the configuration registers
+sampled when the job is accepted.
+
+============= ======= ======================================================
+Result field  Width   Meaning
+============= ======= ======================================================
+``empty``     1       the line misses the subset (section 5.3)
+``t_enter``   26      first boundary, T format
+``t_exit``    26      last boundary, T format
+``ix iy iz``  5 5 4   first voxel
+``neg_x/y/z`` 1 each  step direction is -1
+``tx ty tz``  26 each next crossing per axis, T format, T_INF if none
+``dtx/y/z``   26 each increment per axis, T format, T_INF if none
+``tc``        24      TOF centre, T format
+``scale``     24      per-event kernel scale S
+``ew``        16      event weight
+============= ======= ======================================================
+
+The ratio job takes the forward sum ``F`` (40 bits) and ``ew`` and returns
+``skip`` (1: no back pass), ``R`` (32 bits) and the shift ``h`` (6 bits).
+
+5 Arithmetic
+============
+
+5.1 Notation
+------------
+
+All values are integers. ``a >> n`` of a non-negative value and ``a >>> n``
+of a signed value round towards minus infinity. ``clamp(v, lo, hi)`` limits
+v to [lo, hi]. T format is an unsigned number of 2^-23 units of the line
+parameter t, so T_ONE = 2^23 is the second endpoint. T registers are 26
+bits wide and T_INF = 2^26 - 1. The box edges in LSB (1/32 voxel) are
+EDGE_x = EDGE_y = 1024 and EDGE_z = 512, and the voxel counts are N_x = N_y
+= 32 and N_z = 16.
+
+5.2 Reciprocal
+--------------
+
+RCP(n), for 1 <= n < 2^40, returns a 32-bit y and a shift s with 1/n close
+to y 2^(s-71).
+
+1. s is the number of leading zeros of n as a 40-bit number, and m =
+   (n << s) >> 8, so 2^31 <= m < 2^32.
+2. The seed is y = SEED[(m >> 25) & 63], where SEED[i] = floor(2^63 /
+   (2^31 + i 2^25 + 2^24)).
+3. Two Newton steps follow, each: p = (m y) >> 32, e = 2^32 - p,
+   y = min((y e) >> 31, 2^32 - 1).
+
+5.3 Line Setup
+--------------
+
+For each axis, with the origin o in voxels:
+
+* local endpoint a = c0 - 32 o and difference d = c1 - c0 (c0, c1 the
+  event's coordinates of that axis),
+* if d is not 0: (y, s) = RCP(|d|), and for a plane at local coordinate c,
+  q = (c - a) sign(d) and T(c) = sign(q) ((|q| y) >> (48 - s)), clamped to
+  [-T_INF, T_INF],
+* if d > 0: lo = T(0), hi = T(EDGE); if d < 0: lo = T(EDGE), hi = T(0);
+  if d = 0: lo = -T_INF and hi = T_INF when 0 <= a < EDGE, else the line is
+  empty,
+* dt = min(y >> (43 - s), T_INF), or T_INF when d = 0.
+
+Then t_enter = max(0, lo_x, lo_y, lo_z) and t_exit = min(T_ONE, hi_x, hi_y,
+hi_z). The line is empty if t_enter >= t_exit, or if both endpoints are
+equal.
+
+The first voxel on each axis is i = clamp(p >>> 5, 0, N - 1), with p = a +
+sign(d) ((t_enter |d|) >> 23), or p = a when d = 0. The next crossing is
+t = clamp(T(c), 0, T_INF) with c = 32 (i + 1) when d > 0 and c = 32 i when
+d < 0, or T_INF when d = 0.
+
+The TOF centre is tc = 2^22 + 2^7 tof. The line length estimate is L =
+(5 M + 3 (A + B + C)) >> 3, with A, B, C the three |d| and M their maximum.
+The per-event kernel scale is S = min((L kscale) >> 9, 2^24 - 1).
+
+5.4 Units and Ranges
+--------------------
+
+These formats follow from section 5.3. A line from end to end is t in
+[0, 1]. ``kscale`` is 2^16 divided by the kernel's sigma in LSB along the
+line, and L approximates the line's length in LSB within about 6%. The
+kernel argument is then u = (t - tc) L kscale / 2^16 sigma, and in Q3.12 it
+is U below.
+
+5.5 Stepper
+-----------
+
+The stepper emits the boundaries B_0 to B_N of a non-empty line, one a
+cycle. B_0 = t_enter is marked first. Then, repeatedly:
+
+1. The axis a with the smallest next crossing t_a is chosen, x before y
+   before z on a tie.
+2. If t_a >= t_exit, or i_a stepped by its direction would leave [0, N_a),
+   the stepper emits t_exit with the current voxel, marked last, and the
+   line ends.
+3. Otherwise it emits t_a with the current voxel, then sets t_a = min(t_a +
+   dt_a, T_INF) and steps i_a.
+
+Voxel k (k = 1 to N) lies between B_(k-1) and B_k and is the voxel emitted
+with B_k. A line has at most 80 voxels.
+
+5.6 Voxel Weight
+----------------
+
+For each boundary B, D = B - tc (signed) and U = clamp((D S) >>> 18, -16384,
+16383). With V = U + 16384, i = V >> 10 and f = V & 1023, the kernel's
+cumulative value is
+
+    E = clamp(c0[i] + ((f (c1[i] + ((c2[i] f) >>> 10))) >>> 10), 0, 65535)
+
+with the 32 coefficient triples of the erf ROM, a least-squares quadratic
+fit of 65536 Phi(u) on each quarter-sigma segment of [-4, 4). c0 is 17 bits,
+c1 16 bits and c2 12 bits, all signed. The ROM is generated by the reference
+model's generator. The weight of voxel k is w_k = max(0, E(B_k) - E(B_(k-1))),
+an unsigned Q0.16 number.
+
+5.7 Forward Sum
+---------------
+
+F = sum of v_k w_k over the voxels of the line, with v_k the 16-bit image
+voxel. F is exact in 40 bits. A read is issued only for w_k > 0.
+
+5.8 Ratio and Update
+--------------------
+
+If the line is empty or F = 0, the ratio is 0 and there is no back pass.
+Otherwise (y, s) = RCP(F), R = (ew y) >> 16 and h = 55 - s. If R = 0 there
+is no back pass. Each voxel of the back pass gets
+
+    update_k = min(RNE(w_k R, h), 65535)
+
+with RNE(q, h) = (q + 2^(h-1) - 1 + ((q >> h) & 1)) >> h, round to nearest,
+ties to even. This is w_k ew / F in units of 2^-16. An update is issued only
+if it is greater than zero.
+
+5.9 Request Fields
+------------------
+
+A request's bank, address and lane follow the voxel map of the interface
+specification, section 5.1. A read carries w_k in ``req_data`` and is
+answered with the voxel in ``ret_voxel`` and w_k in ``ret_weight``. An
+update carries update_k in ``req_data`` with ``req_write`` = 1 and has no
+return.
