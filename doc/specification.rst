@@ -345,3 +345,100 @@ specification, section 5.1. A read carries w_k in ``req_data`` and is
 answered with the voxel in ``ret_voxel`` and w_k in ``ret_weight``. An
 update carries update_k in ``req_data`` with ``req_write`` = 1 and has no
 return.
+
+6 Floorplan
+===========
+
+6.1 Top
+-------
+
+The top is a rectangle of about 560 x 350 um, long from west to east, laid
+out in five bands from north to south as in the following table.
+
+================ ============ ==========================================================
+Band             Height       Content
+================ ============ ==========================================================
+north strip      about 12 um  event delivery to the north tiles, crossing-bus stages
+north tile row   one tile     six tiles in R0, crossbar edge facing south, 10 um channels
+bank band        about 170 um crossbar strips along its north and south edges, 16 bank
+                              columns between them
+south tile row   one tile     six tiles in MX, crossbar edge facing north, 10 um channels
+south strip      about 14 um  stream ports, configuration, dispatcher, event delivery to
+                              the south tiles, clock and reset entry
+================ ============ ==========================================================
+
+Each bank column holds one ``fakeram_256x64`` (16.72 x 42 um) and one
+``fakeram_256x128`` (16.72 x 84 um). Their pins lie on the west edge on M4,
+and each column's logic sits on that side with room for buffers on every
+input. The crossing bus enters on M6 at the west edge beside the north tile
+row, runs east over the north tiles on M6 with M7 for jogs, drops to stage 1
+at about one third of the width and to stage 2 at about two thirds, and
+leaves on the east edge. It stays off the bank band, where the crossbar
+wiring converges. The crossbar trunks run west to east over the bank band on
+M4 and M6.
+
+6.2 Tile
+--------
+
+The tile is a rectangle of about 84 x 76 um at 58% utilization, long edge
+from west to east. Its crossbar ports lie on the south edge and its event
+ports on the north edge in R0. Six tiles and five 10 um channels span the
+bank band. The tile routes on M1 to M5.
+
+7 Clock, Reset, Scan and Clock Gating
+=====================================
+
+7.1 Clock
+---------
+
+``clk`` enters at the middle of the south edge. The top's tree reaches the
+twelve tile clock pins, the 32 SRAM clock pins and the top's registers. The
+tile's own insertion delay is taken from its timing view, so that tile and
+top registers are balanced. The SRAM clock pins hang on the register tree,
+each 30 to 60 ps earlier than its bank registers. Bank registers launch the
+SRAM inputs after the SRAM's own edge, which covers its 50 ps input hold
+without buffers, and the early edge gives the SRAM's 218 ps read path more
+of the cycle.
+
+7.2 Reset
+---------
+
+``rst_n`` is retimed at the top, stretched and fanned out through a
+register tree to every tile and bank. Only control state is reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the first retime
+stage and released only after the deepest leaf leaves reset. The stretch of
+at least 16 cycles puts every leaf in reset together for longer than any
+link latency between tile and top, so no request or credit of the old
+traffic crosses a link after reset.
+
+7.3 Clock Gating
+----------------
+
+Each tile gates its datapath clock when it holds no event and sees no
+``evt_valid`` or ``cfg_valid``. Each bank gates its pipeline and SRAM clock
+when it holds no request and the load, clear and unload engines do not
+address it. Every enable also includes the local reset, so gated state is
+cleared at power-up. Port, credit and configuration registers stay on the
+free clock. The gates are ASAP7 ICG cells behind ``clock_gate``, with SE
+tied to ``scan_en``.
+
+7.4 Scan
+--------
+
+Scan is full scan with SDFH flip-flops, which have only an inverted output,
+so chains invert. Chains hold at most 1,000 flip-flops and are stitched by
+location by the project's own database script. Each tile has
+``TILE_SCAN_CHAINS`` chains with their own pair of top ports. SRAM chip
+enables are held off while ``scan_en`` is 1.
+
+8 Power Grid
+============
+
+The static IR-drop limit of 3% per rail is shared as 1.0% for the tile and
+2.0% for the top, since the drops add. The tile has M1 and M2 rails and M5
+straps, which are its supply pins. The top has the same in its standard-cell
+areas, M5 straps over the SRAMs, and an M8 and M9 mesh joined to M5 by via
+stacks, with no M6 or M7 straps, so that the crossing bus and the crossbar
+trunks keep those layers. The top is fed from the chip's bumps, each rail
+on a 50 um pitch, at the M9 strap points under each bump. SRAM power is
+taken as 2 mW per ``fakeram_256x64`` and 3.5 mW per ``fakeram_256x128``.
