@@ -117,8 +117,9 @@ Code   Operation    Header fields                        Packet length
 other  none         none                                 1 beat
 ====== ============ ==================================== ===================
 
-``s_axis_tlast`` and ``s_axis_tuser`` are not read on header beats of one
-beat packets or on the data beats of a LOAD. A LOAD takes exactly 2048 data
+``s_axis_tlast`` is not read on any beat, and ``s_axis_tuser`` is not read
+on the data beats of a LOAD. Header bits outside the operation code and the
+listed fields are not read. A LOAD takes exactly 2048 data
 beats after its header. An unknown code does nothing but still waits on the
 barrier (section 4.4).
 
