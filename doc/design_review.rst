@@ -65,7 +65,7 @@ No. Failing case                                          Severity Fix          
     the tile in reset in different cycles, so an old               reset to at least 16 cycles, longer than the    mid-traffic); protocol model
     update crosses after reset and a credit returns                longest link latency, so all leaves are in      ``credit_barrier`` with an unstretched
     twice.                                                         reset together.                                 reset variant
-13  One request credit serves two ingress queues, so a    high     Separate read and update credits               Protocol model ``credit_barrier``; bench
+13  One request credit serves two ingress queues, so a    high     Separate read and update credits                Protocol model ``credit_barrier``; bench
     ninth read can overflow the read queue, or two                 (``req_credit[1:0]``), one tile counter for     run ``workload`` (contention)
     credits freed in one cycle return as one.                      each, each starting at 8.
 14  Delaying the SRAM clock behind its bank registers     medium   The SRAM clock pins are clocked 30 to 60 ps     Hold at FF and setup at SS in the top's

@@ -93,12 +93,15 @@ each tile, the depth of the tile's event buffer, and the tile pulses
 -----------------------
 
 A ratio bank accepts an update on even cycles of its own phase counter. The
-pipeline reads the word in cycle 0, registers the read data in cycle 1,
-adds the update with saturation in the same cycle and writes the word back
-in cycle 1. An update to the word that is being added in cycle 1 takes its
-old value from the adder's output instead of the SRAM (forwarding by
-address match). The SRAM has no write mask, so the written word carries all
-four lanes.
+SRAM's single port reads on even edges and writes on odd edges. For an
+update read at edge E, the read data is registered at E + 1, the update is
+added with saturation into the sum register at E + 2, and the sum register
+is written back at E + 3. The next update reads at E + 2, before that
+write, so when the sum register is valid and holds the same address, the
+data register takes the whole sum register at E + 3 instead of the SRAM's
+read data. The SRAM has no write mask, so forwarded and written words carry
+all four lanes. An update two slots later reads after the write. The
+pipeline never stalls.
 
 3.4 Barrier
 -----------
@@ -109,7 +112,12 @@ any request is in its FIFO or port registers, while any read of its forward
 passes has not returned, and while either link credit counter is below its
 initial value. The top's outstanding count rises when a request enters an
 ingress queue and falls when an update has been written or a return has
-been delivered to its tile's port register.
+been delivered to its tile's port register. ``tile_busy`` rises no later
+than the ``evt_credit`` pulse of the event that makes the tile busy, and
+both pass through the same number of register stages. The outstanding count
+includes a request from the edge at which it is written into its ingress
+queue, or lags that edge by fewer cycles than the credit loop. A read leaves
+the count when its return enters the top's register towards the tile.
 
 4 Tile
 ======
@@ -258,8 +266,8 @@ For each axis, with the origin o in voxels:
 
 * local endpoint a = c0 - 32 o and difference d = c1 - c0 (c0, c1 the
   event's coordinates of that axis),
-* if d is not 0: (y, s) = RCP(|d|), and for a plane at local coordinate c,
-  q = (c - a) sign(d) and T(c) = sign(q) ((|q| y) >> (48 - s)), clamped to
+* if d is not 0: (y, s) = RCP(abs(d)), and for a plane at local coordinate c,
+  q = (c - a) sign(d) and T(c) = sign(q) ((abs(q) y) >> (48 - s)), clamped to
   [-T_INF, T_INF],
 * if d > 0: lo = T(0), hi = T(EDGE); if d < 0: lo = T(EDGE), hi = T(0);
   if d = 0: lo = -T_INF and hi = T_INF when 0 <= a < EDGE, else the line is
@@ -271,12 +279,12 @@ hi_z). The line is empty if t_enter >= t_exit, or if both endpoints are
 equal.
 
 The first voxel on each axis is i = clamp(p >>> 5, 0, N - 1), with p = a +
-sign(d) ((t_enter |d|) >> 23), or p = a when d = 0. The next crossing is
+sign(d) ((t_enter abs(d)) >> 23), or p = a when d = 0. The next crossing is
 t = clamp(T(c), 0, T_INF) with c = 32 (i + 1) when d > 0 and c = 32 i when
 d < 0, or T_INF when d = 0.
 
 The TOF centre is tc = 2^22 + 2^7 tof. The line length estimate is L =
-(5 M + 3 (A + B + C)) >> 3, with A, B, C the three |d| and M their maximum.
+(5 M + 3 (A + B + C)) >> 3, with A, B, C the three abs(d) and M their maximum.
 The per-event kernel scale is S = min((L kscale) >> 9, 2^24 - 1).
 
 5.4 Units and Ranges
