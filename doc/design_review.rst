@@ -66,8 +66,8 @@ No. Failing case                                          Severity Fix          
     update crosses after reset and a credit returns                longest link latency, so all leaves are in      ``credit_barrier`` with an unstretched
     twice.                                                         reset together.                                 reset variant
 13  One request credit serves two ingress queues, so a    high     Separate read and update credits                Protocol model ``credit_barrier``; bench
-    ninth read can overflow the read queue, or two                 (``req_credit[1:0]``), one tile counter for     run ``workload`` (contention)
-    credits freed in one cycle return as one.                      each, each starting at 8.
+    ninth read can overflow the read queue, or two                 (``req_credit[1:0]``), one tile counter for     runs ``workload`` (contention) and
+    credits freed in one cycle return as one.                      each, each starting at 8.                       ``edges`` (twelve identical events)
 14  Delaying the SRAM clock behind its bank registers     medium   The SRAM clock pins are clocked 30 to 60 ps     Hold at FF and setup at SS in the top's
     makes input hold worse by the delay and takes it               earlier than their bank registers, which        sign-off run and in flat timing
     from the read path's setup.                                    eases input hold and the read path.

@@ -254,11 +254,11 @@ Variant                   Failed check                  Bench case
                           an earlier event is in flight of events on one ratio bank
 ``unload_frees_input``    update written while an       ``backpressure`` run: events and CLEAR
                           engine owns the banks         queued behind a stalled UNLOAD
-``shared_credit``         ingress queue overflow        ``workload`` run: twelve identical events
+``shared_credit``         ingress queue overflow        ``edges`` run: twelve identical events
                                                         in a row
-``rmw_no_forwarding``     written word differs from     ``workload`` run: twelve identical events
+``rmw_no_forwarding``     written word differs from     ``edges`` run: twelve identical events
                           the reference                 in a row
-``rmw_lane_forwarding``   written word differs from     ``workload`` run: two lines on one word,
+``rmw_lane_forwarding``   written word differs from     ``edges`` run: two lines on one word,
                           the reference                 different lanes, interleaved
 ========================= ============================= ==========================================
 
@@ -279,8 +279,9 @@ case.
 Bench case, ``reset_mid`` run: a one-cycle ``rst_n`` pulse while events are
 being dispatched to every tile and updates are in flight. In the first cycle
 in which ``s_axis_tready`` is high, the bench sends a CLEAR and an UNLOAD,
-which must return zeros, then a burst of events and a second UNLOAD, which
-must equal the reference model run on the events after the reset alone. The
+which must return zeros, then a LOAD, a burst of events with KERNEL and
+ORIGIN among them, and a second UNLOAD, which must equal the reference
+model run on the events after the reset alone. The
 bench also checks that ``s_axis_tready`` rises within 24 cycles.
 
 4.3 Barrier Without the Outstanding Count
@@ -323,7 +324,7 @@ sends its three reads before the top has moved any of them on, and the third
 read reaches a full read queue. Separate counters, each starting at its own
 queue's depth (design specification, section 3.2), remove the case.
 
-Bench case, ``workload`` run: the twelve identical events of section 4.6
+Bench case, ``edges`` run: the twelve identical events of section 4.6
 also fill every tile's read queue, because all tiles read the same bank in
 the same cycles. The bench checks that every forward sum, and so the
 unloaded ratio image, equals the reference model and that the run ends
@@ -337,7 +338,7 @@ consecutive slots. The second reads the word at the even edge before the
 first is written at the next odd edge, and writes 1 where the reference has
 2.
 
-Bench case, ``workload`` run: twelve identical events in a row, so that
+Bench case, ``edges`` run: twelve identical events in a row, so that
 every tile sends its updates for the same voxels and each ratio bank receives
 updates to one word in consecutive slots. The unloaded ratio image must equal
 the reference model.
@@ -351,7 +352,7 @@ The second writes back the whole word from the stale read, and lane 1 loses
 the first update. The SRAM has no write mask, so the whole word must be
 forwarded.
 
-Bench case, ``workload`` run: six events on a line parallel to the y axis
+Bench case, ``edges`` run: six events on a line parallel to the y axis
 at x = 3 and six on the same line at x = 19, alternating. The two lines meet
 the same banks and addresses in different lanes. The unloaded ratio image
 must equal the reference model.

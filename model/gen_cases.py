@@ -18,6 +18,9 @@ COORD_MAX = 32767
 RING_RADIUS = 360 * 32
 TOF_SIGMA = 3 * 32
 
+# The reset_mid run pulses rst_n once this many prefix events have been taken
+RESET_AFTER_EVENTS = 100
+
 
 def kscale_for(sigma):
     return round(65536 / sigma)
@@ -106,6 +109,14 @@ def local_line(origin, start, end, ew, target=None, tof=None):
         point = [b + v for b, v in zip(base, target or (512, 512, 256))]
         tof = tof_at(start, end, point)
     return event_from(start, end, tof, ew)
+
+
+def voxel_centre(voxel):
+    return [32 * v + 16 for v in voxel]
+
+
+def offset(point, delta):
+    return [p + d for p, d in zip(point, delta)]
 
 
 # ----------------------------------------------------------------------------
@@ -207,8 +218,42 @@ def case_config():
     case.scanner_events(60)
     case.unload()
     case.clear()
+
+    # clear right behind a burst on one ratio bank
+    one_bank_events(case, case.origin)
+    case.clear()
     case.unload()
     return case
+
+
+# Every line ends in a voxel of bank 9, so the last updates of all tiles queue
+# at that bank when the CLEAR behind them reaches the barrier.
+def one_bank_events(case, origin):
+    rng = case.rng
+    targets = [(12, 20, 3), (28, 3, 10), (25, 27, 3)]
+    directions = [
+        (1, 1, 0.5), (-1, 1, 0.5), (1, -1, -0.5), (-1, -1, -0.5),
+        (1, 0.3, 0.2), (-0.4, 1, -0.3), (0.2, -1, 0.6), (0.7, 0.7, -0.8),
+        (1, 0, 0), (0, -1, 0), (-0.9, 0.2, 0), (0.3, 0.5, 1),
+    ]
+    for number, direction in enumerate(directions + directions[:6]):
+        end = voxel_centre(targets[number % 3])
+        size = math.sqrt(sum(d * d for d in direction))
+        start = [e - 1200 * d / size for e, d in zip(end, direction)]
+        case.event(local_line(origin, start, end, rng.randrange(1, 65536), target=end))
+
+    # lines of one to three voxels
+    end = voxel_centre(targets[0])
+    for near, far in [
+        ((-8, -6, -4), (9, 7, 5)),
+        ((10, -10, 0), (-10, 10, 3)),
+        ((-30, 2, 3), (5, 0, 0)),
+        ((0, 0, 28), (0, 3, -5)),
+        ((-26, -27, 4), (6, 5, 0)),
+        ((3, -50, -2), (0, 4, 1)),
+    ]:
+        case.event(local_line(origin, offset(end, near), offset(end, far), rng.randrange(1, 65536),
+                              target=offset(end, far)))
 
 
 def edge_events(case, origin):
@@ -361,8 +406,30 @@ def case_edges():
     case.scanner_events(8)
     case.set_kernel(0)
     case.scanner_events(8)
+
+    # every tile on the same banks
+    contention_events(case)
     case.unload()
     return case
+
+
+# Each burst follows a packet, so it starts in idle tiles, which then trace the
+# same voxels a few cycles apart. The requests of every tile meet in the queues
+# of one bank at a time, and each ratio bank gets updates to one word in
+# consecutive slots.
+def contention_events(case):
+    case.set_kernel(kscale_for(10 * 32))
+    same = local_line(case.origin, (-100, 40, 60), (1130, 990, 470), 40000)
+    for _ in range(12):
+        case.event(same)
+
+    # x = 3 and x = 19 share every word in lanes 0 and 1, or 2 and 3
+    case.set_origin(0, 0, 0)
+    for _ in range(6):
+        for x, weight in ((3, 50000), (19, 30000)):
+            start = (32 * x + 16, -200, 5 * 32 + 16)
+            end = (32 * x + 16, 1300, 5 * 32 + 16)
+            case.event(local_line(case.origin, start, end, weight))
 
 
 def case_backpressure():
@@ -374,6 +441,8 @@ def case_backpressure():
     case.scanner_events(150)
     case.unload()
     case.scanner_events(50)
+    case.unload()
+    case.clear()
     case.unload()
     return case
 
@@ -389,10 +458,13 @@ def case_reset():
     prefix.unload()
     prefix.scanner_events(40)
 
-    # Events ahead of KERNEL and ORIGIN rely on the reset values
+    # CLEAR and UNLOAD come first, so that an event of the prefix that outlives
+    # the reset shows in an unload that must be zero. Events ahead of KERNEL
+    # and ORIGIN rely on the reset values.
     case = Case("reset", rng)
-    case.load(blocky_volume(rng))
     case.clear()
+    case.unload()
+    case.load(blocky_volume(rng))
     case.scanner_events(20)
     case.set_kernel(kscale_for(TOF_SIGMA))
     case.scanner_events(40)
@@ -449,6 +521,9 @@ def measure(beats, cluster=None):
         "updates": sum(len(trace.updates) for trace in traces),
         "saturated": sum(1 for trace in traces for _, value in trace.updates if value == 65535),
         "skipped": sum(1 for trace in inside if trace.skip),
+        "short": sum(1 for trace in inside if 1 <= trace.voxels <= 3),
+        "read_cover": len({(bank, lane) for trace in traces for (bank, _, lane), _, _ in trace.reads}),
+        "update_cover": len({(bank, lane) for trace in traces for (bank, _, lane), _ in trace.updates}),
     }
     return output, stats
 
@@ -483,10 +558,27 @@ def write_stream(folder, stream_name, info_name, beats, output, stats):
     write_hex(os.path.join(folder, info_name), ["%X" % len(beats), "%X" % len(output), "%X" % stats["events"]])
 
 
+# Length of the first unbroken run of events, LOAD data skipped
+def first_event_run(beats):
+    length = 0
+    skip = 0
+    for tdata, tuser, _ in beats:
+        if skip:
+            skip -= 1
+        elif not tuser:
+            length += 1
+        elif length:
+            break
+        elif tdata & 0xF == siddon.OP_LOAD:
+            skip = siddon.LOAD_BEATS
+    return length
+
+
 def report(name, stats, cycles):
-    print("%-14s %6d %5d %6.1f %6d %7d %5d %5d %7d" % (
-        name, stats["events"], stats["empty"], stats["voxels"], stats["reads"], stats["updates"],
-        stats["saturated"], stats["skipped"], cycles))
+    print("%-14s %6d %5d %6.1f %5d %6d %7d %5d %5d %5d %5d %7d" % (
+        name, stats["events"], stats["empty"], stats["voxels"], stats["short"], stats["reads"],
+        stats["updates"], stats["saturated"], stats["skipped"], stats["read_cover"],
+        stats["update_cover"], cycles))
 
 
 def main():
@@ -494,8 +586,9 @@ def main():
     parser.add_argument("--out", default="tests/cases", help="output folder")
     args = parser.parse_args()
 
-    print("%-14s %6s %5s %6s %6s %7s %5s %5s %7s" % (
-        "case", "events", "empty", "voxels", "reads", "updates", "sat", "skip", "cycles"))
+    print("%-14s %6s %5s %6s %5s %6s %7s %5s %5s %5s %5s %7s" % (
+        "case", "events", "empty", "voxels", "short", "reads", "updates", "sat", "skip",
+        "rd bl", "up bl", "cycles"))
     total = 0
     for build in CASES:
         case = build()
@@ -511,6 +604,9 @@ def main():
             report("reset prefix", prefix_stats, cycles)
             total += cycles
 
+            if first_event_run(case.prefix.beats) <= RESET_AFTER_EVENTS:
+                sys.exit("reset prefix needs more than %d events in a row" % RESET_AFTER_EVENTS)
+
             # The stream must give the same result whatever the prefix left behind
             cluster.reset()
             cluster.traces = []
@@ -525,7 +621,10 @@ def main():
         cycles = estimate_cycles(case.beats, stats)
         report(case.name, stats, cycles)
         total += cycles
+        if min(stats["read_cover"], stats["update_cover"]) < siddon.BANKS * siddon.LANES:
+            sys.exit("case %s misses a bank or a lane" % case.name)
     print("estimated cycles, all cases: %d" % total)
+    print("rd bl, up bl: bank and lane pairs of %d that reads and updates reach" % (siddon.BANKS * siddon.LANES))
 
 
 if __name__ == "__main__":
