@@ -1,0 +1,19 @@
+// ============================================================================
+// cluster_xbus.v : crossing bus register stages
+// ============================================================================
+
+module cluster_xbus (
+    input  wire         clk,
+    input  wire [287:0] bus_in,
+    output reg  [287:0] bus_out
+);
+
+    // No reset and no clock gate: the neighbour's traffic never stops here
+    reg [287:0] first;
+
+    always @(posedge clk) begin
+        first   <= bus_in;
+        bus_out <= first;
+    end
+
+endmodule
