@@ -107,10 +107,10 @@ pipeline never stalls.
 -----------
 
 The barrier of the interface specification, section 4.4, is evaluated at
-the top. Each tile holds ``tile_busy`` high while it holds an event, while
-any request is in its FIFO or port registers, while any read of its forward
-passes has not returned, and while either link credit counter is below its
-initial value. The top's outstanding count rises when a request enters an
+the top. ``tile_busy`` is a register set from the previous cycle's state: an event
+in the input register or buffer, any line context not free, the stepper in
+a pass, any pool credit out, a forward read not yet accumulated,
+``req_valid``, or either link credit counter below 8. The top's outstanding count rises when a request enters an
 ingress queue and falls when an update has been written or a return has
 been delivered to its tile's port register. ``tile_busy`` rises no later
 than the ``evt_credit`` pulse of the event that makes the tile busy, and
@@ -188,14 +188,28 @@ event only under an event credit. A tile always accepts a return.
 
 The stepper interleaves passes. It runs the forward pass of event n+1 while
 the returns of event n drain and its ratio is formed, then the back pass of
-event n. ``req_tag`` carries the parity of the forward pass's sequence
-number, so returns of two forward passes can be told apart.
+event n. ``req_tag`` toggles at each forward pass start and is 0 after
+reset, so returns of two forward passes can be told apart. An update
+carries the tag of its event's forward pass, and the top ignores it.
+
+The three contexts form a ring in event order. A line job starts only into
+a free context, and an empty line frees its context at once. A context is
+freed when its back pass starts, or when its ratio is skip. The oldest
+waiting back pass goes before the next forward pass. A forward pass starts
+only while fewer than two forward sums are open. A forward sum of zero
+gives skip without a ratio job.
+
+``rst_n`` is registered once in the tile, and the tile's reset is that
+register, which also holds the datapath clock gate open. Inside the tile, T
+values are kept in 24 bits and saturate at 2^24 - 1. Every such value lies
+past T_ONE, so no result changes.
 
 4.4 Fixed Latency and Credit Pool
 ---------------------------------
 
-The latency from the stepper's boundary register to the request port
-register is the same for every boundary and at most 15 cycles. The stepper
+A boundary in the stepper's boundary register is written into the request
+FIFO, or dropped, exactly 11 cycles later. The weight pipeline has stages
+``tof_s1`` to ``tof_s10``, and ``tof_s10`` is the request register. The stepper
 takes one pool credit for every boundary it emits, and the credit returns
 when the request (or its dropped slot, for a zero weight or update) leaves
 the FIFO. The pool holds 20 credits, so nothing between the stepper and the
