@@ -154,7 +154,9 @@ CLEAR      every ratio word of every bank has been written with zero
 UNLOAD     the 4096th output beat has been taken (``m_axis_tready`` high)
 ========== ==============================================================
 
-A CLEAR that follows an UNLOAD therefore never erases a sum that the host
+No input beat is transferred in any cycle up to and including the one in
+which the 4096th output beat of an UNLOAD is taken. A CLEAR that follows an
+UNLOAD therefore never erases a sum that the host
 has not yet received, whatever ``m_axis_tready`` does.
 
 4.5 Configuration Registers
@@ -271,9 +273,9 @@ stages have no reset and go on passing data.
 8.2 Ports During Reset
 ----------------------
 
-``s_axis_tready`` and ``m_axis_tvalid`` are registers cleared by the first
-retime stage. They are low from the first rising edge at which ``rst_n`` is
-sampled low until the deepest reset leaf has left reset. No port accepts a
+``s_axis_tready`` and ``m_axis_tvalid`` are registers that sample ``rst_n``
+themselves. They are low after the first rising edge at which ``rst_n`` is
+sampled low, and stay low until the deepest reset leaf has left reset. No port accepts a
 transfer while the logic behind it is in reset.
 
 One cycle is not covered: in the cycle in which ``rst_n`` is first low at the
@@ -281,9 +283,10 @@ port, ``s_axis_tready`` and ``m_axis_tvalid`` still show their values from
 before. An input beat transferred in that cycle is discarded, and an output
 beat transferred in that cycle is lost to the host.
 
-The first beat after reset can be accepted in the first cycle in which
-``s_axis_tready`` is high. ``s_axis_tready`` rises at most 24 cycles after
-``rst_n`` is sampled high.
+Let edge k be the first rising edge at which ``rst_n`` is sampled high
+after a reset. ``s_axis_tready`` is first high after edge k + n, with 16 <= n
+<= 24 (20 in the present design). The first beat after reset is accepted in
+the first cycle in which ``s_axis_tready`` is high.
 
 9 Crossing Bus
 ==============

@@ -21,6 +21,10 @@ the ratio SRAMs. The host unloads the ratio image over a second 128-bit
 stream. Ports, packets and registers are specified in the interface
 specification. This document gives the structure and the arithmetic.
 
+The throughput figure ``cycles_per_event`` is the number of cycles from the
+first accepted event beat to the first ``m_axis_tvalid`` of the final
+UNLOAD, divided by the number of events. The target is 12 or fewer.
+
 Every result is bit-exact against the reference model. The forward sum is
 exact and the ratio sums are saturating sums of unsigned updates, so final
 memory contents do not depend on the order in which tiles and banks serve

@@ -817,7 +817,7 @@ module proj_cluster_tb;
         $display("  input beats %0d, output beats %0d, events %0d, UNLOADs checked %0d",
                  input_beats_taken, output_beats_taken, stream_events_taken, unloads_checked);
         if (resets_seen > 0)
-            $display("  resets %0d, s_axis_tready rose %0d to %0d cycles after rst_n was sampled high, %0d input beats discarded, %0d output beats lost, %0d beats taken in the first ready cycle",
+            $display("  resets %0d, s_axis_tready rose %0d to %0d cycles after rst_n was sampled high, input beats discarded %0d, output beats lost %0d, beats taken in the first ready cycle %0d",
                      resets_seen, release_min_seen, release_max_seen, input_discarded, output_lost, first_accesses);
 
         $display("  count    min   mean    max  packet (cycles from its header to the next packet's first beat)");
