@@ -1,0 +1,334 @@
+.. ===========================================================================
+.. verification.rst : verification plan and results of the cluster
+.. ===========================================================================
+
+=============================================
+Siddon Projector Cluster: Verification
+=============================================
+
+1 Design Under Test
+===================
+
+The cluster ``proj_cluster`` is verified from its ports by one self-checking
+testbench, in which every copy of the projector tile is tested where it
+stands. The testbench compares every UNLOAD beat with the ratio image of the
+reference model, so a run passes only if the final memory contents are
+bit-exact. Two scripts add what the testbench does not cover: a sweep of the
+tile count ``TILES`` with the sustained workload, and a four-state simulation
+from power-up in Icarus. Section 6 identifies the sources on which the
+figures of this document were measured.
+
+2 Cluster Testbench
+===================
+
+2.1 Method
+----------
+
+The testbench ``proj_cluster_tb`` is built with Verilator (``--binary
+--timing``, ``--x-initial unique``) and runs once for each run named in the
+design description, at a clock period of 0.9375 ns and seed 1. It drives inputs and samples outputs at the falling edge of
+``clk``. Each run reads a case from ``tests/cases``: the input stream, and
+the expected words of every UNLOAD, both written by the reference model's
+case generator. A run passes when its last line is ``BENCH PASS``.
+
+2.2 Checks in Every Run
+-----------------------
+
+The following checks run in every cycle of every run, from the first reset
+on.
+
+===================== ==============================================================
+Check                 Rule
+===================== ==============================================================
+registered outputs    no output changes in the quarter cycle after the inputs
+                      change at the falling edge
+crossing bus          ``xbus_in`` is random in every cycle, and ``xbus_out`` equals
+                      it two cycles later, also in reset
+ports in reset        ``m_axis_tvalid`` and ``s_axis_tready`` are low while
+                      ``rst_n`` is sampled low; ``s_axis_tready`` rises 16 to 24
+                      cycles after ``rst_n`` is sampled high, and ``m_axis_tvalid``
+                      stays low until then
+stalled output beat   ``m_axis_tvalid``, ``m_axis_tdata`` and ``m_axis_tlast`` hold
+                      while ``m_axis_tready`` is low
+UNLOAD framing        ``m_axis_tvalid`` is high only in an UNLOAD, and
+                      ``m_axis_tlast`` is high on beat 4095 only
+UNLOAD end            no input beat is accepted while an UNLOAD is in progress
+results               every UNLOAD beat of the checked stream equals the model's word
+completion            every beat of the stream is accepted, the event count and
+                      the number of compared words match the case, and a beat is
+                      accepted in the first ready cycle after every reset
+watchdog              20,000 cycles without a transfer while work is pending, or
+                      150,000 cycles in all, fail the run
+===================== ==============================================================
+
+2.3 Runs
+--------
+
+Every run starts with a reset of 20 cycles. The runs and what each adds are
+listed in the following table.
+
+================ ============================================================ =================
+Run              Stimulus                                                     ``m_axis_tready``
+================ ============================================================ =================
+``workload``     LOAD, CLEAR, KERNEL, ORIGIN, 400 scanner events, UNLOAD;     always high
+                 prints ``FIGURE cycles_per_event``
+``config``       324 events with ORIGIN and KERNEL changes behind queued      high 3 cycles
+                 events, codes 0x0, 0x7 and 0xF, CLEAR and UNLOAD right       in 4, random
+                 behind bursts, a burst whose lines all end in bank 9 right
+                 ahead of a CLEAR; random bits in every field that is not
+                 read
+``edges``        axis-parallel lines, lines on the faces of the box, in a     always high
+                 voxel plane, missing the subset, grazing an edge or a
+                 corner, ties between axes, equal endpoints, zero weight,
+                 zero forward sum, saturation, full-range endpoints and
+                 origins, kernel scales 0, 1 and 0xFFFF, twelve identical
+                 events and lines sharing ratio words
+``load_unload``  UNLOAD of a cleared memory, two LOADs of different images,   always high
+                 three UNLOADs
+``backpressure`` 200 events and three UNLOADs, one of them followed by a      high 1 to 48
+                 CLEAR; input valid dropped in one cycle of four              cycles, low 1 to
+                                                                              6 or 50 to 299
+``reset_mid``    a one-cycle ``rst_n`` pulse in the cycle of an input         high 3 cycles
+                 transfer, after 100 events of a prefix, then the checked     in 4, random
+                 stream (CLEAR, UNLOAD of zeros, LOAD, events with the reset
+                 values of the kernel scale and the origin, UNLOAD)
+``reset_long``   resets of 40 cycles in a LOAD with the beat held valid, 64   high 3 cycles
+                 cycles in an UNLOAD with a beat taken in the first reset     in 4, random
+                 cycle, and 30 cycles among events, then the checked stream
+================ ============================================================ =================
+
+2.4 Results
+-----------
+
+The seven runs were made with ``make -f tb/bench.mk sim`` (section 6). The
+results are listed in the following table.
+
+================ ======== ====== ============ ======= ==========
+Run              Cycles   Events Output beats UNLOADs Verdict
+                                              checked
+================ ======== ====== ============ ======= ==========
+``workload``     10,150   400    4,096        1       BENCH PASS
+``config``       18,009   324    8,192        2       BENCH PASS
+``edges``        9,392    116    4,096        1       BENCH PASS
+``load_unload``  17,451   40     12,288       3       BENCH PASS
+``backpressure`` 29,392   200    12,288       3       BENCH PASS
+``reset_mid``    18,041   160    8,192        2       BENCH PASS
+``reset_long``   21,957   160    9,692        2       BENCH PASS
+================ ======== ====== ============ ======= ==========
+
+The workload run printed ``FIGURE cycles_per_event 9.027``. In every reset,
+``s_axis_tready`` rose 20 cycles after ``rst_n`` was sampled high.
+
+3 Tile Count Sweep
+==================
+
+3.1 Method
+----------
+
+``make tiles-sweep`` (``scripts/tiles_sweep.sh``) builds the testbench once
+for each tile count and runs the workload. The testbench sets no parameter
+of the cluster, so the script copies it into ``build/verif/tiles`` with its
+``TILES`` constant, which also sets the scan port width, changed to the
+count and with ``#(.TILES(TILES))`` on ``dut``. The copy is built with the
+same Verilator options as the sign-off runs, from one snapshot of the sources
+for all counts. The workload's expected image does not depend on the tile
+count, because results are independent of the order of service, so every run
+must still end in ``BENCH PASS``.
+
+``cycles_per_event`` is defined in the design specification, section 1.
+The table also gives the event interval at the input (first to last accepted
+event, divided by the events) and the drain from the last accepted event to
+the first beat of the final UNLOAD.
+
+3.2 Results
+-----------
+
+The workload results by tile count are listed in the following table.
+
+====== ========== ==================== ============== ======== ======== =======
+TILES  Verdict    ``cycles_per_event`` At most 12     Input    Drain    Cycles
+                                                      interval
+====== ========== ==================== ============== ======== ======== =======
+10     BENCH PASS 10.777               yes            9.12     662      10,850
+11     BENCH PASS 9.830                yes            8.22     643      10,471
+12     BENCH PASS 9.027                yes            7.44     636      10,150
+13     BENCH PASS 8.412                yes            6.78     655      9,904
+14     BENCH PASS 7.732                yes            6.29     577      9,632
+16     BENCH PASS 7.045                yes            5.37     671      9,357
+====== ========== ==================== ============== ======== ======== =======
+
+Every count from 10 to 16 meets the target of 12 cycles an event, and every
+run passes. The input interval times the tile count, the tile time of one
+event, lies between 86 and 91 cycles at every count, so throughput scales
+almost linearly up to 16 tiles in this workload and the ratio banks do not
+limit it. The drain of 577 to 671 cycles adds 1.4 to 1.7 cycles an event to
+the figure over the 400 events of the workload.
+
+4 Four-State Reset Check
+========================
+
+4.1 Method
+----------
+
+``make reset-xcheck`` (``scripts/reset_xcheck.sh``) runs the testbench
+``reset_xcheck_tb`` in Icarus Verilog (``iverilog -g2012``). Every input is
+known from time 0: ``rst_n`` is low, the stream inputs are 0,
+``m_axis_tready`` is 1, and ``xbus_in``, ``scan_en`` and ``scan_in`` are 0.
+Registers and memory arrays start unknown. ``rst_n`` is held low for 30
+cycles (``--reset-cycles N`` changes this). The testbench then waits for
+``s_axis_tready``, stays idle for 200 cycles, sends a LOAD header and 16 data
+beats, and stays idle for 50 cycles. Edge n below is the n-th rising edge of
+``clk``.
+
+The clock gate cell is simulated by its own four-state model in
+``tb/xcheck_models``. The cell model of the sign-off runs computes ``CLK &
+enable``, so with an unknown enable the gated clock goes from 0 to X at every
+rising edge of ``clk``. Verilog treats that as a rising edge, and the gated
+registers are reset although the cell might never pass an edge. The
+four-state model holds the gated clock at X while the latched enable is
+unknown, so a gated register sees no edge until its enable is known. The
+SRAM models are used as they are.
+
+The script first lists every clock gate of the elaborated design and writes
+a probe of each gate's enable and of its module's reset (``rst_n``, or
+``reset_n`` in ``proj_tile``) into ``build/verif/xcheck``. It fails if it
+finds no gate, and exits non-zero unless the run ends in ``XCHECK PASS``.
+
+4.2 Checks
+----------
+
+The reset reaches a module at the first rising edge that samples its reset
+low. Edge R is the first rising edge at which all 49 reset leaves are
+sampled low: the tree's outputs to the tiles, the image banks, the ratio
+bank pairs and the control units, and the reset register inside each tile.
+The checks are listed in the following table.
+
+=========================== ===========================================================
+Signals                     Rule
+=========================== ===========================================================
+``s_axis_tready``,          low after every edge from edge 1 until every leaf has left
+``m_axis_tvalid``           reset (interface specification, section 8.2)
+``s_axis_tready``,          0 or 1 at every falling edge after edge R, to the end
+``m_axis_tvalid``,
+``m_axis_tlast``,
+``scan_out``
+tile boundary controls      0 or 1 from the release of reset to the end:
+                            ``evt_valid``, ``evt_credit``, ``tile_busy``,
+                            ``req_valid``, ``req_credit``, ``ret_valid``, ingress
+                            arrivals, configuration write, held beat and event valid,
+                            outstanding count idle
+bank controls               0 or 1 from the release of reset to the end: image and
+                            ratio grants, read and update offers, return valids,
+                            ratio writes
+every clock gate enable     0 or 1 at every edge after the one at which the reset
+                            reaches the gate's module
+tile datapath and bank      1 at every edge at which the gate's module is in reset
+gate enables (44)           (design specification, section 7.3)
+=========================== ===========================================================
+
+An entry or load gate may be unknown at the edge at which the reset reaches
+its module, because its enable is formed from registers that this edge
+resets. It clocks only registers without reset.
+
+4.3 Results
+-----------
+
+With ``rst_n`` low for edges 1 to 30, every leaf was low at edge R = 6 and
+``s_axis_tready`` was high after edge 51. The results are listed in the
+following table.
+
+=========================== ================== ================ ======
+Signals                     Checked after edge Known after edge Result
+=========================== ================== ================ ======
+``s_axis_tready``           6                  1                ok
+``m_axis_tvalid``           6                  1                ok
+``m_axis_tlast``            6                  never            FAIL
+``scan_out``                6                  1                ok
+tile boundary controls      51                 6                ok
+bank controls               51                 8                ok
+=========================== ================== ================ ======
+
+The reset reached the 682 clock gates at edges 5 (top) and 6 (tiles), and
+no enable was unknown after edge 6. The 44 tile datapath and bank gates were
+open at every edge in reset. The bank controls are unknown until edge 8
+because an image bank's return valid is its valid bit shifted by the tile
+number in its word register, which has no reset. This resolves while reset
+is held, since the bank gate is open in reset. The same results were
+obtained with a one-cycle ``rst_n`` pulse from power-up
+(``--reset-cycles 1``), with ``s_axis_tready`` high after edge 22.
+
+The run ends in ``XCHECK FAIL: 1 output faults``, and the script exits with
+1.
+
+4.4 Fault: ``m_axis_tlast`` Unknown After Reset
+-----------------------------------------------
+
+``m_axis_tlast`` is loaded only through the output clock gate of the unload
+engine, whose enable is the beat take, and has no reset. After power-up it
+is unknown until the first UNLOAD beat reaches the output register. In the
+failing case, the cluster is reset from power-up for 30 cycles, or for one,
+and ``m_axis_tlast`` is still X at edge 320, after 200 idle cycles and a
+LOAD header with 16 data beats, while ``m_axis_tvalid`` is 0.
+
+A copy of the design in ``build/verif/fixed_rtl`` moves ``m_axis_tlast`` out
+of the gated block to ``clk``, cleared by the unload engine's reset and
+loaded when a beat is taken. With that copy the check passes, with
+``m_axis_tlast`` known after edge 5, for 30 cycles and for one cycle of
+reset.
+
+4.5 Sensitivity of the Check
+----------------------------
+
+A second copy in ``build/verif/bad_rtl`` adds to the change of section 4.4
+the removal of ``~reset_n`` from the datapath clock gate enable of
+``proj_tile``. It was run with ``scripts/reset_xcheck.sh --rtl
+build/verif/bad_rtl --out build/verif/xcheck_bad``, which exited with 1. The
+key lines were as follows.
+
+.. code-block:: text
+
+   XCHECK FAULT edge 6: enable of the datapath gate of tile 0 is x in reset
+   XCHECK FAULT edge 7: enable of dut.gen_tile[0].u_tile.u_clock_gate is x, reset reached it at edge 6
+   tile boundary controls   51                  never             FAIL
+   XCHECK FAIL: 2 output faults, 124520 unknown gate enables, 552 tile or bank gates closed in reset
+
+The same copy was also run with the sign-off clock gate model in place of
+the four-state one. Every enable, port and boundary signal was then known
+after edge 8, and only the rule that tile and bank gates are open in reset
+failed. The X edges of that model reset the gated registers, which shows why
+the four-state model and the explicit rule are both used.
+
+5 Coverage and Mutants
+======================
+
+Coverage and mutants of the sign-off command were not run for this document,
+and no figure for them is recorded here.
+
+6 Run Identification
+====================
+
+The figures of sections 2 to 4 were measured on commit ``e3f4019``,
+exported with ``git archive`` into ``build/verif/head`` with the two scripts,
+their make fragment, the four-state testbench and its clock gate model added.
+The exported sources had no uncommitted changes. The checkout itself had
+uncommitted changes in several RTL files at the time, and these are not part
+of the figures. The tools are listed in the following table.
+
+============ =============================
+Tool         Version
+============ =============================
+Verilator    5.046
+Icarus       13.0 (stable)
+============ =============================
+
+The commands were as follows, from the exported folder.
+
+.. code-block:: text
+
+   make -f tb/bench.mk sim
+   scripts/tiles_sweep.sh
+   scripts/reset_xcheck.sh
+   scripts/reset_xcheck.sh --reset-cycles 1 --out build/verif/xcheck_pulse
+   scripts/reset_xcheck.sh --rtl build/verif/fixed_rtl --out build/verif/xcheck_fixed
+   scripts/reset_xcheck.sh --rtl build/verif/fixed_rtl --out build/verif/xcheck_fixed_pulse --reset-cycles 1
+   scripts/reset_xcheck.sh --rtl build/verif/bad_rtl --out build/verif/xcheck_bad
