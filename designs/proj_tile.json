@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "instance": "dut.u_tile_0",
+    "instance": "dut.gen_tile[0].u_tile",
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/specification.rst",

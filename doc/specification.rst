@@ -46,6 +46,10 @@ functional mode    ``func``: ``clk`` at 937.5 ps, ``scan_en`` = 0
 scan shift mode    ``shift``: ``clk`` at 10 ns, ``scan_en`` = 1
 ================== ==================================================
 
+In the RTL the tiles stand in the generate loop ``gen_tile``, as
+``gen_tile[N].u_tile``, because ``TILES`` is a parameter. Synthesis renames
+them ``u_tile_N``, so the netlist and layout use the plan's names.
+
 Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Setup
 is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
 cells and nets and 10% on the SRAMs, whose only timing view is typical.
@@ -65,12 +69,13 @@ stream input             skid register, event and header decode
 configuration            barrier, origin and kernel-scale broadcast, operation start
 dispatcher               round-robin event dispatch to tiles with an event credit
 request crossbar         per tile a read and an update ingress queue of 8 entries;
-                         one round-robin arbiter per bank
+                         one round-robin arbiter per bank; per ratio bank a
+                         three-entry input queue
 image bank (16)          ``fakeram_256x64`` behind ``sram_image``; one read a cycle
 ratio bank (16)          ``fakeram_256x128`` behind ``sram_ratio``; read-modify-write
                          of one update every second cycle with forwarding
-return crossbar          per bank a return queue under credit; per tile one return
-                         a cycle, round robin over banks
+return crossbar          per tile the OR of the banks' returns; tag and weight wait
+                         at the tile's ingress until the voxel returns
 load, clear and unload   address-major engines over all banks
 crossing bus             two register stages, no reset, no clock gate
 reset tree               retime, stretch and register tree to tiles and banks
@@ -89,6 +94,12 @@ and on ``req_credit[1]`` when an entry leaves the update queue, both in the
 same cycle if both leave. The credit loop is five cycles long, so eight
 entries let a tile issue one request a cycle.
 
+An entry leaves its queue when it enters the offer stage. An offer that is
+not granted is offered again two cycles later, so order within a queue may
+change, which no result depends on. A tile offers one read a cycle and the
+image bank pipeline has a fixed latency, so returns to one tile never
+collide, and each tile's return is the OR of the banks' returns.
+
 Events flow under event credits. The dispatcher starts with two credits for
 each tile, the depth of the tile's event buffer, and the tile pulses
 ``evt_credit`` when an event leaves that buffer for setup.
@@ -96,16 +107,21 @@ each tile, the depth of the tile's event buffer, and the tile pulses
 3.3 Ratio Bank Pipeline
 -----------------------
 
-A ratio bank accepts an update on even cycles of its own phase counter. The
-SRAM's single port reads on even edges and writes on odd edges. For an
-update read at edge E, the read data is registered at E + 1, the update is
-added with saturation into the sum register at E + 2, and the sum register
-is written back at E + 3. The next update reads at E + 2, before that
-write, so when the sum register is valid and holds the same address, the
-data register takes the whole sum register at E + 3 instead of the SRAM's
-read data. The SRAM has no write mask, so forwarded and written words carry
-all four lanes. An update two slots later reads after the write. The
-pipeline never stalls.
+Each ratio bank has a round-robin arbiter that grants one update a cycle
+against a free entry of a three-entry input queue. An update leaves the
+queue in a cycle of the bank's phase (cycle t). The SRAM read registers
+load at the end of t and the read happens at the end of t+1. The read word
+enters the word register at the end of t+2. If the previous update's
+write-back to the same address is then in the SRAM stage, the word register
+keeps that whole word instead, which is the forwarding by address match.
+In t+3 the update is added with saturation into its lane of the word
+register, and the write-back registers hold the write in t+4, with the word
+register as write data. Reads and write-backs fall on opposite phases, so a
+bank takes one update every second cycle and never stalls. The SRAM has no
+write mask, so forwarded and written words carry all four lanes. An even
+and an odd bank share one adder, since their add stages fall on opposite
+phases. The ratio protocol model checks the same read, register, add and
+write order at its own cycle granularity.
 
 3.4 Barrier
 -----------
@@ -114,9 +130,10 @@ The barrier of the interface specification, section 4.4, is evaluated at
 the top. ``tile_busy`` is a register set from the previous cycle's state: an event
 in the input register or buffer, any line context not free, the stepper in
 a pass, any pool credit out, a forward read not yet accumulated,
-``req_valid``, or either link credit counter below 8. The top's outstanding count rises when a request enters an
-ingress queue and falls when an update has been written or a return has
-been delivered to its tile's port register. ``tile_busy`` rises no later
+``req_valid``, or either link credit counter below 8. The top's outstanding count rises when a request is captured in the
+top's port register. It falls when an update's write-back is in the SRAM
+stage or a return is in the tile's return port register. The barrier is met
+after its terms have held for four consecutive cycles. ``tile_busy`` rises no later
 than the ``evt_credit`` pulse of the event that makes the tile busy, and
 both pass through the same number of register stages. The outstanding count
 includes a request from the edge at which it is written into its ingress
@@ -223,7 +240,14 @@ port can stall.
 --------------------------
 
 The setup engine (``tile_setup``) serves two kinds of jobs on the shared
-multiplier: line setup and ratio. A ratio job has priority when both wait.
+multiplier, a radix-4 Booth multiplier with a latency of four cycles: line
+setup and ratio. A ratio job has priority for the multiplier. The twelve
+Newton issues of a line setup run in rounds of three issues and one free
+slot, and a ratio job issues in the free slots, so either job waits at most
+three cycles for the other. A line setup takes 47 to 56 cycles and a ratio
+job 24 to 27. ``setup_ready`` is high while the engine is idle and no line
+result waits, and ``ratio_ready`` while no ratio job runs and no ratio
+result waits. Both are low during reset.
 Both use valid and ready handshakes. The fields are listed in the following
 tables.
 
@@ -291,6 +315,9 @@ For each axis, with the origin o in voxels:
   if d = 0: lo = -T_INF and hi = T_INF when 0 <= a < EDGE, else the line is
   empty,
 * dt = min(y >> (43 - s), T_INF), or T_INF when d = 0.
+
+A plane behind the start point (q <= 0) can be evaluated as q = 0 without
+changing any result of a non-empty line.
 
 Then t_enter = max(0, lo_x, lo_y, lo_z) and t_exit = min(T_ONE, hi_x, hi_y,
 hi_z). The line is empty if t_enter >= t_exit, or if both endpoints are
@@ -362,7 +389,7 @@ voxel. F is exact in 40 bits. Because the weights of a line sum to at most
 
 If the line is empty or F = 0, the ratio is 0 and there is no back pass.
 Otherwise (y, s) = RCP(F), R = (ew y) >> 16 and h = 55 - s. If R = 0 there
-is no back pass. Each voxel of the back pass gets
+is no back pass. Whenever there is no back pass, R and h are 0. Each voxel of the back pass gets
 
     update_k = min(RNE(w_k R, h), 65535)
 

@@ -49,6 +49,7 @@ module cluster_dispatch #(
     // ------------------------------------------------------------------------
 
     reg  [2*TILES-1:0] credit;
+    reg  [2*TILES-1:0] credit_next;
     reg  [TILES-1:0]   available;
     reg                all_home;
     wire [TILES-1:0]   winner;
@@ -56,8 +57,9 @@ module cluster_dispatch #(
     always @(*) begin
         all_home = 1'b1;
         for (t = 0; t < TILES; t = t + 1) begin
-            available[t] = (credit[2*t +: 2] != 2'd0);
-            all_home     = all_home & (credit[2*t +: 2] == CREDITS);
+            available[t]          = (credit[2*t +: 2] != 2'd0);
+            all_home              = all_home & (credit[2*t +: 2] == CREDITS);
+            credit_next[2*t +: 2] = credit[2*t +: 2] - {1'b0, winner[t]} + {1'b0, credit_return[t]};
         end
     end
 
@@ -76,12 +78,10 @@ module cluster_dispatch #(
     assign tiles_idle   = ~(|busy);
 
     always @(posedge clk) begin
-        for (t = 0; t < TILES; t = t + 1) begin
-            if (!rst_n)
-                credit[2*t +: 2] <= CREDITS;
-            else
-                credit[2*t +: 2] <= credit[2*t +: 2] - {1'b0, winner[t]} + {1'b0, credit_return[t]};
-        end
+        if (!rst_n)
+            credit <= {TILES{CREDITS}};
+        else
+            credit <= credit_next;
     end
 
     always @(posedge clk) begin

@@ -14,7 +14,7 @@ module cluster_image_bank #(
     input  wire [TILES*10-1:0]  request_data,
     output reg  [TILES-1:0]     grant,
 
-    // Load engine; its data register is written in the SRAM stage's cycle
+    // Load engine; its data register holds the beat in the SRAM stage
     input  wire                 load_write,
     input  wire [7:0]           load_address,
     input  wire [63:0]          load_data,

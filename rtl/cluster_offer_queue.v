@@ -79,20 +79,27 @@ module cluster_offer_queue #(
     reg  [WIDTH-1:0]       offer_payload;
     reg                    held_valid;
     reg  [TARGET_BITS-1:0] held_target;
-    reg  [WIDTH-1:0]       next_data;
-    reg  [TARGET_BITS-1:0] next_target;
-
-    wire retry     = held_valid & ~granted;
-    wire take_head = ~retry & (count != 0);
+    reg  [WIDTH-1:0]       head_data;
+    reg  [TARGET_BITS-1:0] head_target;
 
     always @(*) begin
-        next_data   = offer_data & {WIDTH{retry}};
-        next_target = held_target & {TARGET_BITS{retry}};
+        head_data   = {WIDTH{1'b0}};
+        head_target = {TARGET_BITS{1'b0}};
         for (i = 0; i < DEPTH; i = i + 1) begin
-            next_data   = next_data | (stored_data[i*WIDTH +: WIDTH] & {WIDTH{take_head & head[i]}});
-            next_target = next_target | (stored_target[i*TARGET_BITS +: TARGET_BITS] & {TARGET_BITS{take_head & head[i]}});
+            head_data   = head_data | (stored_data[i*WIDTH +: WIDTH] & {WIDTH{head[i]}});
+            head_target = head_target | (stored_target[i*TARGET_BITS +: TARGET_BITS] & {TARGET_BITS{head[i]}});
         end
     end
+
+    // The grant arrives late, over the trunk: everything else is prepared
+    // from registers, and the grant only selects between two candidates.
+    wire                   stored      = (count != 0);
+    wire [TARGETS-1:0]     head_offer  = {{(TARGETS - 1){1'b0}}, stored} << head_target;
+    wire [TARGETS-1:0]     held_offer  = {{(TARGETS - 1){1'b0}}, held_valid} << held_target;
+    wire                   retry       = held_valid & ~granted;
+    wire                   take_head   = ~retry & stored;
+    wire [WIDTH-1:0]       next_data   = retry ? offer_data : head_data;
+    wire [TARGET_BITS-1:0] next_target = retry ? held_target : head_target;
 
     assign leave = take_head;
 
@@ -114,8 +121,8 @@ module cluster_offer_queue #(
             if (push)
                 tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
             count       <= count + {{(COUNT_BITS - 1){1'b0}}, push} - {{(COUNT_BITS - 1){1'b0}}, take_head};
-            offer       <= {{(TARGETS - 1){1'b0}}, retry | take_head} << next_target;
-            offer_valid <= retry | take_head;
+            offer       <= retry ? held_offer : head_offer;
+            offer_valid <= retry | stored;
             held_valid  <= offer_valid;
         end
     end

@@ -43,34 +43,39 @@ module cluster_outstanding #(
     // ------------------------------------------------------------------------
 
     reg  [4:0] rise_sum;
-    reg  [5:0] fall_sum;
+    reg  [4:0] return_sum;
+    reg  [4:0] write_sum;
     reg  [4:0] rise;
-    reg  [5:0] fall;
+    reg  [4:0] returns;
+    reg  [4:0] writes;
     reg  [9:0] count;
 
     always @(*) begin
-        rise_sum = 5'd0;
-        fall_sum = 6'd0;
+        rise_sum   = 5'd0;
+        return_sum = 5'd0;
+        write_sum  = 5'd0;
         for (i = 0; i < TILES; i = i + 1) begin
-            rise_sum = rise_sum + {4'd0, arrival_seen[i]};
-            fall_sum = fall_sum + {5'd0, delivered_seen[i]};
+            rise_sum   = rise_sum + {4'd0, arrival_seen[i]};
+            return_sum = return_sum + {4'd0, delivered_seen[i]};
         end
         for (i = 0; i < 16; i = i + 1)
-            fall_sum = fall_sum + {5'd0, written_seen[i]};
+            write_sum = write_sum + {4'd0, written_seen[i]};
     end
 
     // Idle needs the count and every arrival still on its way to it at zero
     always @(posedge clk) begin
         if (!rst_n) begin
-            rise  <= 5'd0;
-            fall  <= 6'd0;
-            count <= 10'd0;
-            idle  <= 1'b1;
+            rise    <= 5'd0;
+            returns <= 5'd0;
+            writes  <= 5'd0;
+            count   <= 10'd0;
+            idle    <= 1'b1;
         end else begin
-            rise  <= rise_sum;
-            fall  <= fall_sum;
-            count <= count + {5'd0, rise} - {4'd0, fall};
-            idle  <= (count == 10'd0) & (rise == 5'd0) & ~(|arrival_seen) & ~(|arrival);
+            rise    <= rise_sum;
+            returns <= return_sum;
+            writes  <= write_sum;
+            count   <= count + {5'd0, rise} - {5'd0, returns} - {5'd0, writes};
+            idle    <= (count == 10'd0) & (rise == 5'd0) & ~(|arrival_seen) & ~(|arrival);
         end
     end
 

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module cluster_ratio_bank #(
-    parameter PARITY = 0
+    parameter PARITY = 0,
+    parameter DEPTH  = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -41,10 +42,10 @@ module cluster_ratio_bank #(
     reg        sram_enable;
     reg        fetch_update;
     reg        fetch_unload;
-    reg  [1:0] queued;
+    reg  [2:0] queued;
     wire       bank_clk;
 
-    wire gate_enable = ~rst_n | clear_write | unload_read | update_valid | (queued != 2'd0) |
+    wire gate_enable = ~rst_n | clear_write | unload_read | update_valid | (queued != 3'd0) |
                        sram_enable | fetch_update | fetch_unload | word_update;
 
     clock_gate u_gate (
@@ -58,22 +59,29 @@ module cluster_ratio_bank #(
     // Input queue
     // ------------------------------------------------------------------------
 
-    // Two entries. An update leaves in cycles of phase PARITY, so reads reach
-    // the SRAM on one phase and write-backs on the other, and the other bank
-    // of the pair uses the shared adder on the opposite phase.
-    reg  [1:0]  write_entry;
-    reg  [1:0]  read_entry;
-    wire [51:0] entries;
+    // An update leaves in cycles of phase PARITY, so reads reach the SRAM on
+    // one phase and write-backs on the other, and the other bank of the pair
+    // uses the shared adder on the opposite phase.
+    reg  [DEPTH-1:0]    write_entry;
+    reg  [DEPTH-1:0]    read_entry;
+    wire [26*DEPTH-1:0] entries;
+    reg  [25:0]         queue_head;
+    integer             i;
 
-    wire        take  = (queued != 2'd0) & (phase == PARITY[0]);
-    wire [25:0] queue_head = (entries[25:0] & {26{read_entry[0]}}) | (entries[51:26] & {26{read_entry[1]}});
+    wire take = (queued != 3'd0) & (phase == PARITY[0]);
+
+    always @(*) begin
+        queue_head = 26'd0;
+        for (i = 0; i < DEPTH; i = i + 1)
+            queue_head = queue_head | (entries[26*i +: 26] & {26{read_entry[i]}});
+    end
 
     assign update_taken = take;
 
     genvar e;
 
     generate
-        for (e = 0; e < 2; e = e + 1) begin : gen_entry
+        for (e = 0; e < DEPTH; e = e + 1) begin : gen_entry
             wire        entry_clk;
             reg  [25:0] entry;
 
@@ -94,15 +102,15 @@ module cluster_ratio_bank #(
 
     always @(posedge bank_clk) begin
         if (!rst_n) begin
-            write_entry <= 2'b01;
-            read_entry  <= 2'b01;
-            queued      <= 2'd0;
+            write_entry <= {{(DEPTH - 1){1'b0}}, 1'b1};
+            read_entry  <= {{(DEPTH - 1){1'b0}}, 1'b1};
+            queued      <= 3'd0;
         end else begin
             if (update_valid)
-                write_entry <= {write_entry[0], write_entry[1]};
+                write_entry <= {write_entry[DEPTH-2:0], write_entry[DEPTH-1]};
             if (take)
-                read_entry <= {read_entry[0], read_entry[1]};
-            queued <= queued + {1'b0, update_valid} - {1'b0, take};
+                read_entry <= {read_entry[DEPTH-2:0], read_entry[DEPTH-1]};
+            queued <= queued + {2'b0, update_valid} - {2'b0, take};
         end
     end
 
@@ -121,7 +129,7 @@ module cluster_ratio_bank #(
     reg  [1:0]   pending_lane;
     reg  [15:0]  pending_value;
     reg  [7:0]   word_address;
-    reg  [1:0]   word_lane;
+    reg  [3:0]   word_lane;
 
     always @(posedge bank_clk) begin
         if (!rst_n) begin
@@ -186,7 +194,7 @@ module cluster_ratio_bank #(
         fetch_lane    <= pending_lane;
         fetch_value   <= pending_value;
         word_address  <= fetch_address;
-        word_lane     <= fetch_lane;
+        word_lane     <= 4'b0001 << fetch_lane;
         word_value    <= fetch_value;
     end
 
@@ -198,7 +206,9 @@ module cluster_ratio_bank #(
     wire load_read = fetch & ~clear_write;
     wire load_sum  = ~fetch & ~clear_write;
 
-    assign old_sum = word[32*word_lane +: 32];
+    // One-hot lane, to keep the add stage short
+    assign old_sum = (word[31:0] & {32{word_lane[0]}}) | (word[63:32] & {32{word_lane[1]}}) |
+                     (word[95:64] & {32{word_lane[2]}}) | (word[127:96] & {32{word_lane[3]}});
 
     // Each lane loads the read word, takes its new sum, or zeroes for a
     // clear (neither source selected), and otherwise holds behind its own
@@ -208,7 +218,7 @@ module cluster_ratio_bank #(
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : gen_lane
             wire        lane_clk;
-            wire        lane_sum = word_update & (word_lane == lane);
+            wire        lane_sum = word_update & word_lane[lane];
             reg  [31:0] lane_word;
 
             clock_gate u_gate (

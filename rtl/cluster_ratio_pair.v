@@ -13,7 +13,7 @@ module cluster_ratio_pair #(
     input  wire [TILES-1:0]     even_request,
     input  wire [TILES-1:0]     odd_request,
     input  wire [TILES*26-1:0]  request_data,
-    output reg  [TILES-1:0]     grant,
+    output wire [TILES-1:0]     grant,
 
     // Clear engine
     input  wire                 clear_write,
@@ -28,7 +28,7 @@ module cluster_ratio_pair #(
     output wire [1:0]           written
 );
 
-    localparam INPUT_DEPTH = 2;
+    localparam INPUT_DEPTH = 3;
 
     integer t;
 
@@ -36,75 +36,90 @@ module cluster_ratio_pair #(
     // Arbitration
     // ------------------------------------------------------------------------
 
-    // The pair grants one update a cycle to either bank, against a free entry
-    // of that bank's input queue; each bank then takes one update every second
-    // cycle from its queue. A tile offers to one bank at a time.
-    reg  [1:0]       credits [0:1];
-    reg              odd_grant;
+    // Each bank grants one update a cycle against a free entry of its input
+    // queue and takes one update every second cycle from it. Granting twice
+    // as fast as the bank serves keeps a refused update from holding up its
+    // tile's queue behind a bank that is only briefly busy.
     reg              phase;
+    reg  [TILES-1:0] even_grant;
+    reg  [TILES-1:0] odd_grant;
+    reg  [2:0]       even_credits;
+    reg  [2:0]       odd_credits;
     wire [1:0]       taken;
-
-    wire [TILES-1:0] eligible = (even_request & {TILES{credits[0] != 2'd0}}) |
-                                (odd_request & {TILES{credits[1] != 2'd0}});
-    wire [TILES-1:0] winner;
+    wire [TILES-1:0] even_winner;
+    wire [TILES-1:0] odd_winner;
 
     cluster_arbiter #(
         .N (TILES)
-    ) u_arbiter (
+    ) u_even_arbiter (
         .clk     (clk),
         .rst_n   (rst_n),
-        .request (eligible),
-        .advance (1'b1),
-        .grant   (winner)
+        .request (even_request),
+        .advance (even_credits != 3'd0),
+        .grant   (even_winner)
     );
 
-    wire to_odd  = |(winner & odd_request);
-    wire to_even = |(winner & even_request);
+    cluster_arbiter #(
+        .N (TILES)
+    ) u_odd_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (odd_request),
+        .advance (odd_credits != 3'd0),
+        .grant   (odd_winner)
+    );
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            phase      <= 1'b0;
-            grant      <= {TILES{1'b0}};
-            odd_grant  <= 1'b0;
-            credits[0] <= INPUT_DEPTH[1:0];
-            credits[1] <= INPUT_DEPTH[1:0];
+            phase        <= 1'b0;
+            even_grant   <= {TILES{1'b0}};
+            odd_grant    <= {TILES{1'b0}};
+            even_credits <= INPUT_DEPTH[2:0];
+            odd_credits  <= INPUT_DEPTH[2:0];
         end else begin
-            phase      <= ~phase;
-            grant      <= winner;
-            odd_grant  <= to_odd;
-            credits[0] <= credits[0] - {1'b0, to_even} + {1'b0, taken[0]};
-            credits[1] <= credits[1] - {1'b0, to_odd} + {1'b0, taken[1]};
+            phase        <= ~phase;
+            even_grant   <= even_winner;
+            odd_grant    <= odd_winner;
+            even_credits <= even_credits - {2'b0, |even_winner} + {2'b0, taken[0]};
+            odd_credits  <= odd_credits - {2'b0, |odd_winner} + {2'b0, taken[1]};
         end
     end
 
-    // Granted update, taken from the held data of its tile
-    reg  [25:0] selected;
+    // A tile offers to one bank at a time, so one grant bit a tile suffices
+    assign grant = even_grant | odd_grant;
+
+    // Granted updates, taken from the held data of their tiles
+    reg  [25:0] even_selected;
+    reg  [25:0] odd_selected;
 
     always @(*) begin
-        selected = 26'd0;
-        for (t = 0; t < TILES; t = t + 1)
-            selected = selected | (request_data[t*26 +: 26] & {26{grant[t]}});
+        even_selected = 26'd0;
+        odd_selected  = 26'd0;
+        for (t = 0; t < TILES; t = t + 1) begin
+            even_selected = even_selected | (request_data[t*26 +: 26] & {26{even_grant[t]}});
+            odd_selected  = odd_selected | (request_data[t*26 +: 26] & {26{odd_grant[t]}});
+        end
     end
 
     // ------------------------------------------------------------------------
     // Banks
     // ------------------------------------------------------------------------
 
-    wire        granted = |grant;
     wire [1:0]  word_update;
     wire [63:0] old_sum;
     wire [31:0] word_value;
     wire [31:0] new_sum;
 
     cluster_ratio_bank #(
-        .PARITY (0)
+        .PARITY (0),
+        .DEPTH  (INPUT_DEPTH)
     ) u_even (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .phase          (phase),
-        .update_valid   (granted & ~odd_grant),
-        .update_data    (selected),
+        .update_valid   (|even_grant),
+        .update_data    (even_selected),
         .update_taken   (taken[0]),
         .clear_write    (clear_write),
         .clear_address  (clear_address),
@@ -119,14 +134,15 @@ module cluster_ratio_pair #(
     );
 
     cluster_ratio_bank #(
-        .PARITY (1)
+        .PARITY (1),
+        .DEPTH  (INPUT_DEPTH)
     ) u_odd (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .phase          (phase),
-        .update_valid   (granted & odd_grant),
-        .update_data    (selected),
+        .update_valid   (|odd_grant),
+        .update_data    (odd_selected),
         .update_taken   (taken[1]),
         .clear_write    (clear_write),
         .clear_address  (clear_address),

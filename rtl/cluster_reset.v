@@ -21,8 +21,6 @@ module cluster_reset #(
 
     localparam STRETCH = 5'd16;
 
-    integer t;
-
     // ------------------------------------------------------------------------
     // Retime and stretch
     // ------------------------------------------------------------------------
@@ -66,8 +64,7 @@ module cluster_reset #(
     end
 
     always @(posedge clk) begin
-        for (t = 0; t < TILES; t = t + 1)
-            tile_reset_n[t] <= (t < NORTH_TILES) ? north_n : south_n;
+        tile_reset_n    <= {{(TILES - NORTH_TILES){south_n}}, {NORTH_TILES{north_n}}};
         image_reset_n   <= {{8{east_n}}, {8{west_n}}};
         ratio_reset_n   <= {{4{east_n}}, {4{west_n}}};
         control_reset_n <= south_n;

@@ -34,9 +34,14 @@ module cluster_stream_in (
 
     reg  [1:0]  mode;
     reg  [10:0] load_count;
+    reg         transferred;
 
+    // The beat count lags the port by a cycle, so s_axis_tvalid meets only
+    // one gate before the registers; the last beat is found from the count
+    // and the previous cycle's transfer.
+    wire at_last    = transferred ? (load_count == 11'd2046) : (load_count == 11'd2047);
     wire transfer   = s_axis_tvalid & s_axis_tready;
-    wire last_beat  = (mode == LOAD) & transfer & (load_count == 11'd2047);
+    wire last_beat  = (mode == LOAD) & transfer & at_last;
     wire valid_next = transfer | (beat_valid & ~beat_take);
 
     reg  [1:0] mode_next;
@@ -76,14 +81,16 @@ module cluster_stream_in (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            beat_valid <= 1'b0;
-            mode       <= OPEN;
-            load_count <= 11'd0;
+            beat_valid  <= 1'b0;
+            mode        <= OPEN;
+            load_count  <= 11'd0;
+            transferred <= 1'b0;
         end else begin
-            beat_valid <= valid_next;
-            mode       <= mode_next;
+            beat_valid  <= valid_next;
+            mode        <= mode_next;
+            transferred <= transfer & (mode == LOAD);
             if (mode == LOAD)
-                load_count <= load_count + {10'd0, transfer};
+                load_count <= load_count + {10'd0, transferred};
             else
                 load_count <= 11'd0;
         end

@@ -33,11 +33,11 @@ module cluster_unload (
     // Read issue
     // ------------------------------------------------------------------------
 
-    // Beat j is the word at address j >> 4 of bank j & 15. Each bank's word
-    // register holds its read until the beat is taken, so at most sixteen
-    // beats are read ahead of the output register. A read lands in the word
-    // register four cycles after it is issued, and the stage flags below
-    // follow it there.
+    // Beat j is the word at address j >> 4 of bank j & 15. A bank's word
+    // register holds its read until the bank's next read, so at most sixteen
+    // beats are read ahead of the output register. A read is in the word
+    // register three cycles after it leaves the read register, and the stage
+    // flags below follow it there.
     reg         running;
     reg  [12:0] issued;
     reg  [4:0]  ahead;
@@ -119,7 +119,14 @@ module cluster_unload (
 
     always @(posedge output_clk) begin
         m_axis_tdata <= bus;
-        m_axis_tlast <= (beat == 12'd4095);
+    end
+
+    // Last flag on the free clock with a reset, so it is never unknown
+    always @(posedge clk) begin
+        if (!rst_n)
+            m_axis_tlast <= 1'b0;
+        else if (take)
+            m_axis_tlast <= (beat == 12'd4095);
     end
 
 endmodule

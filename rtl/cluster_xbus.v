@@ -8,7 +8,8 @@ module cluster_xbus (
     output reg  [287:0] bus_out
 );
 
-    // No reset and no clock gate: the neighbour's traffic never stops here
+    // No reset and no clock gate, so that a reset of this cluster never stops
+    // the neighbour's traffic
     reg [287:0] first;
 
     always @(posedge clk) begin

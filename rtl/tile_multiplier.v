@@ -9,6 +9,14 @@ module tile_multiplier (
     output reg  [63:0] product
 );
 
+    // carry of a 3:2 counter, as a select on x ^ y
+    function [63:0] majority;
+        input [63:0] x;
+        input [63:0] y;
+        input [63:0] z;
+        majority = ((x ^ y) & z) | (~(x ^ y) & x);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Booth recoding and operand registers
     // ------------------------------------------------------------------------
@@ -77,19 +85,19 @@ module tile_multiplier (
     generate
         for (i = 0; i < 5; i = i + 1) begin : reduce1
             assign level1[2*i]   = row[3*i] ^ row[3*i+1] ^ row[3*i+2];
-            assign level1[2*i+1] = ((row[3*i] & row[3*i+1]) | (row[3*i] & row[3*i+2]) | (row[3*i+1] & row[3*i+2])) << 1;
+            assign level1[2*i+1] = majority(row[3*i], row[3*i+1], row[3*i+2]) << 1;
         end
         for (i = 0; i < 4; i = i + 1) begin : reduce2
             assign level2[2*i]   = level1[3*i] ^ level1[3*i+1] ^ level1[3*i+2];
-            assign level2[2*i+1] = ((level1[3*i] & level1[3*i+1]) | (level1[3*i] & level1[3*i+2]) | (level1[3*i+1] & level1[3*i+2])) << 1;
+            assign level2[2*i+1] = majority(level1[3*i], level1[3*i+1], level1[3*i+2]) << 1;
         end
         for (i = 0; i < 2; i = i + 1) begin : reduce3
             assign level3[2*i]   = level2[3*i] ^ level2[3*i+1] ^ level2[3*i+2];
-            assign level3[2*i+1] = ((level2[3*i] & level2[3*i+1]) | (level2[3*i] & level2[3*i+2]) | (level2[3*i+1] & level2[3*i+2])) << 1;
+            assign level3[2*i+1] = majority(level2[3*i], level2[3*i+1], level2[3*i+2]) << 1;
         end
         for (i = 0; i < 2; i = i + 1) begin : reduce4
             assign level4[2*i]   = level3[3*i] ^ level3[3*i+1] ^ level3[3*i+2];
-            assign level4[2*i+1] = ((level3[3*i] & level3[3*i+1]) | (level3[3*i] & level3[3*i+2]) | (level3[3*i+1] & level3[3*i+2])) << 1;
+            assign level4[2*i+1] = majority(level3[3*i], level3[3*i+1], level3[3*i+2]) << 1;
         end
     endgenerate
 
@@ -99,7 +107,7 @@ module tile_multiplier (
     assign level3[5]  = level2[7];
 
     wire [63:0] level5_sum   = level4[0] ^ level4[1] ^ level4[2];
-    wire [63:0] level5_carry = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+    wire [63:0] level5_carry = majority(level4[0], level4[1], level4[2]) << 1;
 
     reg  [63:0] partial_sum;
     reg  [63:0] partial_carry;
@@ -112,14 +120,34 @@ module tile_multiplier (
     end
 
     // ------------------------------------------------------------------------
-    // Last compression and carry-propagate add
+    // Last compression and low half add
     // ------------------------------------------------------------------------
 
     wire [63:0] level6_sum   = partial_sum ^ partial_carry ^ partial_rest;
-    wire [63:0] level6_carry = ((partial_sum & partial_carry) | (partial_sum & partial_rest) | (partial_carry & partial_rest)) << 1;
+    wire [63:0] level6_carry = majority(partial_sum, partial_carry, partial_rest) << 1;
+    wire [32:0] low_sum      = {1'b0, level6_sum[31:0]} + {1'b0, level6_carry[31:0]};
+
+    reg  [31:0] low_half;
+    reg         low_carry;
+    reg  [31:0] high_sum;
+    reg  [31:0] high_carry;
 
     always @(posedge clk) begin
-        product <= level6_sum + level6_carry;
+        low_half   <= low_sum[31:0];
+        low_carry  <= low_sum[32];
+        high_sum   <= level6_sum[63:32];
+        high_carry <= level6_carry[63:32];
+    end
+
+    // ------------------------------------------------------------------------
+    // High half add
+    // ------------------------------------------------------------------------
+
+    // the low carry enters as bit 0 of a 33-bit add, so the adder keeps two inputs
+    wire [32:0] high_half = {high_sum, 1'b1} + {high_carry, low_carry};
+
+    always @(posedge clk) begin
+        product <= {high_half[32:1], low_half};
     end
 
 endmodule

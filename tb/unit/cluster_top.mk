@@ -30,15 +30,13 @@ $(UNIT_TOP_DIR)/tiles_%/cluster_top_tb: $(UNIT_TOP_RTL) $(UNIT_TOP_MODELS) $(UNI
 	    || { tail -30 $(UNIT_TOP_DIR)/tiles_$*/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Runs: every test at the planned tile count, a short set at 10 and 16
+# Runs: every test at each tile count
 # ----------------------------------------------------------------------------
 
 unit-top: unit-top-build
-	$(UNIT_TOP_DIR)/tiles_12/cluster_top_tb +test=all > $(UNIT_TOP_DIR)/tiles_12.log 2>&1; \
-	    grep -E "FIGURE|SUMMARY|ERROR|BENCH" $(UNIT_TOP_DIR)/tiles_12.log | head -40
-	grep -q "^BENCH PASS" $(UNIT_TOP_DIR)/tiles_12.log
-	for n in 10 16; do \
-	    $(UNIT_TOP_DIR)/tiles_$$n/cluster_top_tb +test=barrier > $(UNIT_TOP_DIR)/tiles_$$n.log 2>&1; \
-	    grep -E "SUMMARY|ERROR|BENCH" $(UNIT_TOP_DIR)/tiles_$$n.log | head -20; \
+	for n in $(UNIT_TOP_TILES); do \
+	    $(UNIT_TOP_DIR)/tiles_$$n/cluster_top_tb +test=all > $(UNIT_TOP_DIR)/tiles_$$n.log 2>&1; \
+	    echo "TILES=$$n"; \
+	    grep -E "FIGURE|SUMMARY|ERROR|BENCH" $(UNIT_TOP_DIR)/tiles_$$n.log | head -40; \
 	    grep -q "^BENCH PASS" $(UNIT_TOP_DIR)/tiles_$$n.log || exit 1; \
 	done

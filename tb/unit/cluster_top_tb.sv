@@ -106,7 +106,6 @@ module cluster_top_tb;
     logic [127:0]  expected_beats [$];
     int            input_gap_percent = 0;
     int            ready_percent = 100;
-    longint        transfers = 0;
     int            unload_beat = 0;
     longint        unloads_done = 0;
     bit            unload_open = 0;
@@ -185,7 +184,6 @@ module cluster_top_tb;
             else if (s_axis_tuser && s_axis_tdata[3:0] == OP_UNLOAD)
                 unload_open = 1;
             void'(input_queue.pop_front());
-            transfers = transfers + 1;
         end
     end
 
@@ -193,14 +191,13 @@ module cluster_top_tb;
     // Crossing bus and scan
     // ========================================================================
 
-    reg [287:0] xbus_history [0:2];
+    reg [287:0] xbus_history [0:1];
 
     always @(negedge clk) begin
         if (cycle > 4 && xbus_out !== xbus_history[1])
             fail("xbus_out is not xbus_in delayed by two cycles");
         if (scan_out[SCAN_CHAINS-1 -: 16] !== 16'd0)
             fail("top scan chain outputs are not tied low");
-        xbus_history[2] = xbus_history[1];
         xbus_history[1] = xbus_history[0];
         xbus_history[0] = {9{$urandom}};
         xbus_in <= xbus_history[0];
@@ -215,11 +212,16 @@ module cluster_top_tb;
     int tile_updates [0:TILES-1];
     int tile_returns [0:TILES-1];
     int tile_configs [0:TILES-1];
+    int tile_read_stalls [0:TILES-1];
+    int tile_update_stalls [0:TILES-1];
+    int tile_return_waits [0:TILES-1];
+    int tile_idle [0:TILES-1];
     logic [47:0] tile_origin [0:TILES-1];
     logic [15:0] tile_kscale [0:TILES-1];
     int   read_count [0:TILES-1];
     int   update_count [0:TILES-1];
     bit   image_busy [0:15];
+    int   forwards = 0;
     bit   ratio_busy [0:15];
 
     genvar gt;
@@ -233,6 +235,10 @@ module cluster_top_tb;
                 tile_updates[gt]  = dut.gen_tile[gt].u_tile.updates_total;
                 tile_returns[gt]  = dut.gen_tile[gt].u_tile.returns_total;
                 tile_configs[gt]  = dut.gen_tile[gt].u_tile.config_writes;
+                tile_read_stalls[gt]   = dut.gen_tile[gt].u_tile.read_stalls;
+                tile_update_stalls[gt] = dut.gen_tile[gt].u_tile.update_stalls;
+                tile_return_waits[gt]  = dut.gen_tile[gt].u_tile.return_waits;
+                tile_idle[gt]          = dut.gen_tile[gt].u_tile.idle_cycles;
                 tile_origin[gt]   = dut.gen_tile[gt].u_tile.origin;
                 tile_kscale[gt]   = dut.gen_tile[gt].u_tile.kscale;
                 read_count[gt]    = dut.gen_tile[gt].u_ingress.u_read_queue.count;
@@ -244,6 +250,13 @@ module cluster_top_tb;
             always @(posedge clk) begin
                 ratio_busy[2*gb]     = dut.gen_ratio[gb].u_ratio_pair.u_even.sram_enable;
                 ratio_busy[2*gb + 1] = dut.gen_ratio[gb].u_ratio_pair.u_odd.sram_enable;
+            end
+
+            always @(posedge clk) begin
+                if (dut.gen_ratio[gb].u_ratio_pair.u_even.forward)
+                    forwards = forwards + 1;
+                if (dut.gen_ratio[gb].u_ratio_pair.u_odd.forward)
+                    forwards = forwards + 1;
             end
         end
 
@@ -367,7 +380,8 @@ module cluster_top_tb;
         int waited;
         begin
             waited = 0;
-            while (input_queue.size() != 0 || expected_beats.size() != 0 ||
+            while (input_queue.size() != 0 || expected_beats.size() != 0 || dut.beat_valid ||
+                   dut.u_control.state != 3'd0 ||
                    !(dut.u_dispatch.credits_home && dut.u_dispatch.tiles_idle && dut.u_outstanding.idle)) begin
                 @(negedge clk);
                 waited = waited + 1;
@@ -478,6 +492,7 @@ module cluster_top_tb;
     // lane and of different lanes of one word, taken by forwarding
     task automatic test_forwarding();
         logic [31:0] seed;
+        int          forwards0;
         begin
             input_gap_percent = 0;
             ready_percent     = 90;
@@ -489,8 +504,12 @@ module cluster_top_tb;
                 for (int t = 0; t < TILES; t++)
                     send_job(seed + t, 8'd10, 8'd120, UNIT_SAME_WORD, 4'd15, 1'b1);
             end
+            forwards0 = forwards;
             send_unload();
             wait_idle("forwarding", 400000);
+            $display("FIGURE forwarded_updates %0d", forwards - forwards0);
+            if (forwards == forwards0)
+                fail("forwarding case did not forward");
         end
     endtask
 
@@ -575,6 +594,20 @@ module cluster_top_tb;
             random_jobs(30, 40, 40);
             send_unload();
             wait_idle("after reset", 400000);
+
+            // A reset of several cycles abandons a LOAD half way
+            send_load(16'($urandom));
+            repeat (1000) @(negedge clk);
+            apply_reset(7);
+            if (tready_rise > 24)
+                fail($sformatf("s_axis_tready rose %0d cycles after reset, beyond 24", tready_rise));
+            quiet_check = 1;
+            repeat (20) @(negedge clk);
+            quiet_check = 0;
+            test_setup(16'($urandom));
+            random_jobs(30, 40, 40);
+            send_unload();
+            wait_idle("after reset in a LOAD", 400000);
         end
     endtask
 
@@ -613,11 +646,16 @@ module cluster_top_tb;
         int updates0;
         int reads;
         int updates;
+        int stalls0 [0:3];
         begin
             input_gap_percent = 0;
             ready_percent     = 100;
             reads0   = sum_of(tile_reads);
             updates0 = sum_of(tile_updates);
+            stalls0[0] = sum_of(tile_read_stalls);
+            stalls0[1] = sum_of(tile_update_stalls);
+            stalls0[2] = sum_of(tile_return_waits);
+            stalls0[3] = sum_of(tile_idle);
             start    = cycle;
             for (int n = 0; n < events; n++)
                 send_job($urandom, 8'($urandom_range(60, 44)), 8'($urandom_range(60, 44)), UNIT_RANDOM, 4'd15, 1'b0, walk);
@@ -628,6 +666,21 @@ module cluster_top_tb;
             $display("FIGURE %s_cycles_per_event %0.2f events %0d cycles %0d reads_per_cycle %0.2f updates_per_cycle %0.2f",
                      walk ? "walk" : "random", real'(stop - start) / real'(events), events, stop - start,
                      real'(reads) / real'(stop - start), real'(updates) / real'(stop - start));
+            $display("FIGURE %s_tile_cycles read_stall %0d update_stall %0d return_wait %0d idle %0d",
+                     walk ? "walk" : "random", sum_of(tile_read_stalls) - stalls0[0], sum_of(tile_update_stalls) - stalls0[1],
+                     sum_of(tile_return_waits) - stalls0[2], sum_of(tile_idle) - stalls0[3]);
+        end
+    endtask
+
+    // One tile alone: its request rate along a walk
+    task automatic test_single(input bit walk);
+        longint start;
+        begin
+            input_gap_percent = 0;
+            start = cycle;
+            send_job($urandom, 8'd200, 8'd200, UNIT_RANDOM, 4'd15, 1'b0, walk);
+            wait_idle("single", 100000);
+            $display("FIGURE single_tile_%s requests 400 cycles %0d", walk ? "walk" : "random", cycle - start - 8);
         end
     endtask
 
@@ -659,6 +712,10 @@ module cluster_top_tb;
             test_barrier();
         if (test_name == "all" || test_name == "reset")
             test_backpressure_and_reset(1);
+        if (test_name == "single") begin
+            test_single(1'b1);
+            test_single(1'b0);
+        end
         if (test_name == "all" || test_name == "workload") begin
             test_workload(20 * TILES, 1'b1);
             test_workload(20 * TILES, 1'b0);

@@ -3,8 +3,7 @@
 # ============================================================================
 
 UNIT_SETUP_DIR   := build/unit_setup
-UNIT_SETUP_ROM   ?= rtl/tile_seed_rom.v
-UNIT_SETUP_RTL   := rtl/tile_setup.v rtl/tile_multiplier.v $(UNIT_SETUP_ROM)
+UNIT_SETUP_RTL   := rtl/tile_setup.v rtl/tile_multiplier.v rtl/tile_seed_rom.v
 UNIT_SETUP_BENCH := tb/unit/tile_setup_tb.sv
 UNIT_SETUP_SEED  ?= 7
 

@@ -112,6 +112,17 @@ module tile_setup_tb;
     int    job_count;
     string folder;
 
+    int    cover_parallel;
+    int    cover_equal;
+    int    cover_empty;
+    int    cover_negative;
+    int    cover_extreme;
+    int    cover_sum_zero;
+    int    cover_sum_one;
+    int    cover_sum_top;
+    int    cover_weight;
+    int    cover_skip;
+
     initial begin
         logic [47:0] origin;
         logic [15:0] kscale;
@@ -151,6 +162,46 @@ module tile_setup_tb;
         end
         if (number != event_count) begin
             $display("BENCH FAIL stream holds %0d events, expected %0d", number, event_count);
+            $fatal(1);
+        end
+
+        // edge cases present in the vectors
+        for (int line = 0; line < event_count; line++) begin
+            int zeros;
+
+            zeros = 0;
+            for (int axis = 0; axis < 3; axis++) begin
+                if (event_beat[line][16*axis +: 16] == event_beat[line][16*axis+48 +: 16]) begin
+                    zeros++;
+                end
+                if ($signed(event_beat[line][16*axis+48 +: 16]) < $signed(event_beat[line][16*axis +: 16])) begin
+                    cover_negative++;
+                end
+            end
+            cover_parallel += (zeros == 1 || zeros == 2) ? 1 : 0;
+            cover_equal    += (zeros == 3) ? 1 : 0;
+            cover_empty    += expected[line][289] ? 1 : 0;
+            for (int field = 0; field < 6; field++) begin
+                if (event_beat[line][16*field +: 16] == 16'h8000 || event_beat[line][16*field +: 16] == 16'h7FFF) begin
+                    cover_extreme++;
+                    break;
+                end
+            end
+        end
+        for (int job = 0; job < job_count; job++) begin
+            cover_sum_zero += (jobs[job][39:0] == 40'd0) ? 1 : 0;
+            cover_sum_one  += (jobs[job][39:0] == 40'd1) ? 1 : 0;
+            cover_sum_top  += (jobs[job][39]) ? 1 : 0;
+            cover_weight   += (jobs[job][55:40] == 16'd0) ? 1 : 0;
+            cover_skip     += jobs[job][56] ? 1 : 0;
+        end
+        $display("cases: %0d axis-parallel, %0d equal endpoints, %0d empty, %0d negative axes, %0d extreme",
+                 cover_parallel, cover_equal, cover_empty, cover_negative, cover_extreme);
+        $display("ratio cases: %0d F = 0, %0d F = 1, %0d F >= 2^39, %0d ew = 0, %0d skipped",
+                 cover_sum_zero, cover_sum_one, cover_sum_top, cover_weight, cover_skip);
+        if (cover_parallel == 0 || cover_equal == 0 || cover_empty == 0 || cover_negative == 0 || cover_extreme == 0
+            || cover_sum_zero == 0 || cover_sum_one == 0 || cover_sum_top == 0 || cover_weight == 0) begin
+            $display("BENCH FAIL vectors miss an edge case");
             $fatal(1);
         end
     end
@@ -285,6 +336,14 @@ module tile_setup_tb;
 
     wire [38:0] ratio_result = {ratio_skip, ratio_value, ratio_shift};
     wire        setup_running = (dut.step != 6'd0);
+    int         ratio_in_burst;
+
+    // ratio issues that fall into the free slots of a Newton burst
+    always @(posedge clk) begin
+        if (dut.ratio_issue && dut.step > 6'd3 && dut.step < 6'd18) begin
+            ratio_in_burst <= ratio_in_burst + 1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -342,7 +401,9 @@ module tile_setup_tb;
 
     logic [31:0] check_a;
     logic [31:0] check_b;
-    logic [63:0] check_expected [0:3];
+    localparam int LATENCY = 4;
+
+    logic [63:0] check_expected [0:LATENCY];
     wire  [63:0] check_product;
     int          check_count;
 
@@ -371,12 +432,15 @@ module tile_setup_tb;
         check_a           <= a;
         check_b           <= b;
         check_expected[0] <= {32'd0, a} * {32'd0, b};
-        check_expected[1] <= check_expected[0];
-        check_expected[2] <= check_expected[1];
-        check_expected[3] <= check_expected[2];
-        check_count       <= check_count + 1;
-        if (check_count > 4 && check_product !== check_expected[3]) begin
-            $display("BENCH FAIL multiplier product %h expected %h", check_product, check_expected[3]);
+        for (int stage = 1; stage <= LATENCY; stage++) begin
+            check_expected[stage] <= check_expected[stage-1];
+        end
+        check_count <= check_count + 1;
+
+        // operands driven at edge n enter at edge n + 1, so their product is
+        // sampled at edge n + 1 + LATENCY
+        if (check_count > LATENCY + 1 && check_product !== check_expected[LATENCY]) begin
+            $display("BENCH FAIL multiplier product %h expected %h", check_product, check_expected[LATENCY]);
             errors++;
         end
     end
@@ -444,10 +508,11 @@ module tile_setup_tb;
             $display("FIGURE ratio_latency_min %0d", ratio_latency_min);
             $display("FIGURE ratio_latency_max %0d", ratio_latency_max);
             $display("FIGURE ratio_latency_max_during_setup %0d", ratio_busy_max);
-            if (errors == 0 && reset_done) begin
+            $display("ratio issues inside Newton bursts %0d", ratio_in_burst);
+            if (errors == 0 && reset_done && ratio_in_burst > 0) begin
                 $display("BENCH PASS");
             end else begin
-                $display("BENCH FAIL %0d errors, reset tested %0d", errors, reset_done);
+                $display("BENCH FAIL %0d errors, reset tested %0d, burst sharing %0d", errors, reset_done, ratio_in_burst);
             end
             $finish;
         end

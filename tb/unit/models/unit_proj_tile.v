@@ -91,6 +91,10 @@ module proj_tile (
     integer     updates_total;
     integer     returns_total;
     integer     config_writes;
+    integer     read_stalls;
+    integer     update_stalls;
+    integer     return_waits;
+    integer     idle_cycles;
     reg [47:0]  origin;
     reg [15:0]  kscale;
 
@@ -100,6 +104,10 @@ module proj_tile (
         updates_total = 0;
         returns_total = 0;
         config_writes = 0;
+        read_stalls   = 0;
+        update_stalls = 0;
+        return_waits  = 0;
+        idle_cycles   = 0;
     end
 
     wire [7:0] job_reads   = job[39:32];
@@ -228,6 +236,16 @@ module proj_tile (
                     error_count = error_count + 1;
                 end
             end
+
+            // Where the cycles go, for the bench's throughput figures
+            if (!active)
+                idle_cycles = idle_cycles + 1;
+            else if (reads_left && read_credits == 4'd0 && !can_update)
+                read_stalls = read_stalls + 1;
+            else if (updates_left && !reads_left && update_credits == 4'd0)
+                update_stalls = update_stalls + 1;
+            else if (!reads_left && !updates_left)
+                return_waits = return_waits + 1;
 
             // Job end: every request sent and every read returned
             if (active && !reads_left && !updates_left && outstanding == 9'd0 && !issue_read)

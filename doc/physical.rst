@@ -1,0 +1,118 @@
+.. ===========================================================================
+.. physical.rst : floorplan, budgets and flow of both levels
+.. ===========================================================================
+
+==============================================
+Siddon Projector Cluster: Physical Design
+==============================================
+
+1 Design
+========
+
+The cluster is built in two levels on ASAP7. The projector tile
+``proj_tile`` is hardened once and placed twelve times as a macro in the top
+``proj_cluster``, which also holds 32 SRAM macros. Both levels run one
+clock, ``clk``, at 937.5 ps. Setup is judged at SS and hold at SS and FF,
+with 5% derates early and late on cells and nets, and 10% on the SRAMs,
+whose only timing view is typical.
+
+The flow is OpenROAD-flow-scripts driven by the project's Makefile. Each
+stage saves its database under ``build/flow/LEVEL/VARIANT`` and reruns only
+when the content of its inputs changes.
+
+2 Timing Budgets between the Levels
+===================================
+
+Every tile port is registered inside the tile and again at the top, so each
+path between the levels runs from a register on one side to a register on
+the other. The cycle is split 60% outside the tile and 40% inside it. The
+tile is therefore constrained with an input and output delay of
+0.6 x 937.5 ps = 562.5 ps on every port, measured from the mean clock
+arrival at the tile's registers. Inside the tile, a port register must
+then meet its setup within the following time.
+
+=========================================== ============
+Item                                        Time (ps)
+=========================================== ============
+Period                                      937.5
+Outside the tile (60%)                      562.5
+Setup uncertainty                           30.0
+Left for the tile's input wire and setup    345.0
+=========================================== ============
+
+The top owns the other 562.5 ps. It launches from its own register, drives
+the wire across the channel or bank band and lands on the tile's pin, and
+it must leave the tile's 375 ps untouched. The tile's timing view gives the
+top its pin arcs, so the top's own timing checks that share.
+
+In shift mode the tile's scan ports join the top's ports through wire
+alone. The top gives its ports 3 ns in shift mode, and the tile keeps the
+same split of the 10 ns shift period, 6 ns outside the tile.
+
+The top's own ports follow the locked limits: 420 ps on the streams, reset
+and scan ports and 470 ps on the crossing bus, both from the mean clock
+arrival at the top's registers.
+
+3 Floorplan
+===========
+
+3.1 Tile
+--------
+
+The tile's core is sized from the area of its scan netlist at 58%
+utilization, long edge west to east. Its pins lie by edge as follows.
+
+========== ====== ===========================================================
+Edge       Layer  Ports
+========== ====== ===========================================================
+north      M5     ``cfg_*``, ``evt_valid``, ``evt_data``, ``evt_credit``,
+                  ``tile_busy``
+south      M5     ``req_*`` in the west half; ``clk``, ``rst_n``, ``scan_en``
+                  at the middle; ``req_credit``, ``ret_*`` in the east half
+west       M4     ``scan_in``, one at the middle of each chain's band
+east       M4     ``scan_out``, one at the middle of each chain's band
+========== ====== ===========================================================
+
+The clock, reset and scan enable sit at the middle of the crossbar edge,
+which faces the bank band in both tile rows, where the top's clock and
+reset trunks run. The power grid has M1 and M2 rails and M5 straps on a
+4.32 um pitch, which are the tile's supply pins.
+
+3.2 Top
+-------
+
+The top is laid out in five bands from north to south. The die follows
+from the tile's size, with 10 um channels between tiles and 5 um side
+margins that hold the outer tiles' scan pins.
+
+=============== ============ ==================================================
+Band            Height (um)  Content
+=============== ============ ==================================================
+north strip     12.15        crossing-bus stages at one and two thirds of the
+                             width, event delivery to the north row
+north tile row  tile         tiles 0 to 5 in R0
+bank band       170.1        crossbar strips north and south, 16 bank columns
+south tile row  tile         tiles 6 to 11 in MX
+south strip     14.04        stream ports, dispatcher, clock and reset entry
+=============== ============ ==================================================
+
+Each bank column has the width of the die divided by 16. Its ratio SRAM
+sits at the column's east end on the south, its image SRAM above it, and
+the pins of both, on their west edges, face the column's own logic. A
+4 um strip west of each SRAM is held to 75% density for hold buffers.
+Channels and side margins in the tile rows carry no cells.
+
+The grid has M1 and M2 rails, M5 straps in the cell areas and over the
+SRAMs, and an M8 and M9 mesh joined to M5 by via stacks, with no straps on
+M6 or M7. M9 straps lie under the bumps, VDD at x = 30 + 50 i and VSS 25 um
+east of it, and M8 straps follow the same pattern north.
+
+4 Scan
+======
+
+Flip-flops are mapped to DFFHQN and swapped for SDFH by
+``flow/scan_swap.tcl`` before the floorplan. After global placement
+``flow/scan_stitch.tcl`` stitches chains by location: the tile's six chains
+each run west to east through one horizontal band, and the top's sixteen
+chains each run north and back through one vertical stripe. SDFH has only
+QN, so every chain inverts at each flop.
