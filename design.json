@@ -59,7 +59,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/siddon.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": ["fakeram_256x64", "fakeram_256x128", "proj_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/proj_cluster/config.mk",

@@ -94,8 +94,8 @@ module cluster_offer_queue #(
     // The grant arrives late, over the trunk: everything else is prepared
     // from registers, and the grant only selects between two candidates.
     wire                   stored      = (count != 0);
-    wire [TARGETS-1:0]     head_offer  = {{(TARGETS - 1){1'b0}}, stored} << head_target;
-    wire [TARGETS-1:0]     held_offer  = {{(TARGETS - 1){1'b0}}, held_valid} << held_target;
+    wire [TARGETS-1:0]     head_offer  = stored ? ({{(TARGETS - 1){1'b0}}, 1'b1} << head_target) : {TARGETS{1'b0}};
+    wire [TARGETS-1:0]     held_offer  = held_valid ? ({{(TARGETS - 1){1'b0}}, 1'b1} << held_target) : {TARGETS{1'b0}};
     wire                   retry       = held_valid & ~granted;
     wire                   take_head   = ~retry & stored;
     wire [WIDTH-1:0]       next_data   = retry ? offer_data : head_data;

@@ -119,6 +119,7 @@ module tile_setup (
 
     wire [63:0]  product;
     wire [31:0]  seed;
+    reg          op_active;
 
     // ------------------------------------------------------------------------
     // Handshakes
@@ -153,7 +154,6 @@ module tile_setup (
     reg        op_normalize;
     reg  [1:0] op_normalize_axis;
     reg  [2:0] op_length;
-    reg        op_active;
     reg        ratio_hold;
     reg        ratio_issue;
     reg        ratio_first;

@@ -1,0 +1,70 @@
+# ============================================================================
+# proj_tile.toml : sign-off configuration of the projector tile
+# ============================================================================
+
+include = "signoff/proj_tile.limits.toml"
+design  = "designs/proj_tile.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/proj_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/proj_tile.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros of the surrounding RTL
+# ----------------------------------------------------------------------------
+
+# The tile is tested where it stands, so the cluster's SRAMs are in its bench
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every tile port is registered on both sides, and the top's side takes 60%
+# of the period in both modes.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5625]
+output_ns = [0.0, 0.5625]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chains stitched on the placed database"
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/proj_tile/results/asap7/proj_tile/base/1_2_yosys.v"
+odb   = "build/flow/proj_tile/results/asap7/proj_tile/base/6_final.odb"
+gds   = "build/flow/proj_tile/results/asap7/proj_tile/base/6_final.gds"
