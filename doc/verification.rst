@@ -242,7 +242,7 @@ Signals                     Checked after edge Known after edge Result
 =========================== ================== ================ ======
 ``s_axis_tready``           6                  1                ok
 ``m_axis_tvalid``           6                  1                ok
-``m_axis_tlast``            6                  never            FAIL
+``m_axis_tlast``            6                  5                ok
 ``scan_out``                6                  1                ok
 tile boundary controls      51                 6                ok
 bank controls               51                 8                ok
@@ -257,11 +257,12 @@ is held, since the bank gate is open in reset. The same results were
 obtained with a one-cycle ``rst_n`` pulse from power-up
 (``--reset-cycles 1``), with ``s_axis_tready`` high after edge 22.
 
-The run ends in ``XCHECK FAIL: 1 output faults``, and the script exits with
-1.
+The run ends in ``XCHECK PASS`` and the script exits with 0. These results
+were measured on commit ``cc45f27``, after the two faults of section 4.4
+were fixed.
 
-4.4 Fault: ``m_axis_tlast`` Unknown After Reset
------------------------------------------------
+4.4 Faults Found and Fixed
+--------------------------
 
 ``m_axis_tlast`` is loaded only through the output clock gate of the unload
 engine, whose enable is the beat take, and has no reset. After power-up it
@@ -270,11 +271,16 @@ failing case, the cluster is reset from power-up for 30 cycles, or for one,
 and ``m_axis_tlast`` is still X at edge 320, after 200 idle cycles and a
 LOAD header with 16 data beats, while ``m_axis_tvalid`` is 0.
 
-A copy of the design in ``build/verif/fixed_rtl`` moves ``m_axis_tlast`` out
-of the gated block to ``clk``, cleared by the unload engine's reset and
-loaded when a beat is taken. With that copy the check passes, with
-``m_axis_tlast`` known after edge 5, for 30 cycles and for one cycle of
+The fix moves ``m_axis_tlast`` out of the gated block to ``clk``, cleared
+by the unload engine's reset and loaded when a beat is taken. With it,
+``m_axis_tlast`` is known after edge 5, for 30 cycles and for one cycle of
 reset.
+
+The second fault was in the request offer queues. An empty queue shifted
+its valid bit by the target of an entry that had never been written, which
+is 0 in gates but unknown in four-state simulation, and made every bank's
+clock-gate enable unknown from edge 53. The offer is now formed only when
+the queue holds an entry.
 
 4.5 Sensitivity of the Check
 ----------------------------
@@ -307,7 +313,8 @@ and no figure for them is recorded here.
 6 Run Identification
 ====================
 
-The figures of sections 2 to 4 were measured on commit ``e3f4019``,
+The figures of sections 2 and 3, and the faults of section 4.4, were
+measured on commit ``e3f4019``,
 exported with ``git archive`` into ``build/verif/head`` with the two scripts,
 their make fragment, the four-state testbench and its clock gate model added.
 The exported sources had no uncommitted changes. The checkout itself had
