@@ -407,6 +407,29 @@ def case_edges():
     case.set_kernel(0)
     case.scanner_events(8)
 
+    # the largest per-event scale, from full-range lines and the narrowest
+    # kernel, with the kernel centred inside the subset
+    case.set_origin(0, 0, 0)
+    case.set_kernel(0xFFFF)
+    centre = (500, 530, 260)
+    for start, end in [
+        ((COORD_MIN, COORD_MIN, COORD_MIN), (COORD_MAX, COORD_MAX, COORD_MAX)),
+        ((COORD_MAX, COORD_MIN, COORD_MIN), (COORD_MIN, COORD_MAX, COORD_MAX)),
+        ((COORD_MIN, 400, COORD_MIN), (COORD_MAX, 600, COORD_MAX)),
+    ]:
+        case.event(event_from(start, end, tof_at(start, end, centre), case.rng.randrange(1, 65536)))
+
+    # the kernel centre at the first endpoint and a line that ends inside the
+    # subset, so the last boundary is a full line away from the centre
+    case.set_origin(-10, 5, 3)
+    case.set_kernel(40)
+    for start, end in [
+        ((-2500, 300, 100), (600, 500, 300)),
+        ((1900, 1800, 700), (400, 350, 200)),
+        ((500, -3000, 250), (520, 800, 260)),
+    ]:
+        case.event(local_line(case.origin, start, end, case.rng.randrange(1, 65536), tof=-32768))
+
     # every tile on the same banks
     contention_events(case)
     case.unload()
