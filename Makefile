@@ -1,0 +1,177 @@
+# ============================================================================
+# Makefile : project build, flow stages and checks
+# ============================================================================
+
+-include model/model.mk
+-include model/murphi/murphi.mk
+-include tb/bench.mk
+-include $(wildcard tb/unit/*.mk)
+-include scripts/scripts.mk
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+VARIANT   ?= base
+
+export FLOW_HOME VARIANT
+export PROJECT_ROOT := $(CURDIR)
+
+# Every flow step runs on 8 threads, and one flow job runs at a time
+NUM_CORES := 8
+.NOTPARALLEL:
+
+# DFFHQx4 has Q but no scan twin, so it is barred and synthesis maps to the
+# QN flops that flow/scan_swap.tcl replaces. The platform sets DONT_USE_CELLS
+# after the design's config, so the list is given on make's command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_BUILD := build/flow
+
+# ----------------------------------------------------------------------------
+# Sources by level
+# ----------------------------------------------------------------------------
+
+TILE_RTL := rtl/proj_tile.v $(filter-out rtl/proj_tile.v,$(sort $(wildcard rtl/tile_*.v))) rtl/clock_gate.v
+TOP_RTL  := rtl/proj_cluster.v $(sort $(wildcard rtl/cluster_*.v)) rtl/sram_image.v rtl/sram_ratio.v $(TILE_RTL)
+
+TILE_CONFIG := flow/common.mk flow/proj_tile/config.mk
+TOP_CONFIG  := flow/common.mk flow/proj_cluster/config.mk
+
+# ----------------------------------------------------------------------------
+# Flow invocation
+# ----------------------------------------------------------------------------
+
+# $(call work,LEVEL): ORFS work folder of a level and variant
+work    = $(FLOW_BUILD)/$(1)/$(VARIANT)
+results = $(call work,$(1))/results/asap7/$(1)/base
+reports = $(call work,$(1))/reports/asap7/$(1)/base
+stamp   = $(call work,$(1))/stamps/$(2)
+
+# $(call orfs,LEVEL,TARGETS): ORFS targets of one level
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+           WORK_HOME=$(CURDIR)/$(call work,$(1)) \
+           NUM_CORES=$(NUM_CORES) \
+           "DONT_USE_CELLS=$(DONT_USE)" \
+           $(2)
+
+# $(call stage,LEVEL,STAGE,OUTPUT,COMMAND,INPUTS): run a stage when its inputs' content changed
+stage = FLOW_SETTINGS='$(VARIANT) $(NUM_CORES) $(DONT_USE)' \
+        flow/stage.sh $(call stamp,$(1),$(2)) $(3) '$(4)' -- $(5)
+
+OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-abstract tile-check tile-images
+.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-check top-images
+.PHONY: flow-tile flow-top cells clean-flow
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+tile-synth:
+	@$(call stage,proj_tile,synth,$(call results,proj_tile)/1_synth.odb,\
+	    $(call orfs,proj_tile,do-yosys-canonicalize do-yosys do-1_synth),\
+	    $(TILE_RTL) $(TILE_CONFIG) flow/proj_tile/flow.sdc constraints/proj_tile.func.sdc)
+
+tile-floorplan: tile-synth
+	@$(call stage,proj_tile,floorplan,$(call results,proj_tile)/2_floorplan.odb,\
+	    $(call orfs,proj_tile,do-floorplan),\
+	    $(call stamp,proj_tile,synth) $(TILE_CONFIG) flow/scan_swap.tcl \
+	    flow/proj_tile/floorplan.tcl flow/proj_tile/pdn.tcl)
+
+tile-gplace: tile-floorplan
+	@$(call stage,proj_tile,gplace,$(call results,proj_tile)/3_3_place_gp.odb,\
+	    $(call orfs,proj_tile,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp) && \
+	    for mode in func shift; do \
+	        LEVEL=proj_tile MODE=$$mode DATABASE=$(call results,proj_tile)/3_3_place_gp.odb $(OPENROAD) flow/check_flow.tcl || exit 1; \
+	    done,\
+	    $(call stamp,proj_tile,floorplan) $(TILE_CONFIG) flow/post_global_place.tcl flow/scan_stitch.tcl \
+	    flow/check_flow.tcl flow/proj_tile/setup.tcl \
+	    constraints/proj_tile.func.sdc constraints/proj_tile.shift.sdc)
+
+tile-place: tile-gplace
+	@$(call stage,proj_tile,place,$(call results,proj_tile)/3_place.odb,\
+	    $(call orfs,proj_tile,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc),\
+	    $(call stamp,proj_tile,gplace) $(TILE_CONFIG))
+
+tile-report: tile-place
+	@$(call stage,proj_tile,report,$(call reports,proj_tile)/placed_timing.rpt,\
+	    LEVEL=proj_tile DATABASE=$(call results,proj_tile)/3_place.odb REPORTS=$(call reports,proj_tile) $(OPENROAD) flow/report_timing.tcl,\
+	    $(call stamp,proj_tile,place) flow/report_timing.tcl flow/proj_tile/setup.tcl constraints/proj_tile.func.sdc)
+
+tile-abstract: tile-place
+	@$(call stage,proj_tile,abstract,$(call results,proj_tile)/proj_tile.lef,\
+	    for corner in slow typical fast; do \
+	        CORNER=$$corner DATABASE=$(call results,proj_tile)/3_place.odb VIEWS=$(call results,proj_tile) $(OPENROAD) flow/abstract.tcl || exit 1; \
+	    done,\
+	    $(call stamp,proj_tile,place) flow/abstract.tcl flow/proj_tile/setup.tcl constraints/proj_tile.func.sdc)
+
+tile-check: tile-place
+	LEVEL=proj_tile DATABASE=$(call results,proj_tile)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+tile-images: tile-place
+	flow/image.sh proj_tile $(call results,proj_tile)/3_place.odb runs/proj_tile_placed.png
+
+flow-tile: tile-report tile-abstract tile-check
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# Yosys alone gives the top's cell count before the tile's views exist. The
+# macros are placed by the floorplan script, so ORFS's macro placer is skipped.
+top-yosys:
+	@$(call stage,proj_cluster,yosys,$(call results,proj_cluster)/1_2_yosys.v,\
+	    $(call orfs,proj_cluster,do-yosys-canonicalize do-yosys),\
+	    $(TOP_RTL) $(TOP_CONFIG) flow/proj_cluster/flow.sdc constraints/proj_cluster.func.sdc)
+
+top-synth: top-yosys tile-abstract
+	@$(call stage,proj_cluster,synth,$(call results,proj_cluster)/1_synth.odb,\
+	    $(call orfs,proj_cluster,do-1_synth),\
+	    $(call stamp,proj_cluster,yosys) $(call stamp,proj_tile,abstract) $(TOP_CONFIG))
+
+top-floorplan: top-synth
+	@$(call stage,proj_cluster,floorplan,$(call results,proj_cluster)/2_floorplan.odb,\
+	    $(call orfs,proj_cluster,do-2_1_floorplan) && \
+	    cp $(call results,proj_cluster)/2_1_floorplan.odb $(call results,proj_cluster)/2_2_floorplan_macro.odb && \
+	    $(call orfs,proj_cluster,do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc),\
+	    $(call stamp,proj_cluster,synth) $(TOP_CONFIG) flow/scan_swap.tcl \
+	    flow/proj_cluster/floorplan.tcl flow/proj_cluster/tapcell.tcl flow/proj_cluster/pdn.tcl)
+
+top-gplace: top-floorplan
+	@$(call stage,proj_cluster,gplace,$(call results,proj_cluster)/3_3_place_gp.odb,\
+	    $(call orfs,proj_cluster,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp) && \
+	    for mode in func shift; do \
+	        LEVEL=proj_cluster MODE=$$mode DATABASE=$(call results,proj_cluster)/3_3_place_gp.odb $(OPENROAD) flow/check_flow.tcl || exit 1; \
+	    done,\
+	    $(call stamp,proj_cluster,floorplan) $(TOP_CONFIG) flow/proj_cluster/place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+	    flow/check_flow.tcl flow/proj_cluster/setup.tcl \
+	    constraints/proj_cluster.func.sdc constraints/proj_cluster.shift.sdc)
+
+top-place: top-gplace
+	@$(call stage,proj_cluster,place,$(call results,proj_cluster)/3_place.odb,\
+	    $(call orfs,proj_cluster,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc),\
+	    $(call stamp,proj_cluster,gplace) $(TOP_CONFIG))
+
+top-report: top-place
+	@$(call stage,proj_cluster,report,$(call reports,proj_cluster)/placed_timing.rpt,\
+	    LEVEL=proj_cluster DATABASE=$(call results,proj_cluster)/3_place.odb REPORTS=$(call reports,proj_cluster) $(OPENROAD) flow/report_timing.tcl,\
+	    $(call stamp,proj_cluster,place) flow/report_timing.tcl flow/proj_cluster/setup.tcl constraints/proj_cluster.func.sdc)
+
+top-check: top-place
+	LEVEL=proj_cluster DATABASE=$(call results,proj_cluster)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+top-images: top-place
+	flow/image.sh proj_cluster $(call results,proj_cluster)/3_place.odb runs/proj_cluster_placed.png
+
+flow-top: top-report top-check
+
+# ----------------------------------------------------------------------------
+# Cell counts
+# ----------------------------------------------------------------------------
+
+cells: tile-synth top-yosys
+	@grep -H "Chip area\|cells$$" $(call reports,proj_tile)/synth_stat.txt $(call reports,proj_cluster)/synth_stat.txt
+
+clean-flow:
+	rm -rf $(call work,proj_tile) $(call work,proj_cluster)

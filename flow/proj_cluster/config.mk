@@ -1,0 +1,65 @@
+# ============================================================================
+# config.mk : ORFS settings of the cluster top
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = proj_cluster
+export DESIGN_NICKNAME = proj_cluster
+export LEVEL_DIR       = $(PROJECT_ROOT)/flow/proj_cluster
+export TILE_VIEWS      = $(PROJECT_ROOT)/build/flow/proj_tile/$(VARIANT)/results/asap7/proj_tile/base
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The tile's RTL is read for its ports only and kept as a black box
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/proj_cluster.v \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/cluster_*.v)) \
+                       $(PROJECT_ROOT)/rtl/sram_image.v \
+                       $(PROJECT_ROOT)/rtl/sram_ratio.v \
+                       $(PROJECT_ROOT)/rtl/clock_gate.v \
+                       $(PROJECT_ROOT)/rtl/proj_tile.v \
+                       $(filter-out %/proj_tile.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/tile_*.v)))
+export SDC_FILE          = $(LEVEL_DIR)/flow.sdc
+export SYNTH_BLACKBOXES  = proj_tile
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(TILE_VIEWS)/proj_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Yosys keeps the tile a black box from its RTL, so the tile's timing view
+# joins only the later steps
+ifeq ($(filter do-yosys do-yosys-canonicalize,$(MAKECMDGOALS)),)
+export ADDITIONAL_LIBS += $(TILE_VIEWS)/proj_tile_slow.lib
+endif
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA  = 0 0 580 350
+export CORE_AREA = 0 0 580 350
+
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export FOOTPRINT_TCL     = $(LEVEL_DIR)/floorplan.tcl
+export TAPCELL_TCL       = $(LEVEL_DIR)/tapcell.tcl
+export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+
+# Repair buffers on wires that cross a tile row land over a tile, up to 43 um
+# from the nearest row (DPL-0036 at the stock 500 sites and 100 rows)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}

@@ -1,0 +1,215 @@
+# ============================================================================
+# floorplan.tcl : cluster bands, tiles, bank columns, keep-outs and pins
+# ============================================================================
+
+# The die follows from the tiles found in the netlist and the band heights
+# below, so the config's DIE_AREA only starts the floorplan. Macros are found
+# by master and hierarchy name, tiles by index and SRAMs by bank number. A
+# ratio pair holds banks 2p (even) and 2p + 1 (odd), which land in adjacent
+# columns.
+
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+# ----------------------------------------------------------------------------
+# Macros by query
+# ----------------------------------------------------------------------------
+
+set tiles {}
+set rams  {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    if {$master eq "proj_tile" && [regexp {gen_tile\\?\[(\d+)\\?\]} $name -> index]} {
+        dict set tiles $index $inst
+    } elseif {$master eq "fakeram_256x64" && [regexp {gen_bank\\?\[(\d+)\\?\]\.u_image_bank} $name -> bank]} {
+        dict set rams image $bank $inst
+    } elseif {$master eq "fakeram_256x128" && [regexp {gen_bank\\?\[(\d+)\\?\]\.u_ratio_bank} $name -> bank]} {
+        dict set rams ratio $bank $inst
+    } elseif {$master eq "fakeram_256x128" && [regexp {gen_ratio\\?\[(\d+)\\?\]\.u_ratio_pair\.u_(even|odd)} $name -> pair parity]} {
+        dict set rams ratio [expr {2 * $pair + ($parity eq "odd")}] $inst
+    }
+}
+
+set tile_count [dict size $tiles]
+if {$tile_count == 0 || ![dict exists $rams image] || ![dict exists $rams ratio] ||
+    [dict size [dict get $rams image]] != 16 || [dict size [dict get $rams ratio]] != 16} {
+    utl::error FLW 930 "expected tiles and 16 image and 16 ratio SRAMs, found $tile_count tiles"
+}
+set tile_master [[dict get $tiles 0] getMaster]
+set tile_width  [expr {[$tile_master getWidth] / double($scale)}]
+set tile_height [expr {[$tile_master getHeight] / double($scale)}]
+set per_row     [expr {($tile_count + 1) / 2}]
+
+# Snap a length in um up to a multiple of a step
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline and bands
+# ----------------------------------------------------------------------------
+
+# Bands from south to north. The side margins hold the outer tiles' scan
+# pins and carry no cells, like the channels between tiles.
+set channel      10.0
+set side         5.0
+set south_strip  14.04
+set bank_band    170.1
+set north_strip  12.15
+
+set die_width  [snap_up [expr {$per_row * $tile_width + ($per_row - 1) * $channel + 2 * $side}] $site_width]
+set die_height [snap_up [expr {$south_strip + 2 * $tile_height + $bank_band + $north_strip}] $row_height]
+
+set south_row  $south_strip
+set band_south [snap_up [expr {$south_row + $tile_height}] $row_height]
+set band_north [expr {$band_south + $bank_band}]
+set north_row  $band_north
+set north_edge [expr {$north_row + $tile_height}]
+
+# The core stops one rail pair short of the north and south edges, where
+# pdngen drops the rails' vias (PDN-0195) and leaves the edge rows' taps open
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0.54 $die_width [expr {$die_height - 0.54}]] -site asap7sc7p5t
+source $::env(MAKE_TRACKS)
+utl::info FLW 931 [format "cluster die %.3f x %.3f um, %d tiles of %.3f x %.3f um" \
+    $die_width $die_height $tile_count $tile_width $tile_height]
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+# North row in R0 and south row in MX, so that both crossbar edges face the
+# bank band. Tile t sits in column t modulo the row length, west to east.
+set tile_x {}
+dict for {index inst} $tiles {
+    set column [expr {$index % $per_row}]
+    set x [expr {$side + $column * ($tile_width + $channel)}]
+    if {$index < $per_row} {
+        place_macro -macro_name [$inst getName] -location [list $x $north_row] -orientation R0
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $south_row] -orientation MX
+    }
+    dict set tile_x $column $x
+}
+
+# place_macro puts each tile on the M5 track grid, so the rows' edges are
+# read back from the placed tiles
+set north_box  [[dict get $tiles 0] getBBox]
+set south_box  [[dict get $tiles $per_row] getBBox]
+set north_row  [expr {[$north_box yMin] / double($scale)}]
+set north_edge [expr {[$north_box yMax] / double($scale)}]
+set south_row  [expr {[$south_box yMin] / double($scale)}]
+set south_edge [expr {[$south_box yMax] / double($scale)}]
+
+# Channels and side margins in both tile rows
+foreach {low high} [list $south_row $south_edge $north_row $north_edge] {
+    create_blockage -region [list 0 $low $side $high]
+    create_blockage -region [list [expr {$die_width - $side}] $low $die_width $high]
+    for {set column 1} {$column < $per_row} {incr column} {
+        set east [dict get $tile_x $column]
+        create_blockage -region [list [expr {$east - $channel}] $low $east $high]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Bank columns
+# ----------------------------------------------------------------------------
+
+# Sixteen columns of equal width across the band. Each column's SRAMs sit at
+# its east end with their pins, on the west edge, facing the column's own
+# logic. The ratio SRAM is on the south, the image SRAM above it, and the
+# crossbar strips take the rest of the band's height.
+set column_width [expr {$die_width / 16.0}]
+set ratio_height [expr {[[[dict get $rams ratio 0] getMaster] getHeight] / double($scale)}]
+set image_height [expr {[[[dict get $rams image 0] getMaster] getHeight] / double($scale)}]
+set ram_width    [expr {[[[dict get $rams ratio 0] getMaster] getWidth] / double($scale)}]
+set ram_gap      4.05
+set strip        [snap_up [expr {($bank_band - $ratio_height - $ram_gap - $image_height) / 2}] $row_height]
+set ratio_y      [expr {$band_south + $strip}]
+set image_y      [snap_up [expr {$ratio_y + $ratio_height + $ram_gap}] $row_height]
+
+# A quarter of the area west of each SRAM stays free for hold buffers
+set buffer_room 4.0
+for {set bank 0} {$bank < 16} {incr bank} {
+    set x [snap_up [expr {($bank + 1) * $column_width - $ram_width - 2.0}] $site_width]
+    place_macro -macro_name [[dict get $rams ratio $bank] getName] -location [list $x $ratio_y] -orientation R0
+    place_macro -macro_name [[dict get $rams image $bank] getName] -location [list $x $image_y] -orientation R0
+    create_blockage -region [list [expr {$x - $buffer_room}] $ratio_y $x [expr {$image_y + $image_height}]] -max_density 75
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins go at the given x or y, in order, at least $pitch um apart
+proc place_at {edge layer pitch placements} {
+    set previous -1e9
+    foreach entry [lsort -real -index 1 $placements] {
+        lassign $entry pin along
+        set along [expr {max($along, $previous + $pitch)}]
+        set previous $along
+        switch $edge {
+            south { set location [list $along 0] }
+            west  { set location [list 0 $along] }
+            east  { set location [list $::die_width $along] }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.064 0.064} -force_to_die_boundary
+    }
+}
+
+# Pins of a bus spread evenly from $from to $to
+proc spread {pattern from to} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_name $port]
+    }
+    if {![llength $names]} {
+        utl::error FLW 933 "no port matches $pattern"
+    }
+    set names [lsort -dictionary $names]
+    set step [expr {($to - $from) / double([llength $names])}]
+    set placements {}
+    set index 0
+    foreach name $names {
+        lappend placements [list $name [expr {$from + ($index + 0.5) * $step}]]
+        incr index
+    }
+    return $placements
+}
+set ::die_width $die_width
+
+# Crossing bus on M6 beside the north tile row, in on the west, out on the east
+place_at west M6 0.128 [spread xbus_in* $north_row $north_edge]
+place_at east M6 0.128 [spread xbus_out* $north_row $north_edge]
+
+# Streams on the south edge on M5, the input west of the middle and the
+# output east of it, with clock, reset and scan enable at the middle
+set middle [expr {$die_width / 2.0}]
+place_at south M5 0.192 [concat \
+    [spread {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready} [expr {0.15 * $die_width}] [expr {$middle - 4.0}]] \
+    [spread {clk rst_n scan_en} [expr {$middle - 1.5}] [expr {$middle + 1.5}]] \
+    [spread {m_axis_tdata* m_axis_tlast m_axis_tvalid m_axis_tready} [expr {$middle + 4.0}] [expr {0.85 * $die_width}]]]
+
+# Scan on M7. Tile chains enter in the channel west of their tile and leave in
+# the channel east of it. The top's chains spread evenly across the edge.
+set tile_chains [expr {[llength [get_ports scan_in*]] - 16}]
+set chains_per_tile [expr {$tile_chains / $tile_count}]
+set placements {}
+dict for {index inst} $tiles {
+    set x [dict get $tile_x [expr {$index % $per_row}]]
+    for {set chain 0} {$chain < $chains_per_tile} {incr chain} {
+        set bit [expr {$index * $chains_per_tile + $chain}]
+        lappend placements [list "scan_in\[$bit\]"  [expr {$x - $side / 2}]]
+        lappend placements [list "scan_out\[$bit\]" [expr {$x + $tile_width + $side / 2}]]
+    }
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set bit [expr {$tile_chains + $chain}]
+    set x [expr {($chain + 0.5) * $die_width / 16.0}]
+    lappend placements [list "scan_in\[$bit\]"  $x]
+    lappend placements [list "scan_out\[$bit\]" [expr {$x + 0.5}]]
+}
+place_at south M7 0.256 $placements

@@ -1,0 +1,44 @@
+# ============================================================================
+# place.tcl : cluster crossing-bus stages, then scan chains and supplies
+# ============================================================================
+
+# Stage 1 goes at a third of the width and stage 2 at two thirds, both in the
+# north strip above the north tiles, so that the bus stays off the bank band.
+# Each stage is laid out by bit in rows of 48, and the detailed placer makes
+# them legal. Fences for the two stages made the global placer diverge
+# (GPL-0304), so the stages are moved after it instead.
+
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set top   [expr {[$die yMax] / double($scale)}]
+set width [expr {[$die dx] / double($scale)}]
+
+set north_edge 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "proj_tile"} {
+        set north_edge [expr {max($north_edge, [[$inst getBBox] yMax] / double($scale))}]
+    }
+}
+
+foreach {pattern centre} [list {u_xbus.first*} [expr {$width / 3.0}] {u_xbus.bus_out*} [expr {2.0 * $width / 3.0}]] {
+    set stage {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            regexp {\[(\d+)\\?\]} [$inst getName] -> bit
+            lappend stage [list $bit $inst]
+        }
+    }
+    if {[llength $stage] != 288} {
+        utl::error FLW 940 "crossing bus stage $pattern has [llength $stage] registers, not 288"
+    }
+    foreach entry [lsort -integer -index 0 $stage] {
+        lassign $entry bit inst
+        set x [expr {$centre - 30.0 + ($bit % 48) * 1.25}]
+        set y [expr {$north_edge + 2.5 + ($bit / 48) * 1.35}]
+        $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+source $::env(PROJECT_ROOT)/flow/post_global_place.tcl

@@ -1,0 +1,40 @@
+# ============================================================================
+# config.mk : ORFS settings of the projector tile
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = proj_tile
+export DESIGN_NICKNAME = proj_tile
+export LEVEL_DIR       = $(PROJECT_ROOT)/flow/proj_tile
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/proj_tile.v \
+                       $(filter-out %/proj_tile.v,$(sort $(wildcard $(PROJECT_ROOT)/rtl/tile_*.v))) \
+                       $(PROJECT_ROOT)/rtl/clock_gate.v
+export SDC_FILE      = $(LEVEL_DIR)/flow.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core sized from the scan netlist's area, long edge west to east
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 0.905
+export CORE_MARGIN       = 0.54
+
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export FOOTPRINT_TCL     = $(LEVEL_DIR)/floorplan.tcl
+export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.66
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/post_global_place.tcl
+export SCAN_CHAINS            = 6

@@ -1,0 +1,9 @@
+# ============================================================================
+# flow.sdc : tile constraints as the flow reads them
+# ============================================================================
+
+source [file join $::env(PROJECT_ROOT) constraints/proj_tile.func.sdc]
+
+# Scan enable left free, so the flow times the shift paths at the functional
+# period and repairs their hold
+unset_case_analysis [get_ports scan_en]

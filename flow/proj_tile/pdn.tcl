@@ -1,0 +1,20 @@
+# ============================================================================
+# pdn.tcl : tile power grid, M1 and M2 rails with M5 straps
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M5 straps are the tile's supply pins, which the top's M8 mesh reaches
+# by via stacks. A 4.32 um pitch takes 7% of M5.
+define_pdn_grid -name tile -voltage_domains CORE -pins M5
+
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
