@@ -28,9 +28,9 @@ The following parameters are fixed at elaboration.
 ============================ ======== ==========================================
 Parameter                    Default  Meaning
 ============================ ======== ==========================================
-``TILES``                    12       projector tiles, 10 to 16
+``TILES``                    10       projector tiles, 10 to 16
 ``TILE_SCAN_CHAINS``         6        scan chains inside one tile
-``TOP_SCAN_CHAINS``          16       scan chains of the top's own registers
+``TOP_SCAN_CHAINS``          18       scan chains of the top's own registers
 ============================ ======== ==========================================
 
 The scan port width is ``SCAN_CHAINS = TILES * TILE_SCAN_CHAINS +

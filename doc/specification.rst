@@ -13,13 +13,19 @@ The cluster back-projects time-of-flight (TOF) list-mode PET events through
 a 32 x 32 x 16-voxel image subset held in on-chip SRAM. It is built on
 ASAP7 and runs at 1.0667 GHz (937.5 ps), the LPDDR5X controller clock.
 Events arrive on a 128-bit AXI4-Stream, one event a beat. The top
-dispatches each event to one of ``TILES`` projector tiles (12). A tile
+dispatches each event to one of ``TILES`` projector tiles (10). A tile
 traces the line through the subset twice. The forward pass reads image
 voxels and sums them, each weighted by its TOF kernel weight, into the
 forward sum. The back pass adds the event's ratio, weighted per voxel, into
 the ratio SRAMs. The host unloads the ratio image over a second 128-bit
 stream. Ports, packets and registers are specified in the interface
 specification. This document gives the structure and the arithmetic.
+
+``TILES`` is 10. The first synthesis counted 32,209 cells a tile and
+55,393 at the top with 10 tiles, so every accepted count lies above the
+planned 305,000 cells, and 10 tiles (377,483 cells) come nearest. The
+workload meets the throughput target at that count (10.79 cycles per
+event).
 
 The throughput figure ``cycles_per_event`` is the number of cycles from the
 first accepted event beat to the first ``m_axis_tvalid`` of the final
@@ -39,7 +45,7 @@ The following names are used by every script and limit.
 Item               Name
 ================== ==================================================
 top level          ``proj_cluster``
-hardened partition ``proj_tile``, instances ``u_tile_0`` to ``u_tile_11``
+hardened partition ``proj_tile``, instances ``u_tile_0`` to ``u_tile_9``
 clock              ``clk``
 reset              ``rst_n``, active low, synchronous
 functional mode    ``func``: ``clk`` at 937.5 ps, ``scan_en`` = 0
@@ -419,10 +425,10 @@ out in five bands from north to south as in the following table.
 Band             Height       Content
 ================ ============ ==========================================================
 north strip      about 12 um  event delivery to the north tiles, crossing-bus stages
-north tile row   one tile     six tiles in R0, crossbar edge facing south, 10 um channels
+north tile row   one tile     TILES / 2 tiles in R0, crossbar edge facing south, 10 um channels
 bank band        about 170 um crossbar strips along its north and south edges, 16 bank
                               columns between them
-south tile row   one tile     six tiles in MX, crossbar edge facing north, 10 um channels
+south tile row   one tile     TILES / 2 tiles in MX, crossbar edge facing north, 10 um channels
 south strip      about 14 um  stream ports, configuration, dispatcher, event delivery to
                               the south tiles, clock and reset entry
 ================ ============ ==========================================================
@@ -440,9 +446,9 @@ M4 and M6.
 6.2 Tile
 --------
 
-The tile is a rectangle of about 84 x 76 um at 58% utilization, long edge
+The tile is a rectangle of about 95 x 86 um at 58% utilization, long edge
 from west to east. Its crossbar ports lie on the south edge and its event
-ports on the north edge in R0. Six tiles and five 10 um channels span the
+ports on the north edge in R0. A row of tiles and its 10 um channels span the
 bank band. The tile routes on M1 to M5.
 
 7 Clock, Reset, Scan and Clock Gating
@@ -452,7 +458,7 @@ bank band. The tile routes on M1 to M5.
 ---------
 
 ``clk`` enters at the middle of the south edge. The top's tree reaches the
-twelve tile clock pins, the 32 SRAM clock pins and the top's registers. The
+tile clock pins, the 32 SRAM clock pins and the top's registers. The
 tile's own insertion delay is taken from its timing view, so that tile and
 top registers are balanced. The SRAM clock pins hang on the register tree,
 each 30 to 60 ps earlier than its bank registers. Bank registers launch the

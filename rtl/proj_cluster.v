@@ -3,7 +3,7 @@
 // ============================================================================
 
 module proj_cluster #(
-    parameter TILES = 12
+    parameter TILES = 10
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -32,7 +32,7 @@ module proj_cluster #(
 );
 
     localparam TILE_SCAN_CHAINS = 6;
-    localparam TOP_SCAN_CHAINS  = 16;
+    localparam TOP_SCAN_CHAINS  = 18;
     localparam SCAN_CHAINS      = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
     localparam NORTH_TILES      = (TILES + 1) / 2;
 

@@ -46,7 +46,7 @@ for tiles in $counts; do
 
     # Bench copy with the tile count and a matching scan width
     bench=$folder/proj_cluster_tb.sv
-    sed -e "s/^\(    localparam integer TILES *= *\)12;/\1$tiles;/" \
+    sed -e "s/^\(    localparam integer TILES *= *\)[0-9]*;/\1$tiles;/" \
         -e 's/^\(    proj_cluster\) dut (/\1 #(.TILES(TILES)) dut (/' \
         $out/src/tb/proj_cluster_tb.sv > $bench
     if [ "$(grep -c "localparam integer TILES *= *$tiles;" $bench)" != 1 ] ||

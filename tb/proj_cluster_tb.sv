@@ -9,8 +9,8 @@ module proj_cluster_tb;
     // ========================================================================
 
     // Scan width of the cluster's default TILES, since the bench overrides no parameter
-    localparam integer TILES          = 12;
-    localparam integer SCAN_CHAINS    = TILES * 6 + 16;
+    localparam integer TILES          = 10;
+    localparam integer SCAN_CHAINS    = TILES * 6 + 18;
 
     localparam integer MAX_BEATS      = 32768;
     localparam integer MAX_EXPECT     = 32768;

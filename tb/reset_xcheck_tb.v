@@ -10,8 +10,8 @@ module reset_xcheck_tb;
     // Constants
     // ========================================================================
 
-    localparam integer TILES        = 12;
-    localparam integer SCAN_CHAINS  = TILES * 6 + 16;
+    localparam integer TILES        = 10;
+    localparam integer SCAN_CHAINS  = TILES * 6 + 18;
     localparam integer LEAVES       = TILES + 16 + 8 + 1 + TILES;
 
     localparam integer IDLE_CYCLES  = 200;
