@@ -18,12 +18,15 @@ file mkdir $reports
 set report [open $reports/placed_timing.rpt w]
 
 # Register group of a pin: the register's name without bit index or cell
-# suffix, or the port's bus name
+# suffix, generate indices shown as [*], or the port's bus name
 proc register_group {pin} {
     set name [get_full_name $pin]
-    regsub {/[^/]+$} $name {} name
-    regsub {\\?\[.*$} $name {} name
+    if {![$pin is_top_level_port]} {
+        regsub {/[^/]+$} $name {} name
+    }
     regsub {\$.*$} $name {} name
+    regsub {\\?\[[0-9]+\\?\]$} $name {} name
+    regsub -all {\\?\[[0-9]+\\?\]} $name {[*]} name
     return $name
 }
 
@@ -41,15 +44,27 @@ proc logic_depth {path_end} {
     return $depth
 }
 
-# Weight pipeline stage or unit of a register group
+# Manhattan distance in um between the cells of two pins, or 0 at a port
+proc span {from to} {
+    if {[$from is_top_level_port] || [$to is_top_level_port]} {
+        return 0.0
+    }
+    set a [sta::sta_to_db_inst [$from instance]]
+    set b [sta::sta_to_db_inst [$to instance]]
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Weight pipeline stage, or else the unit, of a register group
 proc stage_of {group} {
     if {[regexp {tof_s[0-9]+} $group stage]} {
         return $stage
     }
-    if {[regexp {^(u_[^./]+)} $group -> unit]} {
+    if {[regexp {^(.*)\.[^.]+$} $group -> unit]} {
         return $unit
     }
-    return "port"
+    return "top"
 }
 
 # ----------------------------------------------------------------------------
@@ -79,17 +94,41 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
     set to   [register_group [$path_end pin]]
     if {[dict exists $seen "$from $to"]} continue
     dict set seen "$from $to" 1
-    lappend rows [list [sta::time_sta_ui [$path_end slack]] [logic_depth $path_end] $from $to [stage_of $to]]
+    set start [[[$path_end path] start_path] pin]
+    lappend rows [list [sta::time_sta_ui [$path_end slack]] [logic_depth $path_end] $from $to [stage_of $to] [span $start [$path_end pin]]]
     if {[llength $rows] == 10} break
 }
 
-puts $report [format "%-4s %9s %6s  %-10s  %-44s  %s" rank "slack ps" depth stage start end]
+puts $report [format "%-4s %9s %6s %8s  %-24s  %-50s  %s" rank "slack ps" depth "span um" stage start end]
 set rank 0
 foreach row $rows {
-    lassign $row slack depth from to stage
-    puts $report [format "%-4d %9.1f %6d  %-10s  %-44s  %s" [incr rank] $slack $depth $stage $from $to]
+    lassign $row slack depth from to stage distance
+    puts $report [format "%-4d %9.1f %6d %8.1f  %-24s  %-50s  %s" [incr rank] $slack $depth $distance $stage $from $to]
 }
 puts $report ""
+
+# ----------------------------------------------------------------------------
+# Weight pipeline stages
+# ----------------------------------------------------------------------------
+
+# Worst slack at the registers of each tof_sN stage, which the stages'
+# balance is judged by
+set stages {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    if {![regexp {tof_s([0-9]+)} [get_full_name [$path_end pin]] -> stage]} continue
+    if {![dict exists $stages $stage]} {
+        dict set stages $stage [sta::time_sta_ui [$path_end slack]]
+    }
+}
+if {[dict size $stages]} {
+    puts $report [format "%-8s %9s" stage "slack ps"]
+    foreach stage [lsort -integer [dict keys $stages]] {
+        puts $report [format "tof_s%-3d %9.1f" $stage [dict get $stages $stage]]
+    }
+    set slacks [dict values $stages]
+    puts $report [format "spread   %9.1f" [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]]
+    puts $report ""
+}
 close $report
 
 # Worst path in full

@@ -47,7 +47,7 @@ if {$level eq "proj_tile"} {
 } else {
     set utilisation {20 65}
     set aspect      {1.4 1.8}
-    set chain_ports 16
+    set chain_ports {}
     set edges {
         west  {xbus_in*}
         east  {xbus_out*}
@@ -203,14 +203,14 @@ puts "macros      [llength $macros] checked, $tile_count tiles"
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Loads of a net, followed through buffers and inverters
+# Loads of a net, followed through buffers
 proc sinks {net} {
     set found {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|HB)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[sinks [$output getNet]]
@@ -254,7 +254,8 @@ foreach bterm [$block getBTerms] {
                 if {[$sink getName] eq "scan_out\[$index\]"} {
                     set end done
                 }
-            } elseif {[[$sink getMTerm] getName] eq "SI" || [[[$sink getInst] getMaster] isBlock]} {
+            } elseif {[[$sink getMTerm] getName] eq "SI" ||
+                      ([[[$sink getInst] getMaster] isBlock] && [string match scan_in* [[$sink getMTerm] getName]])} {
                 lappend scan_inputs $sink
             }
         }
@@ -289,6 +290,22 @@ foreach bterm [$block getBTerms] {
     }
     if {$length >= 0} {
         incr chains
+    }
+}
+# The top's own chains are the scan ports left over from the tiles' chains
+if {$chain_ports eq ""} {
+    set chain_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[string match {scan_in\[*} [$bterm getName]]} {
+            incr chain_ports
+        }
+    }
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+                incr chain_ports -1
+            }
+        }
     }
 }
 if {$chains != $chain_ports} {

@@ -131,13 +131,17 @@ set strip        [snap_up [expr {($bank_band - $ratio_height - $ram_gap - $image
 set ratio_y      [expr {$band_south + $strip}]
 set image_y      [snap_up [expr {$ratio_y + $ratio_height + $ram_gap}] $row_height]
 
-# A quarter of the area west of each SRAM stays free for hold buffers
+# A 4 um strip west of each SRAM's halo stays free for hold buffers on its
+# inputs. It is a hard blockage, since the detailed placer treats a partial
+# one as closed and then finds the rows' end caps out of their rows
+# (DPL-0033), and hold repair must delete it first. It ends just short of
+# the end cap at the halo.
 set buffer_room 4.0
 for {set bank 0} {$bank < 16} {incr bank} {
     set x [snap_up [expr {($bank + 1) * $column_width - $ram_width - 2.0}] $site_width]
     place_macro -macro_name [[dict get $rams ratio $bank] getName] -location [list $x $ratio_y] -orientation R0
     place_macro -macro_name [[dict get $rams image $bank] getName] -location [list $x $image_y] -orientation R0
-    create_blockage -region [list [expr {$x - $buffer_room}] $ratio_y $x [expr {$image_y + $image_height}]] -max_density 75
+    create_blockage -region [list [expr {$x - 2.2 - $buffer_room}] $ratio_y [expr {$x - 2.2}] [expr {$image_y + $image_height}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -195,8 +199,14 @@ place_at south M5 0.192 [concat \
 
 # Scan on M7. Tile chains enter in the channel west of their tile and leave in
 # the channel east of it. The top's chains spread evenly across the edge.
-set tile_chains [expr {[llength [get_ports scan_in*]] - 16}]
-set chains_per_tile [expr {$tile_chains / $tile_count}]
+set chains_per_tile 0
+foreach mterm [$tile_master getMTerms] {
+    if {[string match scan_in* [$mterm getName]]} {
+        incr chains_per_tile
+    }
+}
+set tile_chains [expr {$tile_count * $chains_per_tile}]
+set top_chains  [expr {[llength [get_ports scan_in*]] - $tile_chains}]
 set placements {}
 dict for {index inst} $tiles {
     set x [dict get $tile_x [expr {$index % $per_row}]]
@@ -206,9 +216,9 @@ dict for {index inst} $tiles {
         lappend placements [list "scan_out\[$bit\]" [expr {$x + $tile_width + $side / 2}]]
     }
 }
-for {set chain 0} {$chain < 16} {incr chain} {
+for {set chain 0} {$chain < $top_chains} {incr chain} {
     set bit [expr {$tile_chains + $chain}]
-    set x [expr {($chain + 0.5) * $die_width / 16.0}]
+    set x [expr {($chain + 0.5) * $die_width / $top_chains}]
     lappend placements [list "scan_in\[$bit\]"  $x]
     lappend placements [list "scan_out\[$bit\]" [expr {$x + 0.5}]]
 }

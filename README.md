@@ -8,14 +8,15 @@ subset held in 16 image SRAMs, form the event's ratio, and trace it back
 into 16 ratio SRAMs; the host unloads the ratio image on a second stream.
 The top level is `proj_cluster`.
 
-![placed projector tile](runs/proj_tile_placed.png)
+![placed cluster top with ten tiles and 32 SRAMs](runs/proj_cluster_placed.png)
 
 ## Status
 
 This is the trial netlist (figures from commit 769a767 unless a row says
 otherwise). The RTL of both levels is complete at full size and passes its
-bench, the protocol models and the mutant check. The tile is placed on its
-designed floorplan with placed setup slack met at SS. Nothing is routed, no
+bench, the protocol models and the mutant check. Both levels are placed on their
+designed floorplans; the tile meets setup at SS there and the top misses by
+780.7 ps, on ratio-pair and unload paths spread over the bank band. Nothing is routed, no
 clock tree is built, and the design is **not signed off**. `TILES` is 10,
 the count nearest 305,000 cells among those that meet the throughput target
 (`runs/synthesis_counts.rst`).
@@ -35,7 +36,7 @@ that gave each figure.
 | Top cells (first synthesis) | 51,000 bar without buffers (1.5 x 34,000) | 55,393 with buffers at TILES = 10; 56,413 without buffers at TILES = 12 | `make top-yosys` (open) |
 | Tile placed setup at SS, OCV 5%, 30 ps | within about 5% of 937.5 ps | +49.4 ps WNS | `make tile-report` |
 | Tile utilization | 58% | 58% (95 x 86 um) | `make tile-place` |
-| Top placed setup at SS | within about 5% of 937.5 ps | placed at TILES = 12; not yet reported | `make top-report` (open) |
+| Top placed setup at SS | within about 5% of 937.5 ps | -780.7 ps WNS, 66% utilization (open) | `make top-report` (`runs/placement_trial.rst`) |
 | Clock tree, routing, GDS, sign-off | SIGNOFF PASS | not run | open |
 
 Open items stand in `signoff/pending`. Mutants are judged at the top only,
