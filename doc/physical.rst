@@ -10,7 +10,7 @@ Siddon Projector Cluster: Physical Design
 ========
 
 The cluster is built in two levels on ASAP7. The projector tile
-``proj_tile`` is hardened once and placed twelve times as a macro in the top
+``proj_tile`` is hardened once and placed ``TILES`` times as a macro in the top
 ``proj_cluster``, which also holds 32 SRAM macros. Both levels run one
 clock, ``clk``, at 937.5 ps. Setup is judged at SS and hold at SS and FF,
 with 5% derates early and late on cells and nets, and 10% on the SRAMs,
@@ -90,16 +90,17 @@ Band            Height (um)  Content
 =============== ============ ==================================================
 north strip     12.15        crossing-bus stages at one and two thirds of the
                              width, event delivery to the north row
-north tile row  tile         tiles 0 to 5 in R0
+north tile row  tile         first half of the tiles by index, in R0
 bank band       170.1        crossbar strips north and south, 16 bank columns
-south tile row  tile         tiles 6 to 11 in MX
+south tile row  tile         second half of the tiles, in MX
 south strip     14.04        stream ports, dispatcher, clock and reset entry
 =============== ============ ==================================================
 
 Each bank column has the width of the die divided by 16. Its ratio SRAM
 sits at the column's east end on the south, its image SRAM above it, and
 the pins of both, on their west edges, face the column's own logic. A
-4 um strip west of each SRAM is held to 75% density for hold buffers.
+4 um strip west of each SRAM's halo is kept free of cells for hold buffers
+on its inputs, and hold repair must release it.
 Channels and side margins in the tile rows carry no cells.
 
 The grid has M1 and M2 rails, M5 straps in the cell areas and over the
@@ -113,6 +114,6 @@ east of it, and M8 straps follow the same pattern north.
 Flip-flops are mapped to DFFHQN and swapped for SDFH by
 ``flow/scan_swap.tcl`` before the floorplan. After global placement
 ``flow/scan_stitch.tcl`` stitches chains by location: the tile's six chains
-each run west to east through one horizontal band, and the top's sixteen
-chains each run north and back through one vertical stripe. SDFH has only
+each run west to east through one horizontal band, and the top's own chains
+each run north and back through one vertical stripe. SDFH has only
 QN, so every chain inverts at each flop.

@@ -27,8 +27,8 @@ module proj_cluster #(
 
     // Scan
     input  wire                 scan_en,
-    input  wire [TILES*6+15:0]  scan_in,
-    output wire [TILES*6+15:0]  scan_out
+    input  wire [TILES*6+17:0]  scan_in,
+    output wire [TILES*6+17:0]  scan_out
 );
 
     localparam TILE_SCAN_CHAINS = 6;

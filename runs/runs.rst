@@ -17,6 +17,6 @@ Level         Stage reached Sources     WNS ps TNS ps     Hold Overflow DRC Area
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 proj_tile     synthesis     rtl f5f8958 n/a    n/a        n/a  n/a      n/a 4,288         ``synthesis_counts.rst``
 top, 12 tiles synthesis     rtl f5f8958 n/a    n/a        n/a  n/a      n/a 42,515        ``synthesis_counts.rst``
-proj_tile     placement     769a767     +49.4  0.0        n/a  n/a      n/a 4,587 (58%)   ``placement_trial.rst``
-top, 10 tiles placement     see record  -780.7 -480,665.8 n/a  n/a      n/a 127,684 (66%) ``placement_trial.rst``
+proj_tile     placement     rtl 89f052f +49.4  0.0        n/a  n/a      n/a 4,587 (58%)   ``tile_placement.rst``
+top, 10 tiles placement     rtl 89f052f -780.7 -480,665.8 n/a  n/a      n/a 127,684 (66%) ``top_placement.rst`` 
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

@@ -45,7 +45,7 @@ if {$level eq "proj_tile"} {
     set pin_layers   {north M5 south M5 west M4 east M4}
     set supply       {M1 M2 M5}
 } else {
-    set utilisation {20 65}
+    set utilisation {10 65}
     set aspect      {1.4 1.8}
     set chain_ports {}
     set edges {

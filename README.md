@@ -12,8 +12,9 @@ The top level is `proj_cluster`.
 
 ## Status
 
-This is the trial netlist (figures from commit 769a767 unless a row says
-otherwise). The RTL of both levels is complete at full size and passes its
+This is the trial netlist. Bench and check figures come from commit 769a767
+or later, and placement figures from the RTL that the run records in `runs/`
+identify by hash (`runs/runs.rst` is the table of runs). The RTL of both levels is complete at full size and passes its
 bench, the protocol models and the mutant check. Both levels are placed on their
 designed floorplans; the tile meets setup at SS there and the top misses by
 780.7 ps, on ratio-pair and unload paths spread over the bank band. Nothing is routed, no
@@ -36,7 +37,7 @@ that gave each figure.
 | Top cells (first synthesis) | 51,000 bar without buffers (1.5 x 34,000) | 55,393 with buffers at TILES = 10; 56,413 without buffers at TILES = 12 | `make top-yosys` (open) |
 | Tile placed setup at SS, OCV 5%, 30 ps | within about 5% of 937.5 ps | +49.4 ps WNS | `make tile-report` |
 | Tile utilization | 58% | 58% (95 x 86 um) | `make tile-place` |
-| Top placed setup at SS | within about 5% of 937.5 ps | -780.7 ps WNS, 66% utilization (open) | `make top-report` (`runs/placement_trial.rst`) |
+| Top placed setup at SS | within about 5% of 937.5 ps | -780.7 ps WNS, 66% utilization (open) | `make top-report` (`runs/top_placement.rst`) |
 | Clock tree, routing, GDS, sign-off | SIGNOFF PASS | not run | open |
 
 Open items stand in `signoff/pending`. Mutants are judged at the top only,
