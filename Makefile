@@ -61,7 +61,7 @@ stage = FLOW_SETTINGS='$(VARIANT) $(NUM_CORES) $(DONT_USE)' \
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-abstract tile-check tile-images
-.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-check top-images
+.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-repair top-check top-images
 .PHONY: flow-tile flow-top cells clean-flow
 
 # ----------------------------------------------------------------------------
@@ -156,6 +156,15 @@ top-place: top-gplace
 top-report: top-place
 	@$(call stage,proj_cluster,report,$(call reports,proj_cluster)/placed_timing.rpt,\
 	    LEVEL=proj_cluster DATABASE=$(call results,proj_cluster)/3_place.odb REPORTS=$(call reports,proj_cluster) $(OPENROAD) flow/report_timing.tcl,\
+	    $(call stamp,proj_cluster,place) flow/report_timing.tcl flow/proj_cluster/setup.tcl constraints/proj_cluster.func.sdc)
+
+# Timing repair on the placed database, as an estimate of what the repair
+# after the clock tree can recover
+top-repair: top-place
+	@$(call stage,proj_cluster,repair,$(call reports,proj_cluster)/repaired_timing.rpt,\
+	    $(call orfs,proj_cluster,do-3_6_place_repair_timing) && \
+	    LEVEL=proj_cluster DATABASE=$(call results,proj_cluster)/3_6_place_repair_timing.odb REPORTS=$(call reports,proj_cluster) \
+	    REPORT=repaired_timing.rpt $(OPENROAD) flow/report_timing.tcl,\
 	    $(call stamp,proj_cluster,place) flow/report_timing.tcl flow/proj_cluster/setup.tcl constraints/proj_cluster.func.sdc)
 
 top-check: top-place

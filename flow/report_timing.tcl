@@ -2,8 +2,9 @@
 # report_timing.tcl : placed timing at SS, worst paths by register group
 # ============================================================================
 
-# LEVEL, DATABASE and REPORTS come from the environment. The clock is ideal
-# before the tree, so the figures are placement estimates.
+# LEVEL, DATABASE and REPORTS come from the environment, and REPORT names
+# the file (placed_timing.rpt by default). The clock is ideal before the
+# tree, so the figures are placement estimates.
 
 set level    $::env(LEVEL)
 set database $::env(DATABASE)
@@ -14,8 +15,9 @@ source $::env(PROJECT_ROOT)/flow/$level/setup.tcl
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
 estimate_parasitics -placement
 
+set name [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "placed_timing.rpt"}]
 file mkdir $reports
-set report [open $reports/placed_timing.rpt w]
+set report [open $reports/$name w]
 
 # Register group of a pin: the register's name without bit index or cell
 # suffix, generate indices shown as [*], or the port's bus name
@@ -132,7 +134,6 @@ if {[dict size $stages]} {
 close $report
 
 # Worst path in full
-report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reports/placed_timing.rpt
-report_design_area >> $reports/placed_timing.rpt
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reports/$name
 
-puts [exec cat $reports/placed_timing.rpt]
+puts [exec cat $reports/$name]

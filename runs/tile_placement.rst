@@ -10,7 +10,8 @@ Run: Tile Placed at SS
 =====
 
 ``make tile-report tile-check tile-images`` ran the tile from RTL to
-detailed placement (RTL SHA-256 beginning ``89f052f10f551db2``): ORFS
+detailed placement (RTL SHA-256 beginning ``e9677a06c0c783b0``, whose
+tile files equal those of ``89f052f10f551db2``): ORFS
 synthesis at WC, the scan swap before the floorplan, the core from
 ``CORE_UTILIZATION = 58``, pins by edge, taps, the M1, M2 and M5 grid,
 timing-driven global placement, chains stitched by location, repair and
@@ -29,11 +30,11 @@ Item                          Value
 Cells after synthesis         32,209 (4,717 flip-flops, 30 ICGs)
 Scan flip-flops swapped       4,717 SDFH, 6 chains of 786 or 787
 Die                           95.0 x 86.1 um
-Utilization                   58% after placement (4,587 um2)
-Global placement overflow     0.195 at the end
-Setup WNS at SS               +49.4 ps
+Utilization                   57% after placement (4,572 um2)
+Global placement overflow     0.193 at the end
+Setup WNS at SS               +54.3 ps
 Setup TNS at SS               0 ps, no violating endpoint
-Weight stages' slack spread   88.2 ps (tof_s8 106.2 to tof_s6 194.4)
+Weight stages' slack spread   98.3 ps (tof_s8 90.5 to tof_s6 188.8)
 Floorplan check               passed
 ============================= ===================================
 
@@ -43,25 +44,38 @@ The tool's lines are the following.
 
    [INFO FLW-0903] swapped 4717 flip-flops for scan flip-flops
    [INFO FLW-0910] tile die 95.016 x 86.092 um
-   [INFO GPL-0101]    Iter: 368, overflow: 0.195, keep resizer changes at: 1, HPWL: 79286501
-   Design area 4587 um^2 58% utilization.
-   wns        49.4 ps
+   [INFO GPL-0101]    Iter: 367, overflow: 0.193, keep resizer changes at: 1, HPWL: 78155139
+   Design area 4572 um^2 57% utilization.
+   wns        54.3 ps
    tns        0.0 ps
    violating  0 endpoints
 
-   rank  slack ps  depth  span um  stage              start                        end
-   1         49.4     14     42.9  u_setup            u_setup.tag_4                u_setup.post_value
-   2         70.1     14      5.0  u_stepper          u_stepper.time_x             u_stepper.time_z
-   3         75.5     10     23.2  u_setup            u_setup.op_axis              u_setup.reciprocal
-   4         80.9     12     19.8  u_setup.u_multiplier u_setup.op_axis            u_setup.u_multiplier.multiplicand
-   5         85.1     14      7.7  u_request_port     u_request_port.read_pointer  u_request_port.count
-   6         88.2     18     18.1  u_forward_sum      u_forward_sum.fsum_s1_tag    u_forward_sum.sum_even
-   7         88.8     18     20.3  u_forward_sum      u_forward_sum.fsum_s1_tag    u_forward_sum.sum_odd
-   8         91.3     14     33.2  u_stepper          u_stepper.time_x             u_stepper.start_context
-   9         92.5     14     43.4  u_stepper          u_request_port.read_pointer  u_stepper.pool_ready
-   10        92.6     14     34.8  u_stepper          u_stepper.time_x             u_stepper.start_back
+   rank  slack ps  depth  span um  stage                 start                        end
+   1         54.3     14      6.9  u_stepper             u_stepper.time_x             u_stepper.time_z
+   2         57.5     15     39.1  u_setup               u_setup.tag_4                u_setup.post_value
+   3         62.7     11     18.3  u_setup.u_multiplier  u_setup.op_axis              u_setup.u_multiplier.multiplicand
+   4         69.6     10     31.9  u_setup               u_setup.op_axis              u_setup.reciprocal
+   5         80.4     13     45.8  u_stepper             u_request_port.read_pointer  u_stepper.pool_ready
+   6         87.1     15     38.8  u_stepper             u_stepper.time_x             u_stepper.index_z
+   7         90.5     11     11.3  tof_s8                u_weight.tof_s7_weight       u_weight.tof_s8_carry
+   8         92.7     13     45.6  u_stepper             u_stepper.time_x             u_stepper.index_y
+   9         99.2     12      4.1  u_request_port        u_request_port.read_pointer  u_request_port.read_credit
+   10        99.3     11     11.3  tof_s8                u_weight.tof_s7_weight       u_weight.tof_s8_sum
 
-   outline     95.0 x 86.1 um, utilisation 57.6% of the free core
+   stage     slack ps
+   tof_s1       128.4
+   tof_s2       127.6
+   tof_s3       118.0
+   tof_s4       113.7
+   tof_s5       144.2
+   tof_s6       188.8
+   tof_s7       187.5
+   tof_s8        90.5
+   tof_s9       145.9
+   tof_s10      146.0
+   spread        98.3
+
+   outline     95.0 x 86.1 um, utilisation 57.4% of the free core
    pins        268 ports, 0 off their edge or layer
    chains      6 chains, 4717 of 4717 scan flops
    layers      signals up to M5, supply on M1 M2 M5
@@ -97,6 +111,12 @@ pins, so the port paths of the 40% budget stay short.
 
 4 Notes
 =======
+
+An earlier run of the same RTL timed the scan enable's own paths in the
+flow, at the functional period, and placed at +49.4 ps with a stage spread
+of 88.2 ps. The flow's SDC now takes those paths out (``flow.sdc``), since
+sign-off holds the scan enable constant in both modes, and the tile gained
+4.9 ps. The unit centres of section 3 were read on that earlier run.
 
 The tile is 32,209 cells against 24,000 planned, so 58% utilization gives
 95.0 x 86.1 um, not 84 x 76 um, and the top grows with it. An earlier RTL

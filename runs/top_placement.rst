@@ -10,7 +10,7 @@ Run: Cluster Top Placed at SS
 =====
 
 ``make top-report top-check top-images`` ran the top with ``TILES = 10``
-(RTL SHA-256 beginning ``89f052f10f551db2``) from synthesis, with the tile
+and 18 top scan chains (RTL SHA-256 beginning ``e9677a06c0c783b0``) from synthesis, with the tile
 as a black box, to detailed placement. The tile entered as a macro from its
 placed database (``flow/abstract.tcl``: ``proj_tile.lef`` and one Liberty
 view a corner, written each in a session of its own, with an ideal clock).
@@ -27,14 +27,14 @@ The run gave the figures in the following table.
 ============================= ===========================================
 Item                          Value
 ============================= ===========================================
-Cells after synthesis         55,403, of which 10 tiles and 32 SRAMs
-Flip-flops                    16,387, in 16 top chains of 1,024 or 1,025
+Cells after synthesis         55,405, of which 10 tiles and 32 SRAMs
+Flip-flops                    16,387, in 18 top chains of 910 or 911
 Die                           525.1 x 368.6 um (1.42 : 1)
-Standard-cell utilization     15.7% of the core outside macros
-Global placement overflow     0.193 at the end
-Setup WNS at SS               -780.7 ps
-Setup TNS at SS               -480,666 ps, 2,615 violating endpoints
-Floorplan check               failed: chains over 1,000 flops
+Standard-cell utilization     15.8% of the core outside macros
+Global placement overflow     0.192 at the end
+Setup WNS at SS               -574.0 ps
+Setup TNS at SS               -399,987 ps, 2,186 violating endpoints
+Floorplan check               passed
 ============================= ===========================================
 
 The tool's lines are the following.
@@ -43,24 +43,32 @@ The tool's lines are the following.
 
    [INFO FLW-0903] swapped 16387 flip-flops for scan flip-flops
    [INFO FLW-0931] cluster die 525.096 x 368.550 um, 10 tiles of 95.016 x 86.092 um
-   [WARNING FLW-0921] 16387 flops need more than 16 chains of 1000
-   [INFO GPL-0101]    Iter: 981, overflow: 0.193, keep resizer changes at: 1, HPWL: 1948656033
-   [INFO RSZ-0038] Inserted 3518 buffers in 1882 nets.
-   wns        -780.7 ps
-   tns        -480665.8 ps
-   violating  2615 endpoints
+   [INFO GPL-0101]    Iter: 923, overflow: 0.192, keep resizer changes at: 1, HPWL: 1945497653
+   [INFO RSZ-0038] Inserted 3945 buffers in 2085 nets.
+   Design area 127749 um^2 66% utilization.
+   wns        -574.0 ps
+   tns        -399987.3 ps
+   violating  2186 endpoints
 
    rank slack ps depth span um  stage                                   start                                  end
-   1     -780.7    10   271.7  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_odd.word_lane                 u_odd.gen_lane[*].lane_word
-   2     -627.1    10   168.8  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_even.gen_lane[*].lane_word    u_odd.gen_lane[*].lane_word
-   3     -613.8    10   155.3  gen_ratio[*].u_ratio_pair.u_even.gen_lane[*]  u_odd.word_lane                 u_even.gen_lane[*].lane_word
-   4     -606.0     9   146.6  gen_ratio[*].u_ratio_pair.u_even.gen_lane[*]  u_even.gen_lane[*].lane_word    u_even.gen_lane[*].lane_word
-   5     -555.6     3   291.8  u_unload                                      u_even.gen_lane[*].lane_word    u_unload.m_axis_tdata
-   6     -498.6     9   365.3  gen_ratio[*].u_ratio_pair.u_even.gen_lane[*]  u_odd.word_update               u_even.gen_lane[*].lane_word
-   7     -490.5     9   362.5  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_odd.word_update               u_odd.gen_lane[*].lane_word
-   8     -488.2     7   371.1  gen_ratio[*].u_ratio_pair.u_even.gen_lane[*]  u_even.word_update              u_even.gen_lane[*].lane_word
-   9     -479.8     6   141.9  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_odd.fetch_address             u_odd.gen_lane[*].lane_word
-   10    -473.6    10   379.7  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_even.word_lane                u_odd.gen_lane[*].lane_word
+   1     -574.0     8   352.8  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_even.word_update              u_odd.gen_lane[*].lane_word
+   2     -563.4     3   129.9  u_unload                                      u_unload.select                 u_unload.m_axis_tdata
+   3     -551.8     8   379.1  gen_ratio[*].u_ratio_pair.u_even.gen_lane[*]  u_even.word_update              u_even.gen_lane[*].lane_word
+   4     -544.8     9   164.6  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_odd.word_lane                 u_odd.gen_lane[*].lane_word
+   5     -524.3    10   190.2  gen_ratio[*].u_ratio_pair.u_even.gen_lane[*]  u_odd.word_lane                 u_even.gen_lane[*].lane_word
+   6     -480.5     7   318.1  gen_tile[*].u_ingress.u_update_queue          gen_ratio[*].odd_grant          gen_tile[*].u_ingress.u_update_queue.offer
+   7     -468.2    11   281.7  gen_ratio[*].u_ratio_pair.u_odd.gen_lane[*]   u_even.gen_lane[*].lane_word    u_odd.gen_lane[*].lane_word
+   8     -439.7     9   267.2  gen_ratio[*].u_ratio_pair.u_even.gen_lane[*]  u_even.gen_lane[*].lane_word    u_even.gen_lane[*].lane_word
+   9     -382.9     5   314.0  gen_tile[*].u_ingress.u_update_queue          gen_ratio[*].odd_grant          gen_tile[*].u_ingress.u_update_queue.offer_target
+   10    -353.3     6   277.5  gen_tile[*].u_ingress.u_update_queue          gen_ratio[*].even_grant         gen_tile[*].u_ingress.u_update_queue.offer_target
+
+   outline     525.1 x 368.6 um, utilisation 15.8% of the free core
+   keep-outs   70 areas, 0 cells inside
+   pins        1000 ports, 0 off their edge or layer
+   macros      42 checked, 10 tiles
+   chains      18 chains, 16387 of 16387 scan flops
+   layers      signals up to M7, supply on M1 M2 M5 M8 M9
+   floorplan check passed
 
 ``u_odd`` and ``u_even`` stand for ``gen_ratio[*].u_ratio_pair.u_odd`` and
 ``.u_even``. The full report is ``placed_timing.rpt`` in the level's
@@ -69,13 +77,28 @@ reports folder.
 3 Diagnosis
 ===========
 
-Every one of the ten worst groups ends in a ratio bank's read-modify-write
-datapath or in the unload multiplexer. The depth is small (3 to 10 cells),
-while the registers lie 140 to 380 um apart, so the paths are wire, not
-logic. The worst path runs from ``gen_ratio[7].u_ratio_pair.u_odd.word_lane[0]``
-through 10 cells to ``...gen_lane[2].lane_word[21]``, and more than half of
-its 1,613 ps is in six buffers on long wires (290 ps in one BUFx2 driving
-21 fF, and a 418 ps slew at the endpoint).
+Seven of the ten worst groups end in a ratio bank's read-modify-write
+datapath or in the unload multiplexer, and three are the grant from a
+ratio pair back to a tile's update queue. The depth is small (3 to 11
+cells), while the registers lie 130 to 380 um apart, so the paths are
+wire, not logic. The worst path runs from
+``gen_ratio[4].u_ratio_pair.u_even.word_update`` through 8 cells to
+``...u_odd.gen_lane[3].lane_word[29]``, 353 um away, and more than 900 of
+its 1,454 ps are in eleven buffers on long wires.
+
+The run before this one timed the scan enable's own paths in the flow at
+the functional period. Its 16,387 SE pins were then the flow's worst
+endpoints and drew timing-driven placement to them. The flow's SDC now
+takes those paths out, since sign-off holds the scan enable constant in
+both modes, with the results in the following table.
+
+======================== ============== ==============
+Figure                   SE paths timed SE paths out
+======================== ============== ==============
+WNS at SS                -727.6 ps      -574.0 ps
+TNS at SS                -431,008 ps    -399,987 ps
+Violating endpoints      2,188          2,186
+======================== ============== ==============
 
 The lane registers sit at their columns: bank 15's 128 ``lane_word``
 registers are centred at x = 502 um beside its SRAM at x = 506 um. Its
@@ -89,13 +112,36 @@ one cycle, across 290 um.
 
 The picture ``runs/proj_cluster_placed.png`` shows the top's logic packed
 into the crossbar strips above and below the SRAMs and the bank columns
-between the SRAMs almost empty, at 15.7% utilization.
+between the SRAMs almost empty, at 15.8% utilization.
+
+3.1 Repair at Placement
+-----------------------
+
+``make top-repair`` ran the flow's ``repair_timing`` on the placed
+database (``3_6_place_repair_timing``, 11.7 minutes on 8 threads) to see
+how much sizing, buffering and cloning can recover before the RTL changes.
+It left the same kinds of path, as the following lines show.
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   wns        -352.5 ps
+   tns        -151503.9 ps
+   violating  1750 endpoints
+   1  -352.5  10  195.9  u_odd.word_lane            -> u_even.gen_lane[*].lane_word
+   2  -301.7   9  159.0  u_odd.word_lane            -> u_odd.gen_lane[*].lane_word
+   3  -287.3   7  318.5  gen_ratio[*].even_grant    -> gen_tile[*].u_ingress.u_update_queue.offer
+   4  -280.9  11  365.6  u_even.gen_lane[*].lane_word -> u_even.gen_lane[*].lane_word
+   5  -274.4   3   10.3  u_even.gen_lane[*].lane_word -> u_unload.m_axis_tdata
+
+Repair gains 222 ps but cannot shorten the wires, so the target of about
+-47 ps needs the RTL changes below.
 
 4 RTL Paths to Fix
 ==================
 
-The following changes are needed in the RTL. They add no pipeline stage to
-the update path.
+The following changes are needed in the RTL. Only the unload gather gains
+a register stage, and the update path keeps its latency.
 
 ================================ ============================================ =======
 Module                           Path                                         Depth
@@ -113,12 +159,18 @@ Module                           Path                                         De
 ``cluster_ratio_pair``           ``u_even.lane_word`` to ``u_odd.lane_word``  10
                                  (shared pair logic): keep each bank's
                                  datapath in its own column
+``cluster_ratio_pair``           ``odd_grant``, ``even_grant`` to a tile's    5 to 7
+                                 ``u_ingress.u_update_queue.offer``, 318 um:
+                                 the grant crosses the band in the cycle it
+                                 is made; register it at the queue, and
+                                 recheck the queue's credit loop
 ================================ ============================================ =======
 
 5 Bring-up Failures and Fixes
 =============================
 
-The top needed seven runs to reach a placed database. Each stopped on the
+The top needed seven runs to reach a placed database, and an eighth took
+the scan enable out of the flow's timing (section 3). Each stopped on the
 tool's line below, and the fix is in the flow as it stands.
 
 .. code-block:: text
@@ -166,7 +218,5 @@ listed), so they are not in the flow.
 6 Not Run
 =========
 
-The clock tree, the SRAM clock taps, hold repair, routing and the
-18-chain scan ports were not run. The RTL declares ``TOP_SCAN_CHAINS = 18``
-but the scan ports are still ``[TILES*6+15:0]``, so the flow finds 16 top
-chains; with 18 the chains would hold 910 or 911 flops.
+The clock tree, the SRAM clock taps, hold repair and routing were not run.
+The unit centres of section 3 were read on the 16-chain run.
