@@ -22,6 +22,7 @@
     "rtl/cluster_arbiter.v",
     "rtl/cluster_clear.v",
     "rtl/cluster_control.v",
+    "rtl/cluster_delivery.v",
     "rtl/cluster_dispatch.v",
     "rtl/cluster_image_bank.v",
     "rtl/cluster_offer_queue.v",

@@ -45,16 +45,17 @@ The following names are used by every script and limit.
 Item               Name
 ================== ==================================================
 top level          ``proj_cluster``
-hardened partition ``proj_tile``, instances ``u_tile_0`` to ``u_tile_9``
+hardened partition ``proj_tile``, instances ``gen_tile[0].u_tile`` to ``gen_tile[9].u_tile``
 clock              ``clk``
 reset              ``rst_n``, active low, synchronous
 functional mode    ``func``: ``clk`` at 937.5 ps, ``scan_en`` = 0
 scan shift mode    ``shift``: ``clk`` at 10 ns, ``scan_en`` = 1
 ================== ==================================================
 
-In the RTL the tiles stand in the generate loop ``gen_tile``, as
-``gen_tile[N].u_tile``, because ``TILES`` is a parameter. Synthesis renames
-them ``u_tile_N``, so the netlist and layout use the plan's names.
+The tiles stand in the generate loop ``gen_tile``, because ``TILES`` is a
+parameter. The netlist and layout keep the generate names
+``gen_tile[N].u_tile``, so that the bench, the netlist and the sign-off
+configuration name each tile alike.
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Setup
 is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
@@ -74,6 +75,8 @@ Unit                     Function
 stream input             skid register, event and header decode
 configuration            barrier, origin and kernel-scale broadcast, operation start
 dispatcher               round-robin event dispatch to tiles with an event credit
+row stages               one register stage of event and configuration words for
+                         each tile row, in the strip beside the row
 request crossbar         per tile a read and an update ingress queue of 8 entries;
                          one round-robin arbiter per bank; per ratio bank a
                          three-entry input queue
@@ -82,7 +85,11 @@ ratio bank (16)          ``fakeram_256x128`` behind ``sram_ratio``; read-modify-
                          of one update every second cycle with forwarding
 return crossbar          per tile the OR of the banks' returns; tag and weight wait
                          at the tile's ingress until the voxel returns
-load, clear and unload   address-major engines over all banks
+load, clear and unload   address-major engines over all banks; the unload gathers
+                         each beat into a register between the bank columns and
+                         the output register, with a skid register beside the
+                         output register; the clear engine has a west and an
+                         east copy
 crossing bus             two register stages, no reset, no clock gate
 reset tree               retime, stretch and register tree to tiles and banks
 clock gates              one per tile datapath and one per bank
@@ -100,13 +107,22 @@ and on ``req_credit[1]`` when an entry leaves the update queue, both in the
 same cycle if both leave. The credit loop is five cycles long, so eight
 entries let a tile issue one request a cycle.
 
-An entry leaves its queue when it enters the offer stage. An offer that is
-not granted is offered again two cycles later, so order within a queue may
-change, which no result depends on. A tile offers one read a cycle and the
+An entry leaves its queue when it enters the offer stage. The offer
+register drives the bank arbiters, and a cycle later the held stage drives
+the data that the bank's registered grant selects. The grant is registered
+again at the queue and judges the offer in the late stage, one cycle behind
+the held stage. An offer that is not granted goes from the late stage back
+into the offer register and is offered again three cycles after it was
+made, so order within a queue may change, which no result depends on. A
+granted offer is never offered again, and a refused one stays in the late
+stage until it is, so no request is lost or repeated. A tile offers one read a cycle and the
 image bank pipeline has a fixed latency, so returns to one tile never
 collide, and each tile's return is the OR of the banks' returns.
 
-Events flow under event credits. The dispatcher starts with two credits for
+Events and configuration words reach each tile row through the row's own
+register stage, which stands in the strip beside the row. Both rows take
+the same latency, so events and configuration keep their order at every
+tile. Events flow under event credits. The dispatcher starts with two credits for
 each tile, the depth of the tile's event buffer, and the tile pulses
 ``evt_credit`` when an event leaves that buffer for setup.
 
@@ -124,9 +140,14 @@ In t+3 the update is added with saturation into its lane of the word
 register, and the write-back registers hold the write in t+4, with the word
 register as write data. Reads and write-backs fall on opposite phases, so a
 bank takes one update every second cycle and never stalls. The SRAM has no
-write mask, so forwarded and written words carry all four lanes. An even
-and an odd bank share one adder, since their add stages fall on opposite
-phases. The ratio protocol model checks the same read, register, add and
+write mask, so forwarded and written words carry all four lanes. Each bank
+has its own adder, so the two banks of a pair share no datapath. They
+share only the grant bit to each tile, which is the OR of their grant
+registers. The forwarding match is found in t+1 from the add stage's
+address. In t+2 the update's lane is registered as the add operand, from
+the read word or, for a forwarded word, from the word register. The even
+bank takes updates from the first cycle after reset and every second
+cycle after it, the odd bank in the other cycles. The ratio protocol model checks the same read, register, add and
 write order at its own cycle granularity.
 
 3.4 Barrier
@@ -138,8 +159,9 @@ in the input register or buffer, any line context not free, the stepper in
 a pass, any pool credit out, a forward read not yet accumulated,
 ``req_valid``, or either link credit counter below 8. The top's outstanding count rises when a request is captured in the
 top's port register. It falls when an update's write-back is in the SRAM
-stage or a return is in the tile's return port register. The barrier is met
-after its terms have held for four consecutive cycles. ``tile_busy`` rises no later
+stage or a return is in the tile's return port register. The terms are
+registered together once, and the barrier is met after the registered
+terms have held for four consecutive cycles. ``tile_busy`` rises no later
 than the ``evt_credit`` pulse of the event that makes the tile busy, and
 both pass through the same number of register stages. The outstanding count
 includes a request from the edge at which it is written into its ingress
@@ -470,7 +492,9 @@ of the cycle.
 ---------
 
 ``rst_n`` is retimed at the top, stretched and fanned out through a
-register tree to every tile and bank. Only control state is reset.
+register tree to every tile and bank. The registers of each stage of the
+tree are kept apart in synthesis, so every leaf drives only its own tile,
+bank or control area. Only control state is reset.
 ``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the first retime
 stage and released only after the deepest leaf leaves reset. The stretch of
 at least 16 cycles puts every leaf in reset together for longer than any

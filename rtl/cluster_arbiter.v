@@ -14,19 +14,24 @@ module cluster_arbiter #(
 
     reg  [N-1:0] mask;
 
-    // Requests above the last winner first, then all
-    wire [N-1:0] masked   = request & mask;
-    wire [N-1:0] eligible = (|masked) ? masked : request;
-    wire [N-1:0] lower    = below(eligible);
+    // Requests above the last winner first, then all. Both candidates are
+    // found in parallel and the masked one is chosen last, which keeps the
+    // grant a few levels shorter than choosing the requests first.
+    wire [N-1:0] masked        = request & mask;
+    wire         any_masked    = |masked;
+    wire [N-1:0] masked_below  = below(masked);
+    wire [N-1:0] request_below = below(request);
+    wire [N-1:0] first_masked  = masked & ~masked_below;
+    wire [N-1:0] first_request = request & ~request_below;
 
-    assign grant = eligible & ~lower & {N{advance}};
+    assign grant = (any_masked ? first_masked : first_request) & {N{advance}};
 
     // Winner gets the lowest priority next
     always @(posedge clk) begin
         if (!rst_n)
             mask <= {N{1'b1}};
         else if (advance && |request)
-            mask <= lower;
+            mask <= any_masked ? masked_below : request_below;
     end
 
     // Bit i set when any bit below i is set, in log2(N) OR levels

@@ -75,10 +75,22 @@ module cluster_control (
     // Barrier
     // ------------------------------------------------------------------------
 
+    // The terms come from the dispatcher, the outstanding count and every
+    // tile's busy flag, spread along the south strip, so they are registered
+    // together before the count, which delays every term by the same cycle.
+    reg barrier_terms;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            barrier_terms <= 1'b0;
+        else
+            barrier_terms <= credits_home & tiles_idle & requests_idle;
+    end
+
     always @(posedge clk) begin
         if (!rst_n)
             barrier_count <= 3'd0;
-        else if (!(credits_home && tiles_idle && requests_idle))
+        else if (!barrier_terms)
             barrier_count <= 3'd0;
         else if (!barrier_met)
             barrier_count <= barrier_count + 3'd1;
@@ -156,7 +168,11 @@ module cluster_control (
         end
     end
 
-    // Header bits 63:16: ORIGIN {oz, oy, ox}, KERNEL kscale in the low half
+    // Header bits 63:16: ORIGIN {oz, oy, ox}, KERNEL kscale in the low half.
+    // The low half equals bits of the load engine's data register, and a
+    // merged register would drive both the tiles and the image SRAMs, so
+    // both registers are kept.
+    (* keep *)
     always @(posedge clk) begin
         config_address <= (opcode == OP_KERNEL) ? 2'd1 : 2'd0;
         config_data    <= (opcode == OP_KERNEL) ? {32'd0, beat_fields[15:0]} : beat_fields;

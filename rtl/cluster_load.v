@@ -43,6 +43,10 @@ module cluster_load (
         end
     end
 
+    // Bits 63:16 equal the configuration data register's, and synthesis
+    // would merge the two, so that one register drove both the image SRAMs
+    // and the tiles. Both are kept.
+    (* keep *)
     always @(posedge clk) begin
         data <= beat_data;
     end

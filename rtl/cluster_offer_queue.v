@@ -17,7 +17,8 @@ module cluster_offer_queue #(
     input  wire [TARGET_BITS-1:0] push_target,
     input  wire [WIDTH-1:0]       push_data,
 
-    // Offer of this cycle, and the data of the previous cycle's offer
+    // Offer of this cycle, the data of the previous cycle's offer, and the
+    // grant of the previous cycle's offer, which is registered here
     output reg  [TARGETS-1:0]     offer,
     output reg  [WIDTH-1:0]       offer_data,
     input  wire                   granted,
@@ -68,17 +69,24 @@ module cluster_offer_queue #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Offer stage and held stage
+    // Offer, held and late stages
     // ------------------------------------------------------------------------
 
     // The offer register drives the arbiters; a cycle later the held register
-    // drives the data that a registered grant selects. An offer that is not
-    // granted goes straight back into the offer register.
+    // drives the data that a registered grant selects. The grant crosses the
+    // bank band, so it is registered here and judges the offer in the late
+    // stage, one cycle behind the held one. An offer that was not granted
+    // goes from the late stage back into the offer register, three cycles
+    // after it was first offered.
     reg                    offer_valid;
     reg  [TARGET_BITS-1:0] offer_target;
     reg  [WIDTH-1:0]       offer_payload;
     reg                    held_valid;
     reg  [TARGET_BITS-1:0] held_target;
+    reg                    late_valid;
+    reg  [TARGET_BITS-1:0] late_target;
+    reg  [WIDTH-1:0]       late_data;
+    reg                    late_granted;
     reg  [WIDTH-1:0]       head_data;
     reg  [TARGET_BITS-1:0] head_target;
 
@@ -91,15 +99,13 @@ module cluster_offer_queue #(
         end
     end
 
-    // The grant arrives late, over the trunk: everything else is prepared
-    // from registers, and the grant only selects between two candidates.
     wire                   stored      = (count != 0);
     wire [TARGETS-1:0]     head_offer  = stored ? ({{(TARGETS - 1){1'b0}}, 1'b1} << head_target) : {TARGETS{1'b0}};
-    wire [TARGETS-1:0]     held_offer  = held_valid ? ({{(TARGETS - 1){1'b0}}, 1'b1} << held_target) : {TARGETS{1'b0}};
-    wire                   retry       = held_valid & ~granted;
+    wire [TARGETS-1:0]     late_offer  = late_valid ? ({{(TARGETS - 1){1'b0}}, 1'b1} << late_target) : {TARGETS{1'b0}};
+    wire                   retry       = late_valid & ~late_granted;
     wire                   take_head   = ~retry & stored;
-    wire [WIDTH-1:0]       next_data   = retry ? offer_data : head_data;
-    wire [TARGET_BITS-1:0] next_target = retry ? held_target : head_target;
+    wire [WIDTH-1:0]       next_data   = retry ? late_data : head_data;
+    wire [TARGET_BITS-1:0] next_target = retry ? late_target : head_target;
 
     assign leave = take_head;
 
@@ -109,21 +115,25 @@ module cluster_offer_queue #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            head        <= {{(DEPTH - 1){1'b0}}, 1'b1};
-            tail        <= {{(DEPTH - 1){1'b0}}, 1'b1};
-            count       <= {COUNT_BITS{1'b0}};
-            offer       <= {TARGETS{1'b0}};
-            offer_valid <= 1'b0;
-            held_valid  <= 1'b0;
+            head         <= {{(DEPTH - 1){1'b0}}, 1'b1};
+            tail         <= {{(DEPTH - 1){1'b0}}, 1'b1};
+            count        <= {COUNT_BITS{1'b0}};
+            offer        <= {TARGETS{1'b0}};
+            offer_valid  <= 1'b0;
+            held_valid   <= 1'b0;
+            late_valid   <= 1'b0;
+            late_granted <= 1'b0;
         end else begin
             if (take_head)
                 head <= {head[DEPTH-2:0], head[DEPTH-1]};
             if (push)
                 tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
-            count       <= count + {{(COUNT_BITS - 1){1'b0}}, push} - {{(COUNT_BITS - 1){1'b0}}, take_head};
-            offer       <= retry ? held_offer : head_offer;
-            offer_valid <= retry | stored;
-            held_valid  <= offer_valid;
+            count        <= count + {{(COUNT_BITS - 1){1'b0}}, push} - {{(COUNT_BITS - 1){1'b0}}, take_head};
+            offer        <= retry ? late_offer : head_offer;
+            offer_valid  <= retry | stored;
+            held_valid   <= offer_valid;
+            late_valid   <= held_valid;
+            late_granted <= granted;
         end
     end
 
@@ -136,6 +146,8 @@ module cluster_offer_queue #(
         offer_payload <= next_data;
         held_target   <= offer_target;
         offer_data    <= offer_payload;
+        late_target   <= held_target;
+        late_data     <= offer_data;
     end
 
     function integer count_bits;

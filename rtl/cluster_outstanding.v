@@ -62,7 +62,9 @@ module cluster_outstanding #(
             write_sum = write_sum + {4'd0, written_seen[i]};
     end
 
-    // Idle needs the count and every arrival still on its way to it at zero
+    // Idle needs the count and every arrival still on its way to it at zero.
+    // An arrival reaches idle two cycles after its edge, well inside the
+    // tile's busy flag, which stays up until the arrival's credit returns.
     always @(posedge clk) begin
         if (!rst_n) begin
             rise    <= 5'd0;
@@ -75,7 +77,7 @@ module cluster_outstanding #(
             returns <= return_sum;
             writes  <= write_sum;
             count   <= count + {5'd0, rise} - {5'd0, returns} - {5'd0, writes};
-            idle    <= (count == 10'd0) & (rise == 5'd0) & ~(|arrival_seen) & ~(|arrival);
+            idle    <= (count == 10'd0) & (rise == 5'd0) & ~(|arrival_seen);
         end
     end
 

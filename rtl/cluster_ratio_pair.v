@@ -3,7 +3,8 @@
 // ============================================================================
 
 module cluster_ratio_pair #(
-    parameter TILES = 12
+    parameter TILES = 12,
+    parameter FIRST = 0
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -19,9 +20,13 @@ module cluster_ratio_pair #(
     input  wire                 clear_write,
     input  wire [7:0]           clear_address,
 
-    // Unload engine
+    // Unload engine, with the select taken from the previous pair's odd bank
+    // and passed on from this pair's
     input  wire [1:0]           unload_read,
     input  wire [7:0]           unload_address,
+    input  wire                 unload_advance,
+    input  wire                 unload_select_in,
+    output wire                 unload_select_out,
     output wire [255:0]         words,
 
     // An update is written in this cycle, one bit a bank
@@ -32,6 +37,8 @@ module cluster_ratio_pair #(
 
     integer t;
 
+    wire even_select;
+
     // ------------------------------------------------------------------------
     // Arbitration
     // ------------------------------------------------------------------------
@@ -39,10 +46,12 @@ module cluster_ratio_pair #(
     // Each bank grants one update a cycle against a free entry of its input
     // queue and takes one update every second cycle from it. Granting twice
     // as fast as the bank serves keeps a refused update from holding up its
-    // tile's queue behind a bank that is only briefly busy.
-    reg              phase;
+    // tile's queue behind a bank that is only briefly busy. The two banks
+    // share nothing but the grant bit to each tile.
     reg  [TILES-1:0] even_grant;
     reg  [TILES-1:0] odd_grant;
+    reg              even_valid;
+    reg              odd_valid;
     reg  [2:0]       even_credits;
     reg  [2:0]       odd_credits;
     wire [1:0]       taken;
@@ -71,15 +80,17 @@ module cluster_ratio_pair #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            phase        <= 1'b0;
             even_grant   <= {TILES{1'b0}};
             odd_grant    <= {TILES{1'b0}};
+            even_valid   <= 1'b0;
+            odd_valid    <= 1'b0;
             even_credits <= INPUT_DEPTH[2:0];
             odd_credits  <= INPUT_DEPTH[2:0];
         end else begin
-            phase        <= ~phase;
             even_grant   <= even_winner;
             odd_grant    <= odd_winner;
+            even_valid   <= |even_winner;
+            odd_valid    <= |odd_winner;
             even_credits <= even_credits - {2'b0, |even_winner} + {2'b0, taken[0]};
             odd_credits  <= odd_credits - {2'b0, |odd_winner} + {2'b0, taken[1]};
         end
@@ -105,66 +116,48 @@ module cluster_ratio_pair #(
     // Banks
     // ------------------------------------------------------------------------
 
-    wire [1:0]  word_update;
-    wire [63:0] old_sum;
-    wire [31:0] word_value;
-    wire [31:0] new_sum;
-
     cluster_ratio_bank #(
         .PARITY (0),
-        .DEPTH  (INPUT_DEPTH)
+        .DEPTH  (INPUT_DEPTH),
+        .FIRST  (FIRST)
     ) u_even (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .phase          (phase),
-        .update_valid   (|even_grant),
-        .update_data    (even_selected),
-        .update_taken   (taken[0]),
-        .clear_write    (clear_write),
-        .clear_address  (clear_address),
-        .unload_read    (unload_read[0]),
-        .unload_address (unload_address),
-        .word           (words[127:0]),
-        .word_update    (word_update[0]),
-        .old_sum        (old_sum[31:0]),
-        .word_value     (word_value[15:0]),
-        .new_sum        (new_sum),
-        .written        (written[0])
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .update_valid     (even_valid),
+        .update_data      (even_selected),
+        .update_taken     (taken[0]),
+        .clear_write      (clear_write),
+        .clear_address    (clear_address),
+        .unload_read      (unload_read[0]),
+        .unload_address   (unload_address),
+        .unload_advance   (unload_advance),
+        .unload_select_in (unload_select_in),
+        .unload_select    (even_select),
+        .unload_word      (words[127:0]),
+        .written          (written[0])
     );
 
     cluster_ratio_bank #(
         .PARITY (1),
-        .DEPTH  (INPUT_DEPTH)
+        .DEPTH  (INPUT_DEPTH),
+        .FIRST  (0)
     ) u_odd (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .scan_en        (scan_en),
-        .phase          (phase),
-        .update_valid   (|odd_grant),
-        .update_data    (odd_selected),
-        .update_taken   (taken[1]),
-        .clear_write    (clear_write),
-        .clear_address  (clear_address),
-        .unload_read    (unload_read[1]),
-        .unload_address (unload_address),
-        .word           (words[255:128]),
-        .word_update    (word_update[1]),
-        .old_sum        (old_sum[63:32]),
-        .word_value     (word_value[31:16]),
-        .new_sum        (new_sum),
-        .written        (written[1])
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .update_valid     (odd_valid),
+        .update_data      (odd_selected),
+        .update_taken     (taken[1]),
+        .clear_write      (clear_write),
+        .clear_address    (clear_address),
+        .unload_read      (unload_read[1]),
+        .unload_address   (unload_address),
+        .unload_advance   (unload_advance),
+        .unload_select_in (even_select),
+        .unload_select    (unload_select_out),
+        .unload_word      (words[255:128]),
+        .written          (written[1])
     );
-
-    // ------------------------------------------------------------------------
-    // Saturating add
-    // ------------------------------------------------------------------------
-
-    // The banks' add stages fall on opposite phases, so they share one adder
-    wire [31:0] addend = (old_sum[31:0] & {32{word_update[0]}}) | (old_sum[63:32] & {32{word_update[1]}});
-    wire [15:0] update = (word_value[15:0] & {16{word_update[0]}}) | (word_value[31:16] & {16{word_update[1]}});
-    wire [32:0] sum    = {1'b0, addend} + {17'd0, update};
-
-    assign new_sum = sum[32] ? 32'hffffffff : sum[31:0];
 
 endmodule

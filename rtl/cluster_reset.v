@@ -13,9 +13,9 @@ module cluster_reset #(
     output wire             port_release,
 
     // Reset leaves, active low: tiles, image banks, ratio bank pairs
-    output reg  [TILES-1:0] tile_reset_n,
-    output reg  [15:0]      image_reset_n,
-    output reg  [7:0]       ratio_reset_n,
+    output wire [TILES-1:0] tile_reset_n,
+    output wire [15:0]      image_reset_n,
+    output wire [7:0]       ratio_reset_n,
     output reg              control_reset_n
 );
 
@@ -50,12 +50,15 @@ module cluster_reset #(
     // ------------------------------------------------------------------------
 
     // One register per region, then one leaf per tile, bank and control area;
-    // every leaf is three stages behind the retime register.
+    // every leaf is three stages behind the retime register. The registers of
+    // each stage are equal, and synthesis would merge each stage into one
+    // register that reaches every load, so the tree is kept.
     reg north_n;
     reg south_n;
     reg west_n;
     reg east_n;
 
+    (* keep *)
     always @(posedge clk) begin
         north_n <= stretch_n;
         south_n <= stretch_n;
@@ -63,10 +66,45 @@ module cluster_reset #(
         east_n  <= stretch_n;
     end
 
+    genvar leaf;
+
+    generate
+        for (leaf = 0; leaf < TILES; leaf = leaf + 1) begin : gen_tile_leaf
+            reg leaf_n;
+
+            (* keep *)
+            always @(posedge clk) begin
+                leaf_n <= (leaf < NORTH_TILES) ? north_n : south_n;
+            end
+
+            assign tile_reset_n[leaf] = leaf_n;
+        end
+
+        for (leaf = 0; leaf < 16; leaf = leaf + 1) begin : gen_image_leaf
+            reg leaf_n;
+
+            (* keep *)
+            always @(posedge clk) begin
+                leaf_n <= (leaf < 8) ? west_n : east_n;
+            end
+
+            assign image_reset_n[leaf] = leaf_n;
+        end
+
+        for (leaf = 0; leaf < 8; leaf = leaf + 1) begin : gen_ratio_leaf
+            reg leaf_n;
+
+            (* keep *)
+            always @(posedge clk) begin
+                leaf_n <= (leaf < 4) ? west_n : east_n;
+            end
+
+            assign ratio_reset_n[leaf] = leaf_n;
+        end
+    endgenerate
+
+    (* keep *)
     always @(posedge clk) begin
-        tile_reset_n    <= {{(TILES - NORTH_TILES){south_n}}, {NORTH_TILES{north_n}}};
-        image_reset_n   <= {{8{east_n}}, {8{west_n}}};
-        ratio_reset_n   <= {{4{east_n}}, {4{west_n}}};
         control_reset_n <= south_n;
     end
 

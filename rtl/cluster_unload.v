@@ -12,9 +12,11 @@ module cluster_unload (
     input  wire          port_rst_n,
     input  wire          port_release,
 
-    // Ratio bank reads and the banks' word registers
+    // Ratio bank reads, and the banks' words, each zero unless its bank holds
+    // the select, which moves on to the next bank at each advance
     output reg  [15:0]   read_bank,
     output reg  [7:0]    read_address,
+    output wire          advance,
     input  wire [2047:0] bank_words,
 
     // Output stream
@@ -35,7 +37,7 @@ module cluster_unload (
 
     // Beat j is the word at address j >> 4 of bank j & 15. A bank's word
     // register holds its read until the bank's next read, so at most sixteen
-    // beats are read ahead of the output register. A read is in the word
+    // beats are read ahead of the gather register. A read is in the word
     // register three cycles after it leaves the read register, and the stage
     // flags below follow it there.
     reg         running;
@@ -45,11 +47,17 @@ module cluster_unload (
     reg         fetch_stage;
     reg         word_stage;
     reg  [4:0]  landed;
-    reg  [11:0] beat;
-    reg  [15:0] select;
+    reg         gather_valid;
+    reg         skid_valid;
+
+    // The gather register is loaded only when it is empty or passes its beat
+    // on, which depends on registers alone, so the advance that reaches every
+    // bank column never waits for m_axis_tready.
+    wire move = gather_valid & ~skid_valid;
+
+    assign advance = (landed != 5'd0) & (~gather_valid | ~skid_valid);
 
     wire issue = running & ~issued[12] & (ahead != 5'd16);
-    wire take  = (landed != 5'd0) & (~m_axis_tvalid | m_axis_tready);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -61,8 +69,6 @@ module cluster_unload (
             fetch_stage <= 1'b0;
             word_stage  <= 1'b0;
             landed      <= 5'd0;
-            beat        <= 12'd0;
-            select      <= 16'd1;
             done        <= 1'b0;
         end else begin
             if (start)
@@ -70,15 +76,12 @@ module cluster_unload (
             else if (done)
                 running <= 1'b0;
             issued      <= start ? 13'd0 : issued + {12'd0, issue};
-            ahead       <= ahead + {4'd0, issue} - {4'd0, take};
+            ahead       <= ahead + {4'd0, issue} - {4'd0, advance};
             read_bank   <= {15'd0, issue} << issued[3:0];
             read_stage  <= issue;
             fetch_stage <= read_stage;
             word_stage  <= fetch_stage;
-            landed      <= landed + {4'd0, word_stage} - {4'd0, take};
-            beat        <= beat + {11'd0, take};
-            if (take)
-                select  <= {select[14:0], select[15]};
+            landed      <= landed + {4'd0, word_stage} - {4'd0, advance};
             done        <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
         end
     end
@@ -88,15 +91,57 @@ module cluster_unload (
     end
 
     // ------------------------------------------------------------------------
-    // Output register
+    // Gather register
     // ------------------------------------------------------------------------
 
+    // One cycle between the bank columns and the output, so that neither the
+    // columns nor the output register span the whole band
     reg [127:0] bus;
+    reg [127:0] gathered;
 
     always @(*) begin
         bus = 128'd0;
         for (b = 0; b < 16; b = b + 1)
-            bus = bus | (bank_words[b*128 +: 128] & {128{select[b]}});
+            bus = bus | bank_words[b*128 +: 128];
+    end
+
+    wire gather_clk;
+
+    clock_gate u_gather_gate (
+        .clk     (clk),
+        .enable  (advance),
+        .scan_en (scan_en),
+        .gclk    (gather_clk)
+    );
+
+    always @(posedge gather_clk) begin
+        gathered <= bus;
+    end
+
+    // ------------------------------------------------------------------------
+    // Output register and skid register
+    // ------------------------------------------------------------------------
+
+    // A beat that the gather register passes on while the output register
+    // is held waits in the skid register. The gather register sees only
+    // whether the skid register is free, a cycle late.
+    reg  [127:0] skid;
+    reg  [11:0]  beat;
+
+    wire output_free = ~m_axis_tvalid | m_axis_tready;
+    wire take        = output_free & (skid_valid | move);
+    wire park        = move & ~output_free;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            gather_valid <= 1'b0;
+            skid_valid   <= 1'b0;
+            beat         <= 12'd0;
+        end else begin
+            gather_valid <= advance | (gather_valid & ~move);
+            skid_valid   <= skid_valid ? ~output_free : park;
+            beat         <= beat + {11'd0, take};
+        end
     end
 
     always @(posedge clk) begin
@@ -109,6 +154,7 @@ module cluster_unload (
     end
 
     wire output_clk;
+    wire skid_clk;
 
     clock_gate u_gate (
         .clk     (clk),
@@ -117,8 +163,19 @@ module cluster_unload (
         .gclk    (output_clk)
     );
 
+    clock_gate u_skid_gate (
+        .clk     (clk),
+        .enable  (park),
+        .scan_en (scan_en),
+        .gclk    (skid_clk)
+    );
+
     always @(posedge output_clk) begin
-        m_axis_tdata <= bus;
+        m_axis_tdata <= skid_valid ? skid : gathered;
+    end
+
+    always @(posedge skid_clk) begin
+        skid <= gathered;
     end
 
     // Last flag on the free clock with a reset, so it is never unknown

@@ -150,16 +150,71 @@ module proj_cluster #(
     );
 
     // ========================================================================
+    // Event and configuration stages of the two tile rows
+    // ========================================================================
+
+    // Each row's stage stands in the strip beside its tiles, so that the
+    // path from the holding register crosses the bank band in a cycle of
+    // its own. Both rows take the same latency.
+    localparam SOUTH_TILES = TILES - NORTH_TILES;
+
+    wire [TILES-1:0] delivered_valid;
+    wire [127:0]     north_evt_data;
+    wire [127:0]     south_evt_data;
+    wire             north_cfg_valid;
+    wire             south_cfg_valid;
+    wire [1:0]       north_cfg_addr;
+    wire [1:0]       south_cfg_addr;
+    wire [47:0]      north_cfg_data;
+    wire [47:0]      south_cfg_data;
+
+    cluster_delivery #(
+        .ROW_TILES (NORTH_TILES)
+    ) u_north_delivery (
+        .clk          (clk),
+        .rst_n        (control_reset_n),
+        .evt_valid_in (tile_evt_valid[NORTH_TILES-1:0]),
+        .evt_data_in  (beat_data),
+        .cfg_valid_in (config_valid),
+        .cfg_addr_in  (config_address),
+        .cfg_data_in  (config_data),
+        .evt_valid    (delivered_valid[NORTH_TILES-1:0]),
+        .evt_data     (north_evt_data),
+        .cfg_valid    (north_cfg_valid),
+        .cfg_addr     (north_cfg_addr),
+        .cfg_data     (north_cfg_data)
+    );
+
+    cluster_delivery #(
+        .ROW_TILES (SOUTH_TILES)
+    ) u_south_delivery (
+        .clk          (clk),
+        .rst_n        (control_reset_n),
+        .evt_valid_in (tile_evt_valid[TILES-1:NORTH_TILES]),
+        .evt_data_in  (beat_data),
+        .cfg_valid_in (config_valid),
+        .cfg_addr_in  (config_address),
+        .cfg_data_in  (config_data),
+        .evt_valid    (delivered_valid[TILES-1:NORTH_TILES]),
+        .evt_data     (south_evt_data),
+        .cfg_valid    (south_cfg_valid),
+        .cfg_addr     (south_cfg_addr),
+        .cfg_data     (south_cfg_data)
+    );
+
+    // ========================================================================
     // Load, clear and unload engines
     // ========================================================================
 
     wire [15:0]   load_bank_write;
     wire [7:0]    load_address;
     wire [127:0]  load_data;
-    wire          clear_write;
-    wire [7:0]    clear_address;
+    wire [1:0]    clear_write;
+    wire [15:0]   clear_address;
     wire [15:0]   unload_read;
     wire [7:0]    unload_address;
+    wire          unload_advance;
+    wire [7:0]    unload_select;
     wire [2047:0] bank_words;
 
     cluster_load u_load (
@@ -191,6 +246,7 @@ module proj_cluster #(
         .port_release  (port_release),
         .read_bank     (unload_read),
         .read_address  (unload_address),
+        .advance       (unload_advance),
         .bank_words    (bank_words),
         .m_axis_tdata  (m_axis_tdata),
         .m_axis_tlast  (m_axis_tlast),
@@ -303,12 +359,12 @@ module proj_cluster #(
                 .scan_en    (scan_en),
                 .scan_in    (scan_in[t*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
                 .scan_out   (scan_out[t*TILE_SCAN_CHAINS +: TILE_SCAN_CHAINS]),
-                .evt_valid  (tile_evt_valid[t]),
-                .evt_data   (beat_data),
+                .evt_valid  (delivered_valid[t]),
+                .evt_data   (t < NORTH_TILES ? north_evt_data : south_evt_data),
                 .evt_credit (tile_evt_credit[t]),
-                .cfg_valid  (config_valid),
-                .cfg_addr   (config_address),
-                .cfg_data   (config_data),
+                .cfg_valid  (t < NORTH_TILES ? north_cfg_valid : south_cfg_valid),
+                .cfg_addr   (t < NORTH_TILES ? north_cfg_addr : south_cfg_addr),
+                .cfg_data   (t < NORTH_TILES ? north_cfg_data : south_cfg_data),
                 .tile_busy  (tile_busy[t]),
                 .req_valid  (req_valid),
                 .req_write  (req_write),
@@ -350,24 +406,30 @@ module proj_cluster #(
         end
     endgenerate
 
+    // Pairs 0 to 3 take the west copy of the clear engine's outputs and pairs
+    // 4 to 7 the east copy. The unload select passes from bank 15 to bank 0.
     generate
         for (b = 0; b < 8; b = b + 1) begin : gen_ratio
             cluster_ratio_pair #(
-                .TILES (TILES)
+                .TILES (TILES),
+                .FIRST (b == 0)
             ) u_ratio_pair (
-                .clk            (clk),
-                .rst_n          (ratio_reset_n[b]),
-                .scan_en        (scan_en),
-                .even_request   (ratio_request[2*b*TILES +: TILES]),
-                .odd_request    (ratio_request[(2*b+1)*TILES +: TILES]),
-                .request_data   (update_data),
-                .grant          (ratio_grant[b*TILES +: TILES]),
-                .clear_write    (clear_write),
-                .clear_address  (clear_address),
-                .unload_read    (unload_read[2*b +: 2]),
-                .unload_address (unload_address),
-                .words          (bank_words[256*b +: 256]),
-                .written        (written[2*b +: 2])
+                .clk               (clk),
+                .rst_n             (ratio_reset_n[b]),
+                .scan_en           (scan_en),
+                .even_request      (ratio_request[2*b*TILES +: TILES]),
+                .odd_request       (ratio_request[(2*b+1)*TILES +: TILES]),
+                .request_data      (update_data),
+                .grant             (ratio_grant[b*TILES +: TILES]),
+                .clear_write       (clear_write[b/4]),
+                .clear_address     (clear_address[8*(b/4) +: 8]),
+                .unload_read       (unload_read[2*b +: 2]),
+                .unload_address    (unload_address),
+                .unload_advance    (unload_advance),
+                .unload_select_in  (unload_select[(b+7)%8]),
+                .unload_select_out (unload_select[b]),
+                .words             (bank_words[256*b +: 256]),
+                .written           (written[2*b +: 2])
             );
         end
     endgenerate

@@ -3,12 +3,14 @@
 # ============================================================================
 
 # Taps every 25 um keep each cell within the 30 um rule. A 2 um halo keeps
-# cells off the macros' pins. Row pieces under 14 um, in the channels and
-# side margins of the tile rows, are removed, since no tap fits their rule
-# and their blockages keep cells out anyway.
+# cells off the macros' pins. Row pieces under 10 um, in the channels and
+# side margins of the tile rows, are removed, since their blockages keep
+# cells out anyway. The 12 um pieces between the SRAM columns stay: each
+# bank's logic must sit there, beside its SRAM pins, or it spreads into the
+# crossbar strips and over the tile rows.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master  TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 \
     -halo_width_y 2 \
-    -row_min_width 14
+    -row_min_width 10
