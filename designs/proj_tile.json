@@ -50,7 +50,15 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.gen_tile[0].u_tile",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=edges",
+      "+test=load_unload",
+      "+test=backpressure",
+      "+test=reset_mid",
+      "+test=reset_long"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/siddon.py",

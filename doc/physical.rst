@@ -117,3 +117,58 @@ Flip-flops are mapped to DFFHQN and swapped for SDFH by
 each run west to east through one horizontal band, and the top's own chains
 each run north and back through one vertical stripe. SDFH has only
 QN, so every chain inverts at each flop.
+
+5 Own Checks
+============
+
+The targets that sign-off does not judge, and the timing of both levels
+together, are held by the project's own scripts under ``scripts/``. Each
+prints one PASS or FAIL line, and a check that cannot run, finds nothing to
+measure or meets a line it cannot read fails. By default they read the
+routed databases, netlists and SPEF files of both levels. With ``PLACED=1``
+they read the placed databases with placement estimates instead, and any
+input can be named on make's command line. The checks are listed in the
+following table. The key stands in ``signoff/pending`` while a check fails.
+
+=============== ===================== ====================================================
+Key             Make target           Limit
+=============== ===================== ====================================================
+``floorplan``   ``floorplan-tile``,   tile utilization 58% within three points, pins by
+                ``floorplan-top``     edge and layer, tiles in two rows with channels of at
+                                      most 10 um, macro orientation, scan chains, layers
+``slvt_share``  ``slvt-tile``,        SLVT cells at most 28% of each level's cells
+                ``slvt-top``
+``clock_skew``  ``clock-skew-tile``,  every tile's registers within 5% of the period of
+                ``clock-skew-top``    the top's registers, and every SRAM clocked 30 to
+                                      60 ps ahead of the registers that launch its inputs,
+                                      at SS and FF
+``stage_slack`` ``stage-slack``       worst setup slacks of ``tof_s1`` to ``tof_s10`` at SS
+                                      within 110 ps of each other
+``flat_timing`` ``flat-timing``       setup and hold slack not negative at SS and FF, with
+                                      every tile timed from its netlist and parasitics
+``ir_split``    ``ir-split``          tile and top static drop together at most 3% on each
+                                      rail, from the levels' sign-off reports
+=============== ===================== ====================================================
+
+``make check-tile`` and ``make check-top`` run the checks of one level.
+``make check-faults`` plants one fault for each check in a copy of its input
+and passes only when every check fails on it with the expected line. The
+clock faults need a database with a built tree.
+
+The SLVT share counts every standard cell with a logic function, clock and
+repair buffers and tie cells included, and leaves out fill, decap, tap and
+end-cap cells, SRAMs and tiles. Clock arrivals are those of the rising edge
+at each flip-flop's clock pin, midway between the early and the late
+arrival, without derates. A tile's registers are taken to lie at the
+arrival at its clock pin plus the mean insertion that the tile's own check
+measures at the same corner. An SRAM's registers are the flip-flops in the
+fan-in of its data, address and control inputs, and their mean arrival
+counts.
+
+Flat timing reads the top's functional constraints with the tile instances
+linked to the tile's netlist. Its port budgets are then measured from the
+mean arrival at all registers, tiles' included. Every endpoint's worst
+path is counted as inside one tile, inside the top, or across a tile's
+boundary, and the worst paths across a boundary are listed. The IR-drop
+check adds the drops that the two levels' sign-off runs report for each
+rail, since the tile's supply pins sit at the top's drop.

@@ -13,10 +13,11 @@ The cluster ``proj_cluster`` is verified from its ports by one self-checking
 testbench, in which every copy of the projector tile is tested where it
 stands. The testbench compares every UNLOAD beat with the ratio image of the
 reference model, so a run passes only if the final memory contents are
-bit-exact. Two scripts add what the testbench does not cover: a sweep of the
-tile count ``TILES`` with the sustained workload, and a four-state simulation
-from power-up in Icarus. Section 6 identifies the sources on which the
-figures of this document were measured.
+bit-exact. Three scripts add what the testbench does not cover: a sweep of
+the tile count ``TILES`` with the sustained workload, a four-state simulation
+from power-up in Icarus, and a scan shift simulation of the placed netlists.
+Section 7 identifies the sources on which the figures of this document were
+measured.
 
 2 Cluster Testbench
 ===================
@@ -100,7 +101,7 @@ Run              Stimulus                                                     ``
 2.4 Results
 -----------
 
-The seven runs were made with ``make -f tb/bench.mk sim`` (section 6). The
+The seven runs were made with ``make -f tb/bench.mk sim`` (section 7). The
 results are listed in the following table.
 
 ================ ======== ====== ============ ======= ==========
@@ -304,13 +305,143 @@ after edge 8, and only the rule that tile and bank gates are open in reset
 failed. The X edges of that model reset the gated registers, which shows why
 the four-state model and the explicit rule are both used.
 
-5 Coverage and Mutants
+5 Scan Shift Simulation
+=======================
+
+5.1 Method
+----------
+
+``make scan-shift-tile`` and ``make scan-shift-top`` (``scripts/scan_shift.sh``)
+shift a pattern through every scan chain of a level's gate netlist. The
+databases are named by ``SCAN_TILE_DATABASE`` and ``SCAN_TOP_DATABASE``, which
+default to the placed ``3_place.odb`` of each level and are set to
+``6_final.odb`` once the routed databases exist. The script copies each
+database and records its hash, so that a flow run in progress cannot change
+it under the check.
+
+``scripts/scan_shift.tcl`` traces every chain in OpenROAD from its
+``scan_out`` port back to a ``scan_in`` port, through the QN and SI pins of
+the SDFH flops, through buffers and inverters, and at the top through each
+tile instance by the tile's own chain table. The trace gives each chain's
+length and its number of inverting stages, and writes the netlist. It fails
+in the following cases:
+
+* a chain starts at a ``scan_in`` bit of another index, holds no flop, or
+  meets a cell that is not a scan flop, buffer, inverter or tile,
+* a scan flop is on no chain or on two, or a tile chain is not on exactly one
+  chain of the top,
+* the SE pin of a scan flop or clock gate, or the ``scan_en`` pin of a tile,
+  is not driven from ``scan_en`` through buffers.
+
+The netlist is then simulated in Verilator by ``scan_shift_tb``
+(``tb/scan``). Cell models are read by Yosys from the kit's SS Liberty files.
+The ICG cell has its own model, whose latch is open while CLK is low and
+gives GCLK = CLK & (ENA | SE). Each SRAM macro is a port stub that reports
+every clock edge with its chip enable on. At the top the tile instances are
+the tile's netlist, so the tile chains are shifted through the top's port
+buffers and the tiles. ``scan_en`` is 1 throughout, the clock period is
+10 ns, and every other input, ``rst_n`` included, is random in every cycle.
+
+Each chain gets its own random pattern, 320 bits longer than the longest
+chain. The testbench searches for the delay and polarity at which
+``scan_out`` repeats the pattern over at least 256 bits. A chain passes when
+the delay equals its traced length and the polarity equals the parity of its
+inverting stages. The script prints one line for each chain and ends in
+``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``. It exits with 1 when a chain is
+faulty and with 2, also after ``SCAN SHIFT FAIL``, when it cannot run: a
+missing database or library, a trace that stops, a failed build or a
+simulation without a verdict.
+
+5.2 Results
+-----------
+
+The results on the placed databases are listed in the following table.
+
+============ =========== ====== ============ ================= ===========
+Level        Database    Chains Length       Result            Time
+============ =========== ====== ============ ================= ===========
+proj_tile    3_place.odb 6      786 to 787   SCAN SHIFT PASS   40 s
+proj_cluster 3_place.odb 78     786 to 911   SCAN SHIFT PASS   231 s
+============ =========== ====== ============ ================= ===========
+
+The tile's 4,717 scan flops are on chains of 786 and 787 flops. The top's 78
+chains are the 60 tile chains and 18 top chains of 910 and 911 flops, which
+hold all 16,387 of the top's scan flops. Every chain has as many inverting
+stages as flops, so the chains hold no inverter, and a chain of odd length
+returns the pattern inverted. Every scan enable pin was driven from
+``scan_en``: 4,747 in the tile (flops and 30 clock gates) and 16,703 at the
+top (flops, 306 clock gates and 10 tiles). No SRAM chip enable was on during
+the shift. The top was placed with an earlier build of the tile, of
+2026-12-22 23:48, with which both levels also passed. A pass at the placed
+stage does not cover the scan paths that the clock tree and routing stages
+change, so the check is repeated on the final databases.
+
+5.3 Sensitivity of the Check
+----------------------------
+
+``make scan-shift-fault`` runs the tile twice on damaged copies of its
+database and passes only when both runs exit with 1, with a failure in the
+trace and in the simulation. In the first copy the SI pins of the middle
+flops of chains 0 and 1 exchange their nets. In the second the SE pin of the
+middle flop of chain 0 is driven by a new tie-low cell. The key lines were
+as follows.
+
+.. code-block:: text
+
+   fault: SI of u_request_port.g_entry[17].entry[14]$_DFF_P_ (chain 0) and u_weight.tof_s7_ratio[2]$_DFF_P_ (chain 1) swapped
+   FAIL chain 0: scan_out[0] is reached from scan_in[1]
+   FAIL chain 1: scan_out[1] is reached from scan_in[0]
+   SCAN CHAIN proj_tile chain 0                length 786   pattern not seen at scan_out  FAIL
+   SCAN CHAIN proj_tile chain 1                length 786   pattern not seen at scan_out  FAIL
+   SCAN SHIFT FAIL: proj_tile, 2 trace faults, SCAN SIM FAIL: 2 of 6 chains
+   fault: SE of u_request_port.g_entry[17].entry[14]$_DFF_P_ (chain 0) tied low
+   FAIL u_request_port.g_entry[17].entry[14]$_DFF_P_ (SDFHx1_ASAP7_75t_L): SE is not driven from scan_en
+   SCAN CHAIN proj_tile chain 0                length 786   pattern not seen at scan_out  FAIL
+   SCAN SHIFT FAIL: proj_tile, 1 trace faults, SCAN SIM FAIL: 1 of 6 chains
+   SCAN SHIFT FAULT PASS: both damaged netlists fail
+
+6 Coverage and Mutants
 ======================
 
-Coverage and mutants of the sign-off command were not run for this document,
-and no figure for them is recorded here.
+6.1 Coverage
+------------
 
-6 Run Identification
+Coverage was measured with ``signoff run CONFIG --only coverage`` for both
+levels. The tile is tested where it stands, so its coverage counts the tile's
+modules over the runs that its design description names. That description
+named the workload alone, and now names all seven runs. The figures before
+and after these changes and the exclusion below are listed in the following
+table.
+
+============ ====== ======================== ========================
+Level        Stage  Lines                    Branches
+============ ====== ======================== ========================
+proj_cluster before 99.93 % (1,442 of 1,443) 99.53 % (634 of 637)
+proj_cluster after  100 % (1,441 of 1,441)   99.84 % (632 of 633)
+proj_tile    before 99.61 % (1,015 of 1,019) 96.96 % (479 of 494)
+proj_tile    after  100 % (1,017 of 1,017)   100 % (490 of 490)
+============ ====== ======================== ========================
+
+The limit is 90 % of lines and of branches. The clamp of E in ``tof_s7`` of
+``tile_weight`` is excluded, because the erf ROM gives E between 2 and 65,534
+before the clamp for all 32 segments and 1,024 fractions. The pipeline
+registers ahead of it hold ROM outputs once reset has flushed them, so the
+clamp never acts. The exclusion matches two lines and their four arms.
+
+One branch of the top stays uncovered: the saturation of a ratio sum at
+0xFFFFFFFF in ``cluster_ratio_pair``. An update is at most 65,535 and a line
+crosses a voxel once, so a sum saturates only after more than 65,537 events
+with the largest update through one voxel since the last CLEAR. That is more
+than 160 times the events of the workload run, and no run of the testbench
+reaches it.
+
+6.2 Mutants
+-----------
+
+Mutants of the sign-off command were not run for this document, and no
+figure for them is recorded here.
+
+7 Run Identification
 ====================
 
 The figures of sections 2 and 3, and the faults of section 4.4, were
@@ -339,3 +470,21 @@ The commands were as follows, from the exported folder.
    scripts/reset_xcheck.sh --rtl build/verif/fixed_rtl --out build/verif/xcheck_fixed
    scripts/reset_xcheck.sh --rtl build/verif/fixed_rtl --out build/verif/xcheck_fixed_pulse --reset-cycles 1
    scripts/reset_xcheck.sh --rtl build/verif/bad_rtl --out build/verif/xcheck_bad
+
+The scan shift results of section 5 were measured in the checkout at commit
+``9b6227c`` with the scan shift script, its testbench and its make targets
+added. The databases were the placed tile of 2026-12-23 01:20 (sha256
+``8b8e668489dd0b5c``) and the placed top of 2026-12-22 23:58 (sha256
+``c478039cb82d5e96``). The coverage of section 6 was measured on an export of
+commit ``9b6227c`` with ``git archive``, before and after the tile's run list
+and the exclusion were added, because the checkout then held uncommitted RTL
+changes. The commands were as follows, from the checkout and the exported
+folder.
+
+.. code-block:: text
+
+   make scan-shift-tile
+   make scan-shift-top
+   make scan-shift-fault
+   signoff run signoff/proj_cluster.toml --only coverage
+   signoff run signoff/proj_tile.toml --only coverage

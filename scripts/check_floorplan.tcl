@@ -1,9 +1,10 @@
 # ============================================================================
-# check_floorplan.tcl : hold a placed level to its floorplan and scan targets
+# check_floorplan.tcl : hold a level to its floorplan and scan targets
 # ============================================================================
 
-# LEVEL and DATABASE come from the environment. Every failure prints a FAIL
-# line, and the script exits 1 if there is any.
+# LEVEL and DATABASE come from the environment, a placed or a routed
+# database. Every failure prints a FAIL line, and the script exits 1 if there
+# is any. Fill and decap cells (LEF class CORE SPACER) count nowhere.
 
 set level    $::env(LEVEL)
 set database $::env(DATABASE)
@@ -29,11 +30,12 @@ proc um {value} {
 # Targets by level
 # ----------------------------------------------------------------------------
 
-# utilisation: standard cells and taps over the free core area, in percent
+# utilisation: standard cells and taps over the free core area, in percent;
+# the tile's target is 58%, held within three points at every stage
 # edges: port patterns by die edge, first match wins
 # layers: pin layer by edge; supply: the only layers with supply straps
 if {$level eq "proj_tile"} {
-    set utilisation {55 70}
+    set utilisation {55 61}
     set aspect      {1.05 1.25}
     set chain_ports 6
     set edges {
@@ -78,7 +80,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -109,7 +111,8 @@ foreach inst $macros {
 }
 set intruders 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     foreach keepout $keepouts {
         lassign $keepout x0 y0 x1 y1
@@ -198,6 +201,40 @@ foreach inst $macros {
     }
 }
 puts "macros      [llength $macros] checked, $tile_count tiles"
+
+# ----------------------------------------------------------------------------
+# Channels between tiles
+# ----------------------------------------------------------------------------
+
+# Tiles stand in a north and a south row, with at most 10 um between
+# neighbours in a row
+set channel_limit 10.0
+set rows {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "proj_tile"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set channels {}
+dict for {row tiles} $rows {
+    set tiles [lsort -integer -index 0 $tiles]
+    foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
+        set width [um [expr {[lindex $right 0] - [lindex $left 1]}]]
+        lappend channels $width
+        if {$width <= 0 || $width > $channel_limit} {
+            fail [format "channel of %.3f um between %s and %s, limit %.1f um" $width [lindex $left 2] [lindex $right 2] $channel_limit]
+        }
+    }
+}
+if {$tile_count && [dict size $rows] != 2} {
+    fail "tiles stand in [dict size $rows] rows, not 2"
+}
+if {[llength $channels]} {
+    puts [format "channels    %d between tiles, %.3f to %.3f um" [llength $channels] \
+        [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+} else {
+    puts "channels    none, no two tiles side by side"
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -352,8 +389,9 @@ puts "layers      signals up to $top_layer, supply on [lsort [dict keys $strap_l
 # Verdict
 # ----------------------------------------------------------------------------
 
+set name [file tail $database]
 if {[llength $failures]} {
-    puts "floorplan check: [llength $failures] failures"
+    puts "FAIL floorplan $level: [llength $failures] failures on $name"
     exit 1
 }
-puts "floorplan check passed"
+puts [format "PASS floorplan %s: utilisation %.1f%%, pins, macros, channels, chains and layers hold on %s" $level $percent $name]
