@@ -30,7 +30,7 @@ Parameter                    Default  Meaning
 ============================ ======== ==========================================
 ``TILES``                    10       projector tiles, 10 to 16
 ``TILE_SCAN_CHAINS``         6        scan chains inside one tile
-``TOP_SCAN_CHAINS``          18       scan chains of the top's own registers
+``TOP_SCAN_CHAINS``          20       scan chains of the top's own registers
 ============================ ======== ==========================================
 
 The scan port width is ``SCAN_CHAINS = TILES * TILE_SCAN_CHAINS +

@@ -127,6 +127,12 @@ module cluster_unload (
     // whether the skid register is free, a cycle late.
     reg  [127:0] skid;
     reg  [11:0]  beat;
+    reg          beat_last;
+
+    // The count and its last-beat flag are formed from registers, so that
+    // m_axis_tready reaches them through the enable alone
+    wire [11:0] beat_next = beat + 12'd1;
+    wire        next_last = (beat_next == 12'd4095);
 
     wire output_free = ~m_axis_tvalid | m_axis_tready;
     wire take        = output_free & (skid_valid | move);
@@ -137,10 +143,12 @@ module cluster_unload (
             gather_valid <= 1'b0;
             skid_valid   <= 1'b0;
             beat         <= 12'd0;
+            beat_last    <= 1'b0;
         end else begin
             gather_valid <= advance | (gather_valid & ~move);
             skid_valid   <= skid_valid ? ~output_free : park;
-            beat         <= beat + {11'd0, take};
+            beat         <= take ? beat_next : beat;
+            beat_last    <= take ? next_last : beat_last;
         end
     end
 
@@ -183,7 +191,7 @@ module cluster_unload (
         if (!rst_n)
             m_axis_tlast <= 1'b0;
         else if (take)
-            m_axis_tlast <= (beat == 12'd4095);
+            m_axis_tlast <= beat_last;
     end
 
 endmodule

@@ -27,12 +27,12 @@ module proj_cluster #(
 
     // Scan
     input  wire                 scan_en,
-    input  wire [TILES*6+17:0]  scan_in,
-    output wire [TILES*6+17:0]  scan_out
+    input  wire [TILES*6+19:0]  scan_in,
+    output wire [TILES*6+19:0]  scan_out
 );
 
     localparam TILE_SCAN_CHAINS = 6;
-    localparam TOP_SCAN_CHAINS  = 18;
+    localparam TOP_SCAN_CHAINS  = 20;
     localparam SCAN_CHAINS      = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
     localparam NORTH_TILES      = (TILES + 1) / 2;
 

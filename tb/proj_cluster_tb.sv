@@ -10,7 +10,7 @@ module proj_cluster_tb;
 
     // Scan width of the cluster's default TILES, since the bench overrides no parameter
     localparam integer TILES          = 10;
-    localparam integer SCAN_CHAINS    = TILES * 6 + 18;
+    localparam integer SCAN_CHAINS    = TILES * 6 + 20;
 
     localparam integer MAX_BEATS      = 32768;
     localparam integer MAX_EXPECT     = 32768;

@@ -11,7 +11,7 @@ module reset_xcheck_tb;
     // ========================================================================
 
     localparam integer TILES        = 10;
-    localparam integer SCAN_CHAINS  = TILES * 6 + 18;
+    localparam integer SCAN_CHAINS  = TILES * 6 + 20;
     localparam integer LEAVES       = TILES + 16 + 8 + 1 + TILES;
 
     localparam integer IDLE_CYCLES  = 200;

@@ -10,7 +10,7 @@ module cluster_top_tb;
 
 `include "unit_job.vh"
 
-    localparam SCAN_CHAINS = TILES * 6 + 16;
+    localparam SCAN_CHAINS = TILES * 6 + 20;
 
     localparam OP_ORIGIN = 4'h1;
     localparam OP_KERNEL = 4'h2;
