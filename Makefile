@@ -60,8 +60,10 @@ stage = FLOW_SETTINGS='$(VARIANT) $(NUM_CORES) $(DONT_USE)' \
 
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-abstract tile-check tile-images
-.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-repair top-check top-images
+.PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-cts tile-grt tile-route tile-final
+.PHONY: tile-abstract tile-abstract-placed tile-check tile-images
+.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-repair top-cts top-grt top-route top-final
+.PHONY: top-power-sources top-check top-images
 .PHONY: flow-tile flow-top cells clean-flow
 
 # ----------------------------------------------------------------------------
@@ -99,18 +101,70 @@ tile-report: tile-place
 	    LEVEL=proj_tile DATABASE=$(call results,proj_tile)/3_place.odb REPORTS=$(call reports,proj_tile) $(OPENROAD) flow/report_timing.tcl,\
 	    $(call stamp,proj_tile,place) flow/report_timing.tcl flow/proj_tile/setup.tcl constraints/proj_tile.func.sdc)
 
-tile-abstract: tile-place
+# ----------------------------------------------------------------------------
+# Tile clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+# $(call report,LEVEL,DATABASE,REPORT,CORNER,PARASITICS): timing of one corner
+# on the built tree
+report = LEVEL=$(1) DATABASE=$(2) REPORTS=$(call reports,$(1)) REPORT=$(3) CORNER=$(4) PARASITICS=$(5) \
+         CLOCK_TREE=1 $(OPENROAD) flow/report_timing.tcl
+
+tile-cts: tile-place
+	@$(call stage,proj_tile,cts,$(call results,proj_tile)/4_cts.odb,\
+	    $(call orfs,proj_tile,do-4_1_cts do-4_cts) && \
+	    $(call report,proj_tile,$(call results,proj_tile)/4_cts.odb,cts_timing.rpt,slow,placement),\
+	    $(call stamp,proj_tile,place) $(TILE_CONFIG) flow/proj_tile/clock.tcl flow/proj_tile/eco.tcl \
+	    flow/proj_tile/flow.sdc constraints/proj_tile.func.sdc flow/report_timing.tcl)
+
+tile-grt: tile-cts
+	@$(call stage,proj_tile,grt,$(call results,proj_tile)/5_1_grt.odb,\
+	    $(call orfs,proj_tile,do-5_1_grt) && \
+	    $(call report,proj_tile,$(call results,proj_tile)/5_1_grt.odb,grt_timing.rpt,slow,global_routing),\
+	    $(call stamp,proj_tile,cts) $(TILE_CONFIG))
+
+tile-route: tile-grt
+	@$(call stage,proj_tile,route,$(call results,proj_tile)/5_route.odb,\
+	    $(call orfs,proj_tile,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc),\
+	    $(call stamp,proj_tile,grt) $(TILE_CONFIG))
+
+# Final database, netlist, parasitics and GDS, then routed timing at both
+# corners, each in a session of its own
+tile-final: tile-route
+	@$(call stage,proj_tile,final,$(call results,proj_tile)/6_final.gds,\
+	    $(call orfs,proj_tile,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
+	    for corner in slow fast; do \
+	        $(call report,proj_tile,$(call results,proj_tile)/6_final.odb,final_timing_$$corner.rpt,$$corner,$(call results,proj_tile)/6_final.spef) || exit 1; \
+	    done,\
+	    $(call stamp,proj_tile,route) $(TILE_CONFIG) flow/report_timing.tcl constraints/proj_tile.func.sdc)
+
+# The top's views of the routed tile: LEF, and Liberty with the tile's
+# insertion delay at each corner
+tile-abstract: tile-final
 	@$(call stage,proj_tile,abstract,$(call results,proj_tile)/proj_tile.lef,\
 	    for corner in slow typical fast; do \
-	        CORNER=$$corner DATABASE=$(call results,proj_tile)/3_place.odb VIEWS=$(call results,proj_tile) $(OPENROAD) flow/abstract.tcl || exit 1; \
+	        CORNER=$$corner DATABASE=$(call results,proj_tile)/6_final.odb SPEF=$(call results,proj_tile)/6_final.spef \
+	        VIEWS=$(call results,proj_tile) $(OPENROAD) flow/abstract.tcl || exit 1; \
+	    done,\
+	    $(call stamp,proj_tile,final) flow/abstract.tcl flow/proj_tile/setup.tcl constraints/proj_tile.func.sdc)
+
+# Early views from the placed tile, with an ideal clock, for the top's early
+# sign-off in CI. They stay in a folder of their own, so that the routed
+# views are never mixed with them.
+tile-abstract-placed: tile-place
+	@$(call stage,proj_tile,abstract_placed,$(call results,proj_tile)/placed/proj_tile.lef,\
+	    for corner in slow typical fast; do \
+	        CORNER=$$corner DATABASE=$(call results,proj_tile)/3_place.odb VIEWS=$(call results,proj_tile)/placed \
+	        $(OPENROAD) flow/abstract.tcl || exit 1; \
 	    done,\
 	    $(call stamp,proj_tile,place) flow/abstract.tcl flow/proj_tile/setup.tcl constraints/proj_tile.func.sdc)
 
 tile-check: tile-place
 	LEVEL=proj_tile DATABASE=$(call results,proj_tile)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-tile-images: tile-place
+tile-images: tile-place tile-final
 	flow/image.sh proj_tile $(call results,proj_tile)/3_place.odb runs/proj_tile_placed.png
+	flow/image.sh proj_tile $(call results,proj_tile)/6_final.odb runs/proj_tile_routed.png
 
 flow-tile: tile-report tile-abstract tile-check
 
@@ -166,6 +220,43 @@ top-repair: top-place
 	    LEVEL=proj_cluster DATABASE=$(call results,proj_cluster)/3_6_place_repair_timing.odb REPORTS=$(call reports,proj_cluster) \
 	    REPORT=repaired_timing.rpt $(OPENROAD) flow/report_timing.tcl,\
 	    $(call stamp,proj_cluster,place) flow/report_timing.tcl flow/proj_cluster/setup.tcl constraints/proj_cluster.func.sdc)
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+top-cts: top-place
+	@$(call stage,proj_cluster,cts,$(call results,proj_cluster)/4_cts.odb,\
+	    $(call orfs,proj_cluster,do-4_1_cts do-4_cts) && \
+	    $(call report,proj_cluster,$(call results,proj_cluster)/4_cts.odb,cts_timing.rpt,slow,placement),\
+	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl \
+	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc constraints/proj_cluster.func.sdc flow/report_timing.tcl)
+
+top-grt: top-cts
+	@$(call stage,proj_cluster,grt,$(call results,proj_cluster)/5_1_grt.odb,\
+	    $(call orfs,proj_cluster,do-5_1_grt) && \
+	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_timing.rpt,slow,global_routing),\
+	    $(call stamp,proj_cluster,cts) $(TOP_CONFIG))
+
+top-route: top-grt
+	@$(call stage,proj_cluster,route,$(call results,proj_cluster)/5_route.odb,\
+	    $(call orfs,proj_cluster,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc),\
+	    $(call stamp,proj_cluster,grt) $(TOP_CONFIG))
+
+# The GDS merges the tile's layout
+top-final: top-route
+	@$(call stage,proj_cluster,final,$(call results,proj_cluster)/6_final.gds,\
+	    $(call orfs,proj_cluster,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
+	    for corner in slow fast; do \
+	        $(call report,proj_cluster,$(call results,proj_cluster)/6_final.odb,final_timing_$$corner.rpt,$$corner,$(call results,proj_cluster)/6_final.spef) || exit 1; \
+	    done,\
+	    $(call stamp,proj_cluster,route) $(call stamp,proj_tile,final) $(TOP_CONFIG) flow/report_timing.tcl \
+	    constraints/proj_cluster.func.sdc)
+
+# Sign-off's feed points from the top's grid, one at each bump
+top-power-sources: top-floorplan
+	DATABASE=$(call results,proj_cluster)/2_floorplan.odb OUTPUT=signoff/proj_cluster.power.toml \
+	    $(OPENROAD) scripts/power_sources.tcl
 
 top-check: top-place
 	LEVEL=proj_cluster DATABASE=$(call results,proj_cluster)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -19,9 +19,12 @@ export CORNER       = WC
 # ----------------------------------------------------------------------------
 
 # The stock adder map (FAx1, HAxp5) gives ripple adders that miss the clock
-# at SS, so ABC maps the adders from gates.
+# at SS, so ABC maps the adders from gates. State machines keep the RTL's
+# encoding: Yosys's recoding gave the setup engine's op_length and select
+# registers new bits, and sign-off could then match 243 registers to the RTL
+# by neither proof nor simulation.
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
 # ----------------------------------------------------------------------------
@@ -30,3 +33,42 @@ export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
 export MIN_ROUTING_LAYER = M2
 export TNS_END_PERCENT   = 100
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Repair sees setup and hold at SS and hold at FF, as sign-off does. The lists
+# expand after the platform has named its libraries, and each level adds its
+# macros' views.
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+
+# Most hold endpoints are scan inputs fed straight from the previous flop, so
+# each picosecond of hold margin draws hundreds of buffers (at the tile, 15 ps
+# took 5,019 buffers and 5 ps 2,722). With 5 ps, detailed routing took 5.7 ps
+# from one scan input's slack after global routing, so 8 ps covers that and
+# the flat timing's few picoseconds against the block alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival, so the flow's own repair
+# after the tree is skipped and the level's eco.tcl reads the constraints
+# again before it repairs. ORFS drops SDC_FILE before that stage, hence
+# FLOW_SDC.
+export FLOW_SDC               = $(LEVEL_DIR)/flow.sdc
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/eco.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Routing and reports
+# ----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1

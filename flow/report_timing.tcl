@@ -1,19 +1,34 @@
 # ============================================================================
-# report_timing.tcl : placed timing at SS, worst paths by register group
+# report_timing.tcl : timing of one corner, worst paths by register group
 # ============================================================================
 
-# LEVEL, DATABASE and REPORTS come from the environment, and REPORT names
-# the file (placed_timing.rpt by default). The clock is ideal before the
-# tree, so the figures are placement estimates.
+# LEVEL, DATABASE and REPORTS come from the environment. REPORT names the
+# file (placed_timing.rpt by default), CORNER the corner (slow by default)
+# and PARASITICS their source: placement (the default), global_routing, or
+# a SPEF file. CLOCK_TREE = 1 reads the constraints on the built tree with
+# propagated clocks; before the tree the clock is ideal.
 
 set level    $::env(LEVEL)
 set database $::env(DATABASE)
 set reports  $::env(REPORTS)
-set corner   slow
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set source   [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
 source $::env(PROJECT_ROOT)/flow/$level/setup.tcl
 
+# Parasitics come ahead of the constraints, which measure the tree's mean
+# arrival for the port budgets
+if {$source in {placement global_routing}} {
+    estimate_parasitics -$source
+} else {
+    read_spef $source
+}
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_ROOT)/constraints/$level.func.sdc
-estimate_parasitics -placement
+if {$source in {placement global_routing}} {
+    estimate_parasitics -$source
+}
 
 set name [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "placed_timing.rpt"}]
 file mkdir $reports
@@ -76,13 +91,20 @@ proc stage_of {group} {
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set violating [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set hold_violating [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set clock [expr {[info exists ::clock_tree_built] ? "propagated clock" : "ideal clock"}]
 
 puts $report "level      $level"
 puts $report "database   [file tail $database]"
-puts $report "corner     SS (slow), ideal clock, placement parasitics"
+puts $report "corner     $corner, $clock, parasitics from [file tail $source]"
 puts $report [format "wns        %.1f ps" $wns]
 puts $report [format "tns        %.1f ps" $tns]
 puts $report "violating  $violating endpoints"
+puts $report [format "hold wns   %.1f ps" $hold_wns]
+puts $report [format "hold tns   %.1f ps" $hold_tns]
+puts $report "hold viol  $hold_violating endpoints"
 puts $report ""
 
 # ----------------------------------------------------------------------------
@@ -133,7 +155,8 @@ if {[dict size $stages]} {
 }
 close $report
 
-# Worst path in full
+# Worst paths in full
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reports/$name
+report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $reports/$name
 
 puts [exec cat $reports/$name]

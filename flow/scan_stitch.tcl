@@ -210,6 +210,22 @@ foreach {index order} $orders {
     if {$old ne "NULL"} {
         $entry disconnect
     }
+
+    # An output tied low in the RTL got no port buffer in placement, and a
+    # port must not see the flop itself, so it gets one here, inside the
+    # core at its pin
+    if {$entry eq $scan_out} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_out_port_$index"]
+        [$buffer findITerm Y] connect $net
+        set core [$block getCoreArea]
+        lassign [pin_centre "scan_out\[$index\]"] x y
+        set x [expr {min(max($x, [$core xMin] + $scale), [$core xMax] - 2 * $scale)}]
+        set y [expr {min(max($y, [$core yMin] + $scale), [$core yMax] - 2 * $scale)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
     $entry connect $net
     if {$old ne "NULL" && ![llength [$old getBTerms]]} {
         set loads 0

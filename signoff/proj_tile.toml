@@ -61,10 +61,22 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched on the placed database"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The erf ROM gives E between 2 and 65534 for every segment index and
+# fraction, so the clamp of E in tof_s7 never acts once reset has flushed
+# the weight pipeline
+[[coverage.exclude]]
+module = "tile_weight"
+text   = ["s7_energy = tof_s6_energy[17] ? 16'h0000 :", "tof_s6_energy[16] ? 16'hFFFF : tof_s6_energy[15:0];"]
+reason = "E before its clamp lies between 2 and 65534 for all 32 ROM segments and 1024 fractions"
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/proj_tile/results/asap7/proj_tile/base/1_2_yosys.v"
-odb   = "build/flow/proj_tile/results/asap7/proj_tile/base/6_final.odb"
-gds   = "build/flow/proj_tile/results/asap7/proj_tile/base/6_final.gds"
+synth = "build/flow/proj_tile/base/results/asap7/proj_tile/base/1_2_yosys.v"
+odb   = "build/flow/proj_tile/base/results/asap7/proj_tile/base/6_final.odb"
+gds   = "build/flow/proj_tile/base/results/asap7/proj_tile/base/6_final.gds"

@@ -40,6 +40,22 @@ ifeq ($(filter do-yosys do-yosys-canonicalize,$(MAKECMDGOALS)),)
 export ADDITIONAL_LIBS += $(TILE_VIEWS)/proj_tile_slow.lib
 endif
 
+# The SRAMs have a typical view only, which serves both corners
+export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(TILE_VIEWS)/proj_tile_slow.lib
+export FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(TILE_VIEWS)/proj_tile_fast.lib
+
+# The tile's layout joins the GDS. The platform ships no layout of the
+# fakeram macros, which stay empty boxes (GDS_ALLOW_EMPTY).
+export ADDITIONAL_GDS = $(TILE_VIEWS)/6_final.gds
+
+# The platform gives M8 and M9 no resistance, which stops the final drop
+# analysis (PSM-0021)
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/rc.tcl
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -83,16 +83,31 @@ utl::info FLW 931 [format "cluster die %.3f x %.3f um, %d tiles of %.3f x %.3f u
 
 # North row in R0 and south row in MX, so that both crossbar edges face the
 # bank band. Tile t sits in column t modulo the row length, west to east.
+# place_macro moves each tile onto the M5 track grid, which can widen a
+# channel past its 10 um, so each tile starts a channel east of its placed
+# neighbour and steps west by a track until the channel holds.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] track_origin track_count track_step
+set track_pitch [expr {$track_step / double($scale)}]
+
 set tile_x {}
 dict for {index inst} $tiles {
     set column [expr {$index % $per_row}]
-    set x [expr {$side + $column * ($tile_width + $channel)}]
     if {$index < $per_row} {
-        place_macro -macro_name [$inst getName] -location [list $x $north_row] -orientation R0
+        set y $north_row
+        set orientation R0
     } else {
-        place_macro -macro_name [$inst getName] -location [list $x $south_row] -orientation MX
+        set y $south_row
+        set orientation MX
     }
-    dict set tile_x $column $x
+    set x [expr {$column == 0 ? $side : $previous_east + $channel}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    while {$column > 0 && [[$inst getBBox] xMin] / double($scale) - $previous_east > $channel + 1e-6} {
+        set x [expr {$x - $track_pitch}]
+        $inst setPlacementStatus NONE
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    }
+    set previous_east [expr {[[$inst getBBox] xMax] / double($scale)}]
+    dict set tile_x $column [expr {[[$inst getBBox] xMin] / double($scale)}]
 }
 
 # place_macro puts each tile on the M5 track grid, so the rows' edges are
@@ -148,8 +163,12 @@ for {set bank 0} {$bank < 16} {incr bank} {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Pins go at the given x or y, in order, at least $pitch um apart
+# Pins go at the given x or y, in order, at least $pitch um apart. M5 to M7
+# take rectangles only, so a pin is as wide as a minimum wire and long
+# enough for the layer's minimum area. A wider pin and the wire onto it form
+# a T, which the router cannot clear (Rect Only).
 proc place_at {edge layer pitch placements} {
+    set size [dict get {M5 {0.024 0.084} M6 {0.072 0.032} M7 {0.032 0.072}} $layer]
     set previous -1e9
     foreach entry [lsort -real -index 1 $placements] {
         lassign $entry pin along
@@ -160,7 +179,7 @@ proc place_at {edge layer pitch placements} {
             west  { set location [list 0 $along] }
             east  { set location [list $::die_width $along] }
         }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.064 0.064} -force_to_die_boundary
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
     }
 }
 

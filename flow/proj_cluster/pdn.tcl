@@ -14,15 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 straps lie under the bumps, VDD at x = 30 + 50 i and VSS 25 um east of
 # it, each rail on a 50 um pitch. M8 follows the same pattern north, so each
-# bump feeds a crossing of the mesh. M6 and M7 carry no straps, which leaves
+# bump feeds a crossing of the mesh. Without -starts_with, pdngen puts VSS
+# first on these layers. M6 and M7 carry no straps, which leaves
 # them to the crossing bus and the event bus, and M5 reaches M8 by via stacks.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 24.2
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 29.2
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 24.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 29.2 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

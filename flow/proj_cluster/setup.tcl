@@ -30,8 +30,4 @@ read_liberty $libraries/fakeram_256x128.lib
 read_liberty $tile_view/proj_tile_$corner.lib
 
 read_db $database
-source $platform/setRC.tcl
-
-# The platform gives M8 and M9 no resistance, which stops the drop analysis
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+source $::env(PROJECT_ROOT)/flow/proj_cluster/rc.tcl

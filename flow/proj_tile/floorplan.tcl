@@ -24,6 +24,12 @@ proc place_edge {pins edge from to} {
     set width  $::width
     set height $::height
     set layer [expr {$edge in {north south} ? "M5" : "M4"}]
+
+    # M4 and M5 take rectangles only, so a pin is as wide as a minimum wire
+    # (24 nm). A wider pin and the wire onto it form a T, which the router
+    # cannot clear (Rect Only on every port). The length meets the layers'
+    # minimum area of 0.002 um2.
+    set size [expr {$edge in {north south} ? {0.024 0.084} : {0.084 0.024}}]
     set count [llength $pins]
     set step  [expr {($to - $from) / double($count)}]
     set index 0
@@ -35,7 +41,7 @@ proc place_edge {pins edge from to} {
             west  { set location [list 0 $along] }
             east  { set location [list $width $along] }
         }
-        place_pin -pin_name $pin -layer $layer -location $location -pin_size {0.048 0.048} -force_to_die_boundary
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index
     }
 }
