@@ -11,7 +11,9 @@ Each row is one run that decided something. Slack is at SS with 5% OCV,
 and DRC are not measured before routing, and overflow is global
 placement's own at its end. The areas are those of placed cells and macros
 with the utilization of the core. Sources name the hash over
-``rtl/*.v``.
+``rtl/*.v``; the routed tile's row names the last commit whose tile
+sources differ, since the top's sources changed meanwhile. Its slack and
+hold are sign-off's, with extracted parasitics and a propagated clock.
 
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 Level         Stage reached Sources     WNS ps TNS ps     Hold Overflow DRC Area um2      Record
@@ -21,4 +23,7 @@ top, 12 tiles synthesis     rtl f5f8958 n/a    n/a        n/a  n/a      n/a 42,5
 proj_tile     placement     rtl e9677a0 +54.3  0.0        n/a  0.193    n/a 4,572 (57%)   ``tile_placement.rst``
 top, 10 tiles placement     rtl e9677a0 -574.0 -399,987.3 n/a  0.192    n/a 127,749 (66%) ``top_placement.rst``
 top, 10 tiles place repair  rtl e9677a0 -352.5 -151,503.9 n/a  n/a      n/a see record    ``top_placement.rst``
+top, 10 tiles placement     rtl 882bd2c -467.3 -45,044.5  n/a  n/a      n/a see record    ``top_rtl_timing.rst``
+top, 10 tiles placement     rtl 61979d6 -66.6  -563.6     n/a  0.192    n/a 126,954 (66%) ``top_rtl_timing.rst``
+proj_tile     routed, GDS   rtl e9677a0 +34.7  0.0        +3.0 n/a      0   4,974 (63%)   ``tile_signoff.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

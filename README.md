@@ -12,37 +12,54 @@ The top level is `proj_cluster`.
 
 ## Status
 
-This is the trial netlist. Bench and check figures come from commit 769a767
-or later, and placement figures from the RTL that the run records in `runs/`
-identify by hash (`runs/runs.rst` is the table of runs). The RTL of both levels is complete at full size and passes its
-bench, the protocol models and the mutant check. Both levels are placed on their
-designed floorplans; the tile meets setup at SS there and the top misses by
-780.7 ps, on ratio-pair and unload paths spread over the bank band. Nothing is routed, no
-clock tree is built, and the design is **not signed off**. `TILES` is 10,
-the count nearest 305,000 cells among those that meet the throughput target
-(`runs/synthesis_counts.rst`).
+The design is **not signed off**. Bench, mutant and check figures come from
+commit 3d89fa8; flow figures come from the runs that `runs/runs.rst` lists,
+each with its source hash. `TILES` is 10, the count nearest 305,000 cells
+among those that meet the throughput target (`runs/synthesis_counts.rst`).
+
+- Closed: specification, interface, review table, reference model, Murphi
+  models, full-size RTL of both levels, self-checking bench (7 runs),
+  mutants, coverage (lines and branches above 99% at both levels), the
+  four-state reset check, the scan shift simulation on the placed netlists
+  of both levels, and the designed floorplans of both levels.
+- Tile: routed to GDS. Setup and hold are met at every corner in sign-off's
+  timing run (+34.7 ps setup at SS, +3.0 ps hold at FF), and sign-off's DRC
+  run found no violation beyond the kit's stock markers. Open at the tile:
+  sign-off's `rtl` check (243 of 4,849 registers' next states differ from
+  the RTL, under study), the weight pipeline's stage balance (spread
+  140.4 ps against 110 ps) and the routed utilization (62.3% against 58%).
+- Top: placed with the RTL path changes of `runs/top_rtl_timing.rst`; its
+  placed slack at SS is in the table below. The top's clock tree, routing,
+  GDS and sign-off run, flat timing with the routed top, and RTL freeze are
+  not done yet.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `cycles_per_event` | 12 or fewer | 10.790 at TILES = 10 | `make sim`, workload run |
-| TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (`doc/verification.rst`) |
-| Bench on RTL | every run passes | 7 of 7 | `signoff run signoff/proj_cluster.toml --only lock,design,bench` |
-| Mutants | 85% and 70% caught | PASS (both items), on b56a5df at TILES = 12 | `signoff run ... --only mutants -j 6` |
-| Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` |
+| Throughput, `cycles_per_event` | 12 or fewer | 10.755 at TILES = 10 | `make sim`, workload run (3d89fa8) |
+| TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (769a767) |
+| Bench on RTL | every run passes | 7 of 7 | `signoff run signoff/proj_cluster.toml --only lock,design,bench` (3d89fa8) |
+| Mutants | 26 of 30 and 14 of 20 caught | PASS (both items) | `signoff run ... --only mutants -j 4` (3d89fa8) |
+| Coverage | 90% of lines and branches | top 100% and 99.85%, tile 100% and 100% | `signoff run ... --only coverage` (before 3d89fa8) |
+| Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (3d89fa8) |
+| Scan shift | every chain shifts | tile 6 chains, top 18 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` (placed, 18-chain top) |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 | `make tile-synth` |
-| Top cells (first synthesis) | 51,000 bar without buffers (1.5 x 34,000) | 55,393 with buffers at TILES = 10; 56,413 without buffers at TILES = 12 | `make top-yosys` (open) |
-| Tile placed setup at SS, OCV 5%, 30 ps | within about 5% of 937.5 ps | +49.4 ps WNS | `make tile-report` |
-| Tile utilization | 58% | 58% (95 x 86 um) | `make tile-place` |
-| Top placed setup at SS | within about 5% of 937.5 ps | -780.7 ps WNS, 66% utilization (open) | `make top-report` (`runs/top_placement.rst`) |
-| Clock tree, routing, GDS, sign-off | SIGNOFF PASS | not run | open |
+| Top cells | 51,000 bar (1.5 x 34,000) | 63,021 at TILES = 10 (open) | `make top-yosys` (3d89fa8) |
+| Tile setup at SS, routed | 0 or more | +34.7 ps | `signoff run signoff/proj_tile.toml --only timing` |
+| Tile hold at FF, routed | 0 or more | +3.0 ps | same run |
+| Tile DRC | no class beyond a stock block's | 0 violations | `signoff run ... --only drc` |
+| Tile utilization | 58% | 57.4% placed, 62.3% routed (open) | `make check-tile` |
+| Weight pipeline stage slack | spread 110 ps or less | 140.4 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`) |
+| SLVT share | 28% or less | tile 9.7%, top 7.9% placed | `make check-tile`, `make check-top PLACED=1` |
+| Top placed setup at SS | within about 5% of 937.5 ps | -66.6 ps WNS, 23 endpoints (open) | `runs/top_rtl_timing.rst` |
+| Top clock tree, routing, GDS, sign-off | SIGNOFF PASS | not run | open |
+| IR drop | 1.0% tile, 2.0% top | not measured | open |
 
 Open items stand in `signoff/pending`. Mutants are judged at the top only,
-where the bench tests every copy of the tile; the tile's own configuration
-runs lock, design and bench.
+where the bench tests every copy of the tile.
 
 ## Tools
 
