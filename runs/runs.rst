@@ -25,5 +25,6 @@ top, 10 tiles placement     rtl e9677a0 -574.0 -399,987.3 n/a  0.192    n/a 127,
 top, 10 tiles place repair  rtl e9677a0 -352.5 -151,503.9 n/a  n/a      n/a see record    ``top_placement.rst``
 top, 10 tiles placement     rtl 882bd2c -467.3 -45,044.5  n/a  n/a      n/a see record    ``top_rtl_timing.rst``
 top, 10 tiles placement     rtl 61979d6 -66.6  -563.6     n/a  0.192    n/a 126,954 (66%) ``top_rtl_timing.rst``
+top, 10 tiles place repair  rtl 61979d6 -6.9   -48.0      n/a  n/a      n/a see record    ``top_rtl_timing.rst``
 proj_tile     routed, GDS   rtl e9677a0 +34.7  0.0        +3.0 n/a      0   4,974 (63%)   ``tile_signoff.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

@@ -229,3 +229,24 @@ placement estimate's lower-layer wires. The second is a tile's
 ``runs/proj_cluster_placed.png`` shows each bank's logic in its column
 between the SRAMs. Placed slack is 7.1% of the period, against the
 target of about 5%.
+
+The flow's own repair on that placed database (``3_6_place_repair_timing``,
+1.5 minutes on 8 threads, with the flow's 10 ps setup and 8 ps hold
+margins and the slow and fast corners) then gave the following lines. It
+resized 95 cells (55 of them by Vt), removed 17 buffers and inserted 755
+hold buffers.
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   wns        -6.9 ps
+   tns        -48.0 ps
+   violating  15 endpoints
+   hold wns   7.4 ps
+   1       -6.9      1    175.4  u_xbus.first              u_xbus.bus_out
+   2       -6.4      0      0.0  gen_tile[*].u_tile        scan_out
+   3       -0.7      7      0.0  m_axis_tready             u_unload.beat
+
+Placed and repaired slack is then 0.7% of the period, within the target
+of about 5%. The clock tree, routing and the SRAM clock offsets were not
+run on this database.

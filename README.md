@@ -13,7 +13,7 @@ The top level is `proj_cluster`.
 ## Status
 
 The design is **not signed off**. Bench, mutant and check figures come from
-commit 3d89fa8; flow figures come from the runs that `runs/runs.rst` lists,
+commit 3d89fa8 unless the table says otherwise; flow figures come from the runs that `runs/runs.rst` lists,
 each with its source hash. `TILES` is 10, the count nearest 305,000 cells
 among those that meet the throughput target (`runs/synthesis_counts.rst`).
 
@@ -26,10 +26,12 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   timing run (+34.7 ps setup at SS, +3.0 ps hold at FF), and sign-off's DRC
   run found no violation beyond the kit's stock markers. Open at the tile:
   sign-off's `rtl` check (243 of 4,849 registers' next states differ from
-  the RTL, under study), the weight pipeline's stage balance (spread
-  140.4 ps against 110 ps) and the routed utilization (62.3% against 58%).
-- Top: placed with the RTL path changes of `runs/top_rtl_timing.rst`; its
-  placed slack at SS is in the table below. The top's clock tree, routing,
+  the RTL after Yosys recoded the state machines; the flow now keeps the
+  RTL's encoding, and the routed figures here come from the build before
+  that change), the weight pipeline's stage balance (spread 140.4 ps
+  against 110 ps) and the routed utilization (62.3% against 58%).
+- Top: placed with the RTL path changes of `runs/top_rtl_timing.rst`, at
+  -66.6 ps at SS, and -6.9 ps after the flow's repair at placement. The top's clock tree, routing,
   GDS and sign-off run, flat timing with the routed top, and RTL freeze are
   not done yet.
 
@@ -54,7 +56,7 @@ that gave each figure.
 | Tile utilization | 58% | 57.4% placed, 62.3% routed (open) | `make check-tile` |
 | Weight pipeline stage slack | spread 110 ps or less | 140.4 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`) |
 | SLVT share | 28% or less | tile 9.7%, top 7.9% placed | `make check-tile`, `make check-top PLACED=1` |
-| Top placed setup at SS | within about 5% of 937.5 ps | -66.6 ps WNS, 23 endpoints (open) | `runs/top_rtl_timing.rst` |
+| Top placed setup at SS | within about 5% of 937.5 ps | -66.6 ps WNS placed, -6.9 ps after the flow's repair at placement | `runs/top_rtl_timing.rst` |
 | Top clock tree, routing, GDS, sign-off | SIGNOFF PASS | not run | open |
 | IR drop | 1.0% tile, 2.0% top | not measured | open |
 
