@@ -81,6 +81,10 @@ Verilog, Python 3 and, for `make model`, rumur. Only SIGNOFF PASS from
 | `make tiles-sweep` | the workload at TILES = 10 to 16 |
 | `make reset-xcheck` | the four-state reset check in Icarus |
 | `make flow-tile`, `make flow-top` | each level through placement, with timing reports |
+| `make tile-final`, `make tile-abstract` | the tile through clock tree, routing and GDS, and its LEF and Liberty views |
+| `make top-final` | the top through clock tree, routing and GDS (not yet run to its end) |
+| `make scan-shift-tile`, `make scan-shift-top` | a pattern through every scan chain of the gate netlist |
+| `make check-tile`, `make check-top`, `make flat-timing`, `make ir-split` | the project's own checks of targets that sign-off does not judge |
 
 `build/` is a link to a cache folder outside the checkout; every result is
 rebuilt from committed files by make.
