@@ -422,7 +422,7 @@ proj_tile    before 99.61 % (1,015 of 1,019) 96.96 % (479 of 494)
 proj_tile    after  100 % (1,017 of 1,017)   100 % (490 of 490)
 ============ ====== ======================== ========================
 
-The limit is 90 % of lines and of branches. The clamp of E in ``tof_s7`` of
+The limit is 90 % of lines and of branches. The clamp of E in ``tof_s6`` of
 ``tile_weight`` is excluded, because the erf ROM gives E between 2 and 65,534
 before the clamp for all 32 segments and 1,024 fractions. The pipeline
 registers ahead of it hold ROM outputs once reset has flushed them, so the

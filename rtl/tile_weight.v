@@ -263,13 +263,13 @@ module tile_weight (
     end
 
     // ------------------------------------------------------------------------
-    // tof_s6: E before its clamp
+    // tof_s6: E, clamped to 16 bits
     // ------------------------------------------------------------------------
 
     reg                tof_s6_valid;
     reg [CONTROL-1:0]  tof_s6_control;
     reg [13:0]         tof_s6_place;
-    reg [17:0]         tof_s6_energy;
+    reg [15:0]         tof_s6_energy;
 
     wire [2*28-1:0] s6_reduced;
 
@@ -278,7 +278,9 @@ module tile_weight (
         .reduced (s6_reduced)
     );
 
-    wire [27:0] s6_total = s6_reduced[27:0] + s6_reduced[55:28];
+    wire [27:0] s6_total  = s6_reduced[27:0] + s6_reduced[55:28];
+    wire [15:0] s6_energy = s6_total[27] ? 16'h0000 :
+                            s6_total[26] ? 16'hFFFF : s6_total[25:10];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -291,11 +293,11 @@ module tile_weight (
     always @(posedge clk) begin
         tof_s6_control <= tof_s5_control;
         tof_s6_place   <= tof_s5_place;
-        tof_s6_energy  <= s6_total[27:10];
+        tof_s6_energy  <= s6_energy;
     end
 
     // ------------------------------------------------------------------------
-    // tof_s7: clamp E, w = max(0, E - E_previous)
+    // tof_s7: w = max(0, E - E_previous), Booth digits of w
     // ------------------------------------------------------------------------
 
     reg                tof_s7_valid;
@@ -303,14 +305,19 @@ module tile_weight (
     reg [13:0]         tof_s7_place;
     reg [15:0]         tof_s7_previous;
     reg [15:0]         tof_s7_weight;
+    reg [26:0]         tof_s7_digits;
     reg [31:0]         tof_s7_ratio;
     reg [5:0]          tof_s7_shift;
 
-    wire [15:0] s7_energy = tof_s6_energy[17] ? 16'h0000 :
-                            tof_s6_energy[16] ? 16'hFFFF : tof_s6_energy[15:0];
-    wire [16:0] s7_change = {1'b0, s7_energy} - {1'b0, tof_s7_previous};
-    wire [15:0] s7_weight = s7_change[16] ? 16'h0000 : s7_change[15:0];
+    wire [16:0] s7_change  = {1'b0, tof_s6_energy} - {1'b0, tof_s7_previous};
+    wire [15:0] s7_weight  = s7_change[16] ? 16'h0000 : s7_change[15:0];
     wire [1:0]  s7_context = tof_s6_control[1:0];
+    wire [26:0] s7_digits;
+
+    tile_booth_encoder #(.DIGITS(9)) u_s7_encoder (
+        .operand ({2'b00, s7_weight}),
+        .digits  (s7_digits)
+    );
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -324,15 +331,16 @@ module tile_weight (
         tof_s7_control <= tof_s6_control[CONTROL-1:2];
         tof_s7_place   <= tof_s6_place;
         tof_s7_weight  <= s7_weight;
+        tof_s7_digits  <= s7_digits;
         tof_s7_ratio   <= context_ratio[32*s7_context +: 32];
         tof_s7_shift   <= context_shift[6*s7_context +: 6];
         if (tof_s6_valid) begin
-            tof_s7_previous <= s7_energy;
+            tof_s7_previous <= tof_s6_energy;
         end
     end
 
     // ------------------------------------------------------------------------
-    // tof_s8: Booth digits of w, w R partial products to carry-save form
+    // tof_s8: w R partial products to carry-save form
     // ------------------------------------------------------------------------
 
     reg                tof_s8_valid;
@@ -343,18 +351,12 @@ module tile_weight (
     reg [47:0]         tof_s8_sum;
     reg [47:0]         tof_s8_carry;
 
-    wire [26:0]      s8_digits;
     wire [10*48-1:0] s8_rows;
     wire [2*48-1:0]  s8_reduced;
 
-    tile_booth_encoder #(.DIGITS(9)) u_s8_encoder (
-        .operand ({2'b00, tof_s7_weight}),
-        .digits  (s8_digits)
-    );
-
     tile_booth_rows #(.MULTIPLICAND(33), .DIGITS(9), .WIDTH(48)) u_s8_rows (
         .multiplicand ({1'b0, tof_s7_ratio}),
-        .digits       (s8_digits),
+        .digits       (tof_s7_digits),
         .rows         (s8_rows)
     );
 

@@ -65,11 +65,11 @@ reason = "scan flip-flops are swapped in and chains stitched on the placed datab
 # ----------------------------------------------------------------------------
 
 # The erf ROM gives E between 2 and 65534 for every segment index and
-# fraction, so the clamp of E in tof_s7 never acts once reset has flushed
+# fraction, so the clamp of E in tof_s6 never acts once reset has flushed
 # the weight pipeline
 [[coverage.exclude]]
 module = "tile_weight"
-text   = ["s7_energy = tof_s6_energy[17] ? 16'h0000 :", "tof_s6_energy[16] ? 16'hFFFF : tof_s6_energy[15:0];"]
+text   = ["s6_energy = s6_total[27] ? 16'h0000 :", "s6_total[26] ? 16'hFFFF : s6_total[25:10];"]
 reason = "E before its clamp lies between 2 and 65534 for all 32 ROM segments and 1024 fractions"
 
 # ----------------------------------------------------------------------------
