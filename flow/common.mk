@@ -46,12 +46,12 @@ export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 
 # Most hold endpoints are scan inputs fed straight from the previous flop, so
-# each picosecond of hold margin draws hundreds of buffers (at the tile, 15 ps
-# took 5,019 buffers and 5 ps 2,722). With 5 ps, detailed routing took 5.7 ps
-# from one scan input's slack after global routing, so 8 ps covers that and
-# the flat timing's few picoseconds against the block alone.
+# each picosecond of hold margin draws hundreds of buffers. Detailed routing
+# then takes up to 11 ps of an endpoint's hold slack at FF against global
+# routing's estimate (99.9% of endpoints within 9.5 ps on the tile), which
+# left single scan inputs 0.7 and 0.1 ps short with margins of 5 and 8 ps.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 8
+export HOLD_SLACK_MARGIN  = 12
 
 # ----------------------------------------------------------------------------
 # Clock tree
