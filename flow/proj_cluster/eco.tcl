@@ -17,14 +17,19 @@ estimate_parasitics -placement
 # hold, and its read path gains the same time. The tap is the net of the
 # bank's gated tree, from the gate's output down to the last level above
 # the leaf buffers, whose arrival lies nearest that window at both corners.
-set early_low  30.0
-set early_high 60.0
+set ::early_low  30.0
+set ::early_high 60.0
 
-# Latency in ps of a pin's rising edge at a corner, on timing brought up to
-# date by the caller
+# Latency in ps of a pin's rising edge, on timing brought up to date by the
+# caller. With both corners loaded, the late arrival is the slow corner's and
+# the early one the fast corner's.
 proc latency {pin corner} {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    return [expr {[dict get $times clk $corner] * 1e12}]
+    set property [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]
+    set time [get_property $pin $property]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+        utl::error FLW 954 "[get_full_name $pin] has no clock arrival"
+    }
+    return $time
 }
 
 # Nets of the clock tree below a net, each with its driving pin
@@ -58,10 +63,18 @@ dict for {sram net_name} $::sram_clocks {
             dict set sinks [get_full_name $load] 1
         }
     }
+    set inputs {}
+    foreach pin [get_pins $sram/* -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend inputs $pin
+        }
+    }
     set launch {}
-    foreach start [get_fanin -to [get_pins $sram/* -filter "direction == input"] -startpoints_only -flat] {
-        if {[dict exists $sinks [get_full_name $start]]} {
-            lappend launch $start
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[dict exists $sinks [get_full_name $pin]]} {
+                lappend launch $pin
+            }
         }
     }
     if {![llength $launch]} {
