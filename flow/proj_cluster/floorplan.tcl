@@ -170,10 +170,26 @@ for {set bank 0} {$bank < 16} {incr bank} {
 proc place_at {edge layer pitch placements} {
     set size [dict get {M5 {0.024 0.084} M6 {0.072 0.032} M7 {0.032 0.072}} $layer]
     set previous -1e9
+    set pins {}
+    set alongs {}
     foreach entry [lsort -real -index 1 $placements] {
         lassign $entry pin along
         set along [expr {max($along, $previous + $pitch)}]
         set previous $along
+        lappend pins $pin
+        lappend alongs $along
+    }
+
+    # A group pushed past the edge's end is pushed back from it. The tile
+    # chains' pins of the end columns stand in side margins of about 5 um.
+    set limit [expr {($edge eq "south" ? $::die_width : $::die_height) - $pitch}]
+    for {set index [expr {[llength $alongs] - 1}]} {$index >= 0} {incr index -1} {
+        set along [expr {min([lindex $alongs $index], $limit)}]
+        lset alongs $index $along
+        set limit [expr {$along - $pitch}]
+    }
+
+    foreach pin $pins along $alongs {
         switch $edge {
             south { set location [list $along 0] }
             west  { set location [list 0 $along] }
@@ -202,7 +218,8 @@ proc spread {pattern from to} {
     }
     return $placements
 }
-set ::die_width $die_width
+set ::die_width  $die_width
+set ::die_height $die_height
 
 # Crossing bus on M6 beside the north tile row, in on the west, out on the east
 place_at west M6 0.128 [spread xbus_in* $north_row $north_edge]
