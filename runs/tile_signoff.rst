@@ -74,3 +74,46 @@ The ``function`` and ``project`` groups ran but are not judged here. The
 whole configuration has not yet run in one go, and the routed
 utilization (62.3%) and the weight pipeline's stage balance (140.4 ps)
 are misses of the own checks (``own_checks.rst``).
+
+5 Rebuilt Tile, Whole Run
+=========================
+
+The tile was built again from synthesis with the state encoding kept
+(``-nofsm``), scan chains grouped by clock domain, a hold margin of 12 ps
+and the rebalanced weight pipeline (sources ``68bade0``, flow of commit
+``de90353``), by ``make tile-final tile-abstract`` on 8 threads. It took
+3,006 hold buffers and detailed routing ended with 0 violations. The whole
+configuration then ran in one go, ``signoff run signoff/proj_tile.toml -j 4
+--record``, which wrote the tile's row of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 13 pins over; worst _40147_/A2 0.3259 ns (at most 0.32)
+           fail slew/func/FF: 18 pins over; worst _40147_/A2 0.3426 ns (at most 0.32)
+   FAIL  rtl          6 of 7 items passed
+           fail pending/*: nothing fails under the pending row proj_tile:rtl: remove the row
+   SIGNOFF FAIL proj_tile (not signed off): 24 passed; failed: rtl, electrical, record
+
+The ``rtl`` check now passes (two of 14,386 compare points rest on 20,000
+random cycles), and it and ``record`` failed only on their stale pending
+rows, which are removed. The remaining miss is the slew of 13 to 18 input
+pins, up to 23 ps over the limit. The nets are not yet traced. The flow
+repairs slew without a margin, so the next tile run sets one, or an ECO
+on the routed database resizes their drivers.
+
+The following table compares the two routed tiles.
+
+=================================== ============ ============
+Figure                              Section 2    Rebuilt
+=================================== ============ ============
+setup slack at SS                   +34.7 ps     +31.9 ps
+hold slack at FF                    +3.0 ps      +1.8 ps
+clock latency at SS                 350.9 ps     359.5 ps
+clock skew                          38.1 ps      58.6 ps
+cells placed                        n/a          33,914
+utilization                         62.3%        62.8%
+static IR drop                      0.148%       0.148%
+DRC beyond the stock markers        0            0
+mutants caught                      n/a          28 of 30
+=================================== ============ ============
