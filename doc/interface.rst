@@ -65,8 +65,8 @@ Port                     Dir   Width   Function
 
 Every output is driven from a register. Every input goes to a register
 before any logic of width greater than one gate level, except
-``m_axis_tready``, which also selects the holds of the unload output register
-and of the skid register beside it.
+``m_axis_tready``, which also selects the hold of the unload output
+register.
 
 4 Input Stream
 ==============

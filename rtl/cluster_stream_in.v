@@ -61,11 +61,16 @@ module cluster_stream_in (
 
     // Outside a LOAD the register takes one beat and closes the port until
     // the beat is taken, so a header stops the stream as soon as it arrives.
+    // The register is clocked whenever s_axis_tready is high, since the tree
+    // clocks the gate too early for an enable from s_axis_tvalid, and
+    // beat_valid alone records the transfer. A held beat is never
+    // overwritten, because the port is ready only while the register is
+    // empty or, in a LOAD, while each beat is taken in the cycle it is held.
     wire beat_clk;
 
     clock_gate u_gate (
         .clk     (clk),
-        .enable  (transfer),
+        .enable  (s_axis_tready),
         .scan_en (scan_en),
         .gclk    (beat_clk)
     );

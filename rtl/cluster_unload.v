@@ -135,7 +135,8 @@ module cluster_unload (
     wire        next_last = (beat_next == 12'd4095);
 
     wire output_free = ~m_axis_tvalid | m_axis_tready;
-    wire take        = output_free & (skid_valid | move);
+    wire offer       = skid_valid | gather_valid;
+    wire take        = output_free & offer;
     wire park        = move & ~output_free;
 
     always @(posedge clk) begin
@@ -161,25 +162,32 @@ module cluster_unload (
             m_axis_tvalid <= 1'b0;
     end
 
+    // Both gates open on registers alone, since the tree clocks them too
+    // early for an enable from m_axis_tready. The output register holds
+    // through its mux instead. The skid register needs no hold, because it
+    // is written only while empty and stays empty unless the beat parks.
+    wire may_park = move & m_axis_tvalid;
     wire output_clk;
     wire skid_clk;
 
     clock_gate u_gate (
         .clk     (clk),
-        .enable  (take),
+        .enable  (offer),
         .scan_en (scan_en),
         .gclk    (output_clk)
     );
 
     clock_gate u_skid_gate (
         .clk     (clk),
-        .enable  (park),
+        .enable  (may_park),
         .scan_en (scan_en),
         .gclk    (skid_clk)
     );
 
+    wire [127:0] offered = skid_valid ? skid : gathered;
+
     always @(posedge output_clk) begin
-        m_axis_tdata <= skid_valid ? skid : gathered;
+        m_axis_tdata <= output_free ? offered : m_axis_tdata;
     end
 
     always @(posedge skid_clk) begin
