@@ -14,6 +14,9 @@ with the utilization of the core. Sources name the hash over
 ``rtl/*.v``; the routed tile's row names the last commit whose tile
 sources differ, since the top's sources changed meanwhile. Its slack and
 hold are sign-off's, with extracted parasitics and a propagated clock.
+The top's clock-tree row is the flow's report with placement parasitics
+and a propagated clock (hold at SS), and its global-route row gives the
+overflowing gcells at the 25th of 30 extra iterations.
 
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 Level         Stage reached Sources     WNS ps TNS ps     Hold Overflow DRC Area um2      Record
@@ -27,4 +30,7 @@ top, 10 tiles placement     rtl 882bd2c -467.3 -45,044.5  n/a  n/a      n/a see 
 top, 10 tiles placement     rtl 61979d6 -66.6  -563.6     n/a  0.192    n/a 126,954 (66%) ``top_rtl_timing.rst``
 top, 10 tiles place repair  rtl 61979d6 -6.9   -48.0      n/a  n/a      n/a see record    ``top_rtl_timing.rst``
 proj_tile     routed, GDS   rtl e9677a0 +34.7  0.0        +3.0 n/a      0   4,974 (63%)   ``tile_signoff.rst``
+proj_tile     routed, GDS   rtl 68bade0 +31.9  0.0        +1.8 n/a      0   4,867 (63%)   ``tile_signoff.rst``
+top, 10 tiles clock tree    rtl 68bade0 -159.5 -7,644.7   -221 n/a      n/a see record    ``top_clock_tree.rst``
+top, 10 tiles global route  rtl 68bade0 n/a    n/a        n/a  412 gc   n/a see record    ``top_clock_tree.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

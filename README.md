@@ -12,53 +12,61 @@ The top level is `proj_cluster`.
 
 ## Status
 
-The design is **not signed off**. Bench, mutant and check figures come from
-commit 3d89fa8 unless the table says otherwise; flow figures come from the runs that `runs/runs.rst` lists,
-each with its source hash. `TILES` is 10, the count nearest 305,000 cells
-among those that meet the throughput target (`runs/synthesis_counts.rst`).
+The design is **not signed off**. Bench, mutant and coverage figures come
+from commit 195bd57 (RTL sources `1252059`); the tile's routed figures
+from commits 5da8e4b to de90353 (sources `68bade0`, which differ from
+`1252059` only in the top's stream ports); the top's clock-tree and
+routing figures from the same sources. `runs/runs.rst` lists every run with
+its source hash. `TILES` is 10, the count nearest 305,000 cells among
+those that meet the throughput target (`runs/synthesis_counts.rst`).
 
 - Closed: specification, interface, review table, reference model, Murphi
   models, full-size RTL of both levels, self-checking bench (7 runs),
   mutants, coverage (lines and branches above 99% at both levels), the
   four-state reset check, the scan shift simulation on the placed netlists
   of both levels, and the designed floorplans of both levels.
-- Tile: routed to GDS. Setup and hold are met at every corner in sign-off's
-  timing run (+34.7 ps setup at SS, +3.0 ps hold at FF), and sign-off's DRC
-  run found no violation beyond the kit's stock markers. Open at the tile:
-  sign-off's `rtl` check (243 of 4,849 registers' next states differ from
-  the RTL after Yosys recoded the state machines; the flow now keeps the
-  RTL's encoding, and the routed figures here come from the build before
-  that change), the weight pipeline's stage balance (spread 140.4 ps
-  against 110 ps) and the routed utilization (62.3% against 58%).
-- Top: placed with the RTL path changes of `runs/top_rtl_timing.rst`, at
-  -66.6 ps at SS, and -6.9 ps after the flow's repair at placement. The top's clock tree, routing,
-  GDS and sign-off run, flat timing with the routed top, and RTL freeze are
-  not done yet.
+- Tile: routed to GDS and run through the whole sign-off configuration
+  (`runs/tile_signoff.rst` section 5). 24 checks pass, among them timing
+  (+31.9 ps setup at SS, +1.8 ps hold at FF), equivalence, `rtl`, DRC, LVS
+  and IR drop (0.148%). Open: `electrical` (13 input pins up to 0.3259 ns
+  of slew against 0.32 ns), the weight pipeline's stage balance (spread
+  122.3 ps against 110 ps, `runs/tile_stage_slack.rst`) and the routed
+  utilization (62.8% against 58%; 57.4% placed).
+- Top: placed, clock tree built, and global routing started, which had not
+  converged after 25 of 30 extra iterations (412 overflowing gcells, in
+  the north strip and the middle of the bank band). After the tree the top
+  missed setup by 159.5 ps and hold by 221.2 ps at SS with 14,414 hold
+  buffers (`runs/top_clock_tree.rst`). The clock gates on the stream ports
+  have since been enabled from registers (commit 195bd57). Detailed
+  routing, GDS, sign-off of the top, flat timing with the routed top and
+  RTL freeze are not done.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `cycles_per_event` | 12 or fewer | 10.755 at TILES = 10 | `make sim`, workload run (3d89fa8) |
+| Throughput, `cycles_per_event` | 12 or fewer | 10.755 at TILES = 10 | `make sim`, workload run (195bd57) |
 | TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (769a767) |
-| Bench on RTL | every run passes | 7 of 7 | `signoff run signoff/proj_cluster.toml --only lock,design,bench` (3d89fa8) |
-| Mutants | 26 of 30 and 14 of 20 caught | PASS (both items) | `signoff run ... --only mutants -j 4` (3d89fa8) |
-| Coverage | 90% of lines and branches | top 100% and 99.85%, tile 100% and 100% | `signoff run ... --only coverage` (before 3d89fa8) |
-| Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (3d89fa8) |
+| Bench on RTL | every run passes | 7 of 7 | `signoff run signoff/proj_cluster.toml --only lock,design,bench` (195bd57) |
+| Mutants | sign-off's bars (85% of all) | 86.7% (26 of 30), control 90% (18 of 20), PASS | `signoff run ... --only mutants -j 4` (195bd57) |
+| Coverage | 90% of lines and branches | top 99.93% and 99.55%, tile 100% and 100% | `signoff run ... --only coverage` (195bd57, tile 5da8e4b) |
+| Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (195bd57) |
 | Scan shift | every chain shifts | tile 6 chains, top 18 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` (placed, 18-chain top) |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
-| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 | `make tile-synth` |
+| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (31,029 at 68bade0) | `make tile-synth` |
 | Top cells | 51,000 bar (1.5 x 34,000) | 63,021 at TILES = 10 (open) | `make top-yosys` (3d89fa8) |
-| Tile setup at SS, routed | 0 or more | +34.7 ps | `signoff run signoff/proj_tile.toml --only timing` |
-| Tile hold at FF, routed | 0 or more | +3.0 ps | same run |
-| Tile DRC | no class beyond a stock block's | 0 violations | `signoff run ... --only drc` |
-| Tile utilization | 58% | 57.4% placed, 62.3% routed (open) | `make check-tile` |
-| Weight pipeline stage slack | spread 110 ps or less | 140.4 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`) |
-| SLVT share | 28% or less | tile 9.7%, top 7.9% placed | `make check-tile`, `make check-top PLACED=1` |
-| Top placed setup at SS | within about 5% of 937.5 ps | -66.6 ps WNS placed, -6.9 ps after the flow's repair at placement | `runs/top_rtl_timing.rst` |
-| Top clock tree, routing, GDS, sign-off | SIGNOFF PASS | not run | open |
-| IR drop | 1.0% tile, 2.0% top | not measured | open |
+| Tile setup at SS, routed | 0 or more | +31.9 ps | `signoff run signoff/proj_tile.toml --record` (68bade0) |
+| Tile hold at FF, routed | 0 or more | +1.8 ps | same run |
+| Tile slew | 0.32 ns | 13 pins over, worst 0.3259 ns (open) | same run |
+| Tile DRC | no class beyond a stock block's | 0 violations | same run |
+| Tile IR drop | 1.0% (tile's share) | 0.148% | same run |
+| Tile utilization | 58% | 57.4% placed, 62.8% routed (open) | `make check-tile` |
+| Weight pipeline stage slack | spread 110 ps or less | 122.3 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`) |
+| SLVT share | 28% or less | tile 11.3% routed, top 7.9% placed | `make check-tile`, `make check-top PLACED=1` |
+| Top setup at SS after the clock tree | 0 or more | -159.5 ps (open) | `make top-cts` (`runs/top_clock_tree.rst`) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing not converged (open) | `make top-final` |
+| Top IR drop | 2.0% (top's share) | not measured | open |
 
 Open items stand in `signoff/pending`. Mutants are judged at the top only,
 where the bench tests every copy of the tile.
@@ -82,7 +90,7 @@ Verilog, Python 3 and, for `make model`, rumur. Only SIGNOFF PASS from
 | `make reset-xcheck` | the four-state reset check in Icarus |
 | `make flow-tile`, `make flow-top` | each level through placement, with timing reports |
 | `make tile-final`, `make tile-abstract` | the tile through clock tree, routing and GDS, and its LEF and Liberty views |
-| `make top-final` | the top through clock tree, routing and GDS (not yet run to its end) |
+| `make top-final` | the top through clock tree, routing and GDS (global routing has not yet converged) |
 | `make scan-shift-tile`, `make scan-shift-top` | a pattern through every scan chain of the gate netlist |
 | `make check-tile`, `make check-top`, `make flat-timing`, `make ir-split` | the project's own checks of targets that sign-off does not judge |
 
