@@ -140,8 +140,15 @@ Iteration  Overflowing gcells
 The remaining overflow lies in the north strip, where the event and
 configuration words (``north_evt_data``, ``north_cfg_data``) run to the
 north tiles beside the crossing bus, and in the middle of the bank band.
-The run was still in its last iterations when this record was written,
-and detailed routing, the GDS and sign-off of the top have not run.
+After the 30th iteration the router took the non-default rules off clock
+nets to relieve congestion and began another 30 iterations:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_gen_tile\[6\].u_ingress.u_read_queue.gen_entry\[0\].entry_clk
+
+The run was stopped there, after more than two hours of global routing,
+so detailed routing, the GDS and sign-off of the top have not run.
 
 5 Next Steps
 ============
