@@ -419,6 +419,20 @@ def case_edges():
     ]:
         case.event(event_from(start, end, tof_at(start, end, centre), case.rng.randrange(1, 65536)))
 
+    # Per-event scales from 2^20 to 2^24 below saturation, each of the four
+    # upper bits set in some line. The midpoint lies on a voxel plane and the
+    # centre a few tof steps past it, so the scale splits the weight between
+    # two voxels.
+    for point, step, count, tof in [
+        ((160, 304, 200), (3, 1, 1), 2000, 4),
+        ((352, 610, 100), (5, 4, 1), 1800, 2),
+        ((96, 500, 300), (7, -5, 2), 2400, 1),
+        ((100, 200, 96), (5, 5, 5), 5000, 1),
+    ]:
+        start = [p - count * s for p, s in zip(point, step)]
+        end = [p + count * s for p, s in zip(point, step)]
+        case.event(event_from(start, end, tof, 50000))
+
     # the kernel centre at the first endpoint and a line that ends inside the
     # subset, so the last boundary is a full line away from the centre
     case.set_origin(-10, 5, 3)
@@ -432,6 +446,22 @@ def case_edges():
 
     # every tile on the same banks
     contention_events(case)
+
+    # Lines through the all-zero region only, six for each of ten tiles. The
+    # burst follows a packet, so dispatch starts from idle tiles, and each
+    # tile takes at least three in a row, which drops a zero forward sum in
+    # every one of its line contexts.
+    case.set_kernel(kscale_for(TOF_SIGMA))
+    zero_lines = [
+        ((20 * 32 + 16, -100, 12 * 32 + 16), (20 * 32 + 16, 1124, 12 * 32 + 16)),
+        ((17 * 32, -100, 10 * 32), (29 * 32, 1124, 10 * 32)),
+        ((26 * 32 + 8, 1124, 8 * 32 + 16), (26 * 32 + 8, -100, 15 * 32 + 16)),
+        ((30 * 32 + 16, 1124, 14 * 32), (16 * 32 + 16, -100, 9 * 32)),
+    ]
+    for number in range(60):
+        start, end = zero_lines[number % len(zero_lines)]
+        case.event(local_line(case.origin, start, end, 40000,
+                              target=[(a + b) // 2 for a, b in zip(start, end)]))
     case.unload()
     return case
 
