@@ -114,7 +114,7 @@ tile-cts: tile-place
 	@$(call stage,proj_tile,cts,$(call results,proj_tile)/4_cts.odb,\
 	    $(call orfs,proj_tile,do-4_1_cts do-4_cts) && \
 	    $(call report,proj_tile,$(call results,proj_tile)/4_cts.odb,cts_timing.rpt,slow,placement),\
-	    $(call stamp,proj_tile,place) $(TILE_CONFIG) flow/proj_tile/clock.tcl flow/proj_tile/eco.tcl \
+	    $(call stamp,proj_tile,place) $(TILE_CONFIG) flow/proj_tile/clock.tcl flow/proj_tile/eco.tcl flow/clock_sinks.tcl \
 	    flow/proj_tile/flow.sdc constraints/proj_tile.func.sdc flow/report_timing.tcl)
 
 tile-grt: tile-cts
@@ -190,7 +190,8 @@ top-floorplan: top-synth
 	    cp $(call results,proj_cluster)/2_1_floorplan.odb $(call results,proj_cluster)/2_2_floorplan_macro.odb && \
 	    $(call orfs,proj_cluster,do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc),\
 	    $(call stamp,proj_cluster,synth) $(TOP_CONFIG) flow/scan_swap.tcl \
-	    flow/proj_cluster/floorplan.tcl flow/proj_cluster/tapcell.tcl flow/proj_cluster/pdn.tcl)
+	    flow/proj_cluster/floorplan.tcl flow/proj_cluster/tapcell.tcl flow/proj_cluster/pdn.tcl \
+	    flow/proj_cluster/fastroute.tcl)
 
 top-gplace: top-floorplan
 	@$(call stage,proj_cluster,gplace,$(call results,proj_cluster)/3_3_place_gp.odb,\
@@ -229,7 +230,7 @@ top-cts: top-place
 	@$(call stage,proj_cluster,cts,$(call results,proj_cluster)/4_cts.odb,\
 	    $(call orfs,proj_cluster,do-4_1_cts do-4_cts) && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/4_cts.odb,cts_timing.rpt,slow,placement),\
-	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl \
+	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/clock_sinks.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc constraints/proj_cluster.func.sdc flow/report_timing.tcl)
 
 top-grt: top-cts

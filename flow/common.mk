@@ -53,6 +53,11 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 12
 
+# Repair aims a fifth below the libraries' 0.32 ns slew limit. With no
+# margin, routed wires left 13 tile pins up to 0.3259 ns at SS and 18 up to
+# 0.3426 ns at FF.
+export SLEW_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

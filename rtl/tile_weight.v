@@ -53,8 +53,11 @@ module tile_weight (
     reg [38:0]         tof_s1_digits;
     reg [23:0]         tof_s1_scale;
 
-    wire [23:0] s1_time       = boundary_last ? pass_exit : boundary_time;
-    wire [24:0] s1_difference = {1'b0, s1_time} - {1'b0, pass_center};
+    // The last boundary's select comes after the subtraction, since it
+    // fans out across the word and was the stage's latest input
+    wire [24:0] s1_exit       = {1'b0, pass_exit} - {1'b0, pass_center};
+    wire [24:0] s1_boundary   = {1'b0, boundary_time} - {1'b0, pass_center};
+    wire [24:0] s1_difference = boundary_last ? s1_exit : s1_boundary;
     wire [38:0] s1_digits;
 
     tile_booth_encoder #(.DIGITS(13)) u_s1_encoder (
@@ -383,15 +386,14 @@ module tile_weight (
     end
 
     // ------------------------------------------------------------------------
-    // tof_s9: q = w R, coarse shift by 8 (h - 16) / 8, sticky and overflow
+    // tof_s9: q = w R, shift by h - 16, sticky and overflow
     // ------------------------------------------------------------------------
 
     reg                tof_s9_valid;
     reg [CONTROL-1:2]  tof_s9_control;
     reg [13:0]         tof_s9_place;
     reg [15:0]         tof_s9_weight;
-    reg [2:0]          tof_s9_fine;
-    reg [23:0]         tof_s9_partial;
+    reg [16:0]         tof_s9_shifted;
     reg                tof_s9_sticky;
     reg                tof_s9_overflow;
 
@@ -424,6 +426,8 @@ module tile_weight (
         endcase
     end
 
+    wire [16:0] s9_shifted = s9_partial[{2'b00, s9_amount[2:0]} +: 17];
+
     // Bits of q above the 24 kept here can only be set when overflow is
     wire s9_sticky   = (|s9_product[14:0]) | (|(s9_upper & s9_low_mask));
     wire s9_overflow = |(s9_product[47:32] & s9_high_mask);
@@ -440,14 +444,13 @@ module tile_weight (
         tof_s9_control  <= tof_s8_control;
         tof_s9_place    <= tof_s8_place;
         tof_s9_weight   <= tof_s8_weight;
-        tof_s9_fine     <= s9_amount[2:0];
-        tof_s9_partial  <= s9_partial;
+        tof_s9_shifted  <= s9_shifted;
         tof_s9_sticky   <= s9_sticky;
         tof_s9_overflow <= s9_overflow;
     end
 
     // ------------------------------------------------------------------------
-    // tof_s10: fine shift, round to nearest even, saturate, drop zeros
+    // tof_s10: round to nearest even, saturate, drop zeros
     // ------------------------------------------------------------------------
 
     reg                tof_s10_slot;
@@ -458,9 +461,8 @@ module tile_weight (
     reg [13:0]         tof_s10_place;
     reg [15:0]         tof_s10_data;
 
-    wire [16:0] s10_shifted  = tof_s9_partial[{2'b00, tof_s9_fine} +: 17];
-    wire [15:0] s10_value    = s10_shifted[16:1];
-    wire        s10_round    = s10_shifted[0] & (tof_s9_sticky | s10_value[0]);
+    wire [15:0] s10_value    = tof_s9_shifted[16:1];
+    wire        s10_round    = tof_s9_shifted[0] & (tof_s9_sticky | s10_value[0]);
     wire [16:0] s10_rounded  = {1'b0, s10_value} + {16'd0, s10_round};
     wire [15:0] s10_update   = (tof_s9_overflow | s10_rounded[16]) ? 16'hFFFF : s10_rounded[15:0];
 

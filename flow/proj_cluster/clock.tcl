@@ -20,3 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     disconnect_pin $net [get_pins $name/clk]
 }
 utl::info FLW 950 "[dict size $::sram_clocks] SRAM clock pins taken off the tree"
+
+# Clock pins as they stand ahead of the tree
+source $::env(PROJECT_ROOT)/flow/clock_sinks.tcl
+record_clock_sinks

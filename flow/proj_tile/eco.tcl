@@ -6,6 +6,7 @@
 # mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+mend_clock_sinks
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
