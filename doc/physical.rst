@@ -88,7 +88,7 @@ margins that hold the outer tiles' scan pins.
 =============== ============ ==================================================
 Band            Height (um)  Content
 =============== ============ ==================================================
-north strip     12.15        crossing-bus stages at one and two thirds of the
+north strip     24.3         crossing-bus stages at one and two thirds of the
                              width, event delivery to the north row
 north tile row  tile         first half of the tiles by index, in R0
 bank band       170.1        crossbar strips north and south, 16 bank columns
@@ -102,6 +102,14 @@ the pins of both, on their west edges, face the column's own logic. A
 4 um strip west of each SRAM's halo is kept free of cells for hold buffers
 on its inputs, and hold repair must release it.
 Channels and side margins in the tile rows carry no cells.
+
+The crossing bus enters on M6 on the west edge beside the north tile row
+and leaves on the east edge. The streams, clock, reset and scan enable lie
+on the south edge on M5. The scan ports lie on M7: each tile chain's pair
+in the channels beside its tile, on the north edge for the north row and on
+the south edge for the south row, and the top's own chains across the south
+edge. From the south edge, a north tile's scan input had missed the
+functional clock by 159.5 ps across the bank band.
 
 The grid has M1 and M2 rails, M5 straps in the cell areas and over the
 SRAMs, and an M8 and M9 mesh joined to M5 by via stacks, with no straps on

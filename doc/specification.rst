@@ -145,10 +145,12 @@ has its own adder, so the two banks of a pair share no datapath. They
 share only the grant bit to each tile, which is the OR of their grant
 registers. The forwarding match is found in t+1 from the add stage's
 address. In t+2 the update's lane is registered as the add operand, from
-the read word or, for a forwarded word, from the word register. The even
-bank takes updates from the first cycle after reset and every second
-cycle after it, the odd bank in the other cycles. The ratio protocol model checks the same read, register, add and
-write order at its own cycle granularity.
+the read word or, for a forwarded word, from the word register. Each bank's
+update slot advances only while its clock gate is open, so after an idle
+period the two banks of a pair may take updates in the same cycle. They
+share no datapath, so this changes only timing. The ratio protocol model
+checks the same read, register, add and write order at its own cycle
+granularity.
 
 3.4 Barrier
 -----------
@@ -440,13 +442,13 @@ return.
 6.1 Top
 -------
 
-The top is a rectangle of about 560 x 350 um, long from west to east, laid
-out in five bands from north to south as in the following table.
+The top is a rectangle of about 520 x 380 um at ten tiles, long from west to
+east, laid out in five bands from north to south as in the following table.
 
 ================ ============ ==========================================================
 Band             Height       Content
 ================ ============ ==========================================================
-north strip      about 12 um  event delivery to the north tiles, crossing-bus stages
+north strip      about 24 um  event delivery to the north tiles, crossing-bus stages
 north tile row   one tile     TILES / 2 tiles in R0, crossbar edge facing south, 10 um channels
 bank band        about 170 um crossbar strips along its north and south edges, 16 bank
                               columns between them
@@ -463,7 +465,11 @@ row, runs east over the north tiles on M6 with M7 for jogs, drops to stage 1
 at about one third of the width and to stage 2 at about two thirds, and
 leaves on the east edge. It stays off the bank band, where the crossbar
 wiring converges. The crossbar trunks run west to east over the bank band on
-M4 and M6.
+M4 and M6. The north strip is twice the first plan's 12 um: at that height
+the crossing bus and the north row's event and configuration words
+overflowed the strip's routing and spilled over the north tiles, where only
+M6 runs west to east. The scan ports of a tile's chains lie on the die edge
+nearest its row.
 
 6.2 Tile
 --------

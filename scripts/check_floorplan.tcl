@@ -48,14 +48,16 @@ if {$level eq "proj_tile"} {
     set supply       {M1 M2 M5}
 } else {
     set utilisation {10 65}
-    set aspect      {1.4 1.8}
+    # The plan's 560 x 350 um held twelve tiles in two rows. Five tiles a
+    # row and a north strip of twice its height give about 520 x 379 um.
+    set aspect      {1.3 1.8}
     set chain_ports {}
     set edges {
         west  {xbus_in*}
         east  {xbus_out*}
         south {s_axis_* m_axis_* clk rst_n scan_en scan_in* scan_out*}
     }
-    set pin_layers   {west M6 east M6 south {M5 M7}}
+    set pin_layers   {west M6 east M6 south {M5 M7} north M7}
     set supply       {M1 M2 M5 M8 M9}
 }
 set chain_limit 1000
@@ -130,11 +132,35 @@ puts "keep-outs   [llength $keepouts] areas, $intruders cells inside"
 # Pin sides and layers
 # ----------------------------------------------------------------------------
 
+# The north row's tile chains leave by the north edge, the first half of the
+# tile chain bits
+set north_ports {}
+if {$level ne "proj_tile"} {
+    set tiles 0
+    set tile_chains 0
+    foreach inst $macros {
+        set master [$inst getMaster]
+        if {[$master getName] ne "proj_tile"} continue
+        incr tiles
+        set tile_chains 0
+        foreach mterm [$master getMTerms] {
+            if {[string match scan_in* [$mterm getName]]} {
+                incr tile_chains
+            }
+        }
+    }
+    set north_bits [expr {($tiles + 1) / 2 * $tile_chains}]
+    for {set bit 0} {$bit < $north_bits} {incr bit} {
+        dict set north_ports "scan_in\[$bit\]" 1
+        dict set north_ports "scan_out\[$bit\]" 1
+    }
+}
+
 set misplaced 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    set expected ""
+    set expected [expr {[dict exists $north_ports $name] ? "north" : ""}]
     foreach {edge patterns} $edges {
         foreach pattern $patterns {
             if {$expected eq "" && [string match $pattern $name]} {

@@ -68,6 +68,7 @@ export FOOTPRINT_TCL     = $(LEVEL_DIR)/floorplan.tcl
 export TAPCELL_TCL       = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(LEVEL_DIR)/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -53,12 +53,15 @@ proc snap_up {value step} {
 # ----------------------------------------------------------------------------
 
 # Bands from south to north. The side margins hold the outer tiles' scan
-# pins and carry no cells, like the channels between tiles.
+# pins and carry no cells, like the channels between tiles. The north strip
+# is twice the plan's height: at 12.15 um, the crossing bus and the north
+# row's event and configuration words overflowed 2,105 of its gcells and
+# spilled over the north tiles, where only M6 runs west to east.
 set channel      10.0
 set side         5.0
 set south_strip  14.04
 set bank_band    170.1
-set north_strip  12.15
+set north_strip  24.3
 
 set die_width  [snap_up [expr {$per_row * $tile_width + ($per_row - 1) * $channel + 2 * $side}] $site_width]
 set die_height [snap_up [expr {$south_strip + 2 * $tile_height + $bank_band + $north_strip}] $row_height]
@@ -182,7 +185,7 @@ proc place_at {edge layer pitch placements} {
 
     # A group pushed past the edge's end is pushed back from it. The tile
     # chains' pins of the end columns stand in side margins of about 5 um.
-    set limit [expr {($edge eq "south" ? $::die_width : $::die_height) - $pitch}]
+    set limit [expr {($edge in {north south} ? $::die_width : $::die_height) - $pitch}]
     for {set index [expr {[llength $alongs] - 1}]} {$index >= 0} {incr index -1} {
         set along [expr {min([lindex $alongs $index], $limit)}]
         lset alongs $index $along
@@ -191,6 +194,7 @@ proc place_at {edge layer pitch placements} {
 
     foreach pin $pins along $alongs {
         switch $edge {
+            north { set location [list $along $::die_height] }
             south { set location [list $along 0] }
             west  { set location [list 0 $along] }
             east  { set location [list $::die_width $along] }
@@ -234,7 +238,9 @@ place_at south M5 0.192 [concat \
     [spread {m_axis_tdata* m_axis_tlast m_axis_tvalid m_axis_tready} [expr {$middle + 4.0}] [expr {0.85 * $die_width}]]]
 
 # Scan on M7. Tile chains enter in the channel west of their tile and leave in
-# the channel east of it. The top's chains spread evenly across the edge.
+# the channel east of it, on the edge nearest the tile's row: from the south
+# edge, a north tile's scan input missed the functional clock by 159.5 ps
+# across the bank band. The top's chains spread evenly across the south edge.
 set chains_per_tile 0
 foreach mterm [$tile_master getMTerms] {
     if {[string match scan_in* [$mterm getName]]} {
@@ -244,12 +250,18 @@ foreach mterm [$tile_master getMTerms] {
 set tile_chains [expr {$tile_count * $chains_per_tile}]
 set top_chains  [expr {[llength [get_ports scan_in*]] - $tile_chains}]
 set placements {}
+set north_placements {}
 dict for {index inst} $tiles {
     set x [dict get $tile_x [expr {$index % $per_row}]]
     for {set chain 0} {$chain < $chains_per_tile} {incr chain} {
         set bit [expr {$index * $chains_per_tile + $chain}]
-        lappend placements [list "scan_in\[$bit\]"  [expr {$x - $side / 2}]]
-        lappend placements [list "scan_out\[$bit\]" [expr {$x + $tile_width + $side / 2}]]
+        set pair [list [list "scan_in\[$bit\]"  [expr {$x - $side / 2}]] \
+                       [list "scan_out\[$bit\]" [expr {$x + $tile_width + $side / 2}]]]
+        if {$index < $per_row} {
+            lappend north_placements {*}$pair
+        } else {
+            lappend placements {*}$pair
+        }
     }
 }
 for {set chain 0} {$chain < $top_chains} {incr chain} {
@@ -259,3 +271,4 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
     lappend placements [list "scan_out\[$bit\]" [expr {$x + 0.5}]]
 }
 place_at south M7 0.256 $placements
+place_at north M7 0.256 $north_placements

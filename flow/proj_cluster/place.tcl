@@ -4,8 +4,9 @@
 
 # Stage 1 goes at a third of the width and stage 2 at two thirds, both in the
 # north strip above the north tiles, so that the bus stays off the bank band.
-# Each stage is laid out by bit in rows of 48, and the detailed placer makes
-# them legal. Fences for the two stages made the global placer diverge
+# Each stage is laid out by bit in rows of 48, 2.7 um apart to leave the
+# strip's other wires room between them, and the detailed placer makes them
+# legal. Fences for the two stages made the global placer diverge
 # (GPL-0304), so the stages are moved after it instead.
 
 set block [ord::get_db_block]
@@ -35,7 +36,7 @@ foreach {pattern centre} [list {u_xbus.first*} [expr {$width / 3.0}] {u_xbus.bus
     foreach entry [lsort -integer -index 0 $stage] {
         lassign $entry bit inst
         set x [expr {$centre - 30.0 + ($bit % 48) * 1.25}]
-        set y [expr {$north_edge + 2.5 + ($bit / 48) * 1.35}]
+        set y [expr {$north_edge + 3.0 + ($bit / 48) * 2.7}]
         $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
         $inst setPlacementStatus PLACED
     }
