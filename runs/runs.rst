@@ -31,6 +31,7 @@ top, 10 tiles placement     rtl 61979d6 -66.6  -563.6     n/a  0.192    n/a 126,
 top, 10 tiles place repair  rtl 61979d6 -6.9   -48.0      n/a  n/a      n/a see record    ``top_rtl_timing.rst``
 proj_tile     routed, GDS   rtl e9677a0 +34.7  0.0        +3.0 n/a      0   4,974 (63%)   ``tile_signoff.rst``
 proj_tile     routed, GDS   rtl 68bade0 +31.9  0.0        +1.8 n/a      0   4,867 (63%)   ``tile_signoff.rst``
+proj_tile     routed, GDS   rtl 522131b +39.7  0.0        +7.8 n/a      0   4,836 (62%)   ``tile_signoff.rst``
 top, 10 tiles clock tree    rtl 68bade0 -159.5 -7,644.7   -221 n/a      n/a see record    ``top_clock_tree.rst``
 top, 10 tiles global route  rtl 68bade0 n/a    n/a        n/a  412 gc   n/a see record    ``top_clock_tree.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

@@ -117,3 +117,57 @@ static IR drop                      0.148%       0.148%
 DRC beyond the stock markers        0            0
 mutants caught                      n/a          28 of 30
 =================================== ============ ============
+
+6 Signed-off Tile
+=================
+
+The tile was built again from synthesis with sources ``522131b`` (the
+``tof_s1`` and ``tof_s9`` changes of ``tile_stage_slack.rst`` section 3) and a
+slew margin of 20% in repair (commit ``a082461``). Its whole sign-off run
+then failed ``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``structure``,
+``constrained``, ``power`` and ``ir``:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed
+           fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": u_scheduler.g_context[2].u_ratio_gate.u_icg.CLK
+
+The tree builder had left the clock pin of one of the three ratio clock
+gates open, so its 38 registers were clocked by nothing. The tile's
+databases show the pin on ``gated_clk`` after placement and open after the
+tree. ``flow/clock_sinks.tcl`` now records every clock pin before the tree
+and joins a pin left open to the net that serves its former neighbours
+(``FLW-0962`` names it in the log). The tile was built again from the tree
+on; the flow joined that one pin, and the whole run, ``signoff run
+signoff/proj_tile.toml -j 4 --record``, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS proj_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+A run before it had failed ``electrical`` only on the stale pending row of
+the slew miss, which was removed. The run wrote the tile's row of
+``runs/signoff.csv``. Mutants caught 29 of 30; the survivor (the read
+credit term of ``credits_home``) cannot be seen at the cluster ports
+(verification document, section 6.2). The project's own checks on the same
+database give the figures below (``make check-tile``, ``make stage-slack``).
+
+=================================== ============ ============
+Figure                              Section 5    Signed off
+=================================== ============ ============
+setup slack at SS                   +31.9 ps     +39.7 ps
+hold slack at FF                    +1.8 ps      +7.8 ps
+slew over 0.32 ns                   13 pins      0
+clock insertion at SS, mean         359.1 ps     351.3 ps
+clock skew at SS                    58.6 ps      40.5 ps
+utilization                         62.8%        62.3%
+SLVT share                          11.3%        13.7%
+cell area                           4,867 um2    4,836 um2
+stage slack spread                  122.3 ps     204.6 ps
+mutants caught                      28 of 30     29 of 30
+=================================== ============ ============
+
+The utilization (62.3% against 58% within three points) and the stage
+slack spread (204.6 ps against 110 ps) remain misses of the project's own
+checks.
+

@@ -49,13 +49,46 @@ tof_s10           132.4          154.6          108.9
 spread            140.4          117.9          122.3
 ======== ============== ============== ==============
 
-3 Result and Open Item
+3 Second Rebalance
+------------------
+
+Two changes followed the table above (sources ``522131b``). In
+``tof_s1`` the select of the last boundary's exit time now comes after the
+subtraction from the TOF centre, since ``boundary_last`` fans out across the
+word and started the stage's worst path. The fine shift by 0 to 7 moved from
+``tof_s10`` into ``tof_s9``, which now registers the 17 shifted bits. The
+latency and the function are unchanged: bench, coverage and mutants pass at
+the tile (``signoff run signoff/proj_tile.toml --only
+lock,design,bench,coverage,mutants``). The tile was routed twice from these
+sources, the second time from the clock tree on, after the flow mended a
+clock gate that the tree builder had left unclocked (``runs/tile_signoff.rst``
+section 6). The table gives the stage slacks in ps of both routed tiles.
+
+======== ============== ==============
+Stage    522131b, run 1 522131b, run 2
+======== ============== ==============
+tof_s1            116.4          116.6
+tof_s2            161.0          161.1
+tof_s3            196.7          195.5
+tof_s4            106.7          110.4
+tof_s5            200.9          202.2
+tof_s6            211.6          214.3
+tof_s7            218.2          220.6
+tof_s8            156.4          157.9
+tof_s9            194.8          196.0
+tof_s10           316.1          315.0
+spread            209.4          204.6
+======== ============== ==============
+
+4 Result and Open Item
 ----------------------
 
-``tof_s8`` rose from 44.5 and 99.4 ps to 135.7 ps, but the spread is still
-122.3 ps, now between ``tof_s9`` (203.0 ps, the carry-propagate add and
-coarse shift) and ``tof_s1`` (80.7 ps, from ``u_stepper.boundary_last``).
-The check fails. The next step is to move the fine shift from ``tof_s10``
-into ``tof_s9`` and to shorten the ``tof_s1`` path from the stepper. Since
-routing moved a stage by up to 54 ps from run to run, the stages should be
-brought within about 60 ps of each other before the next routed run.
+``tof_s1`` rose from 80.7 ps to 116.6 ps. Moving the fine shift cost
+``tof_s9`` only 7 ps, because its worst path runs through the product's
+add into the sticky and overflow terms, while it relieved ``tof_s10`` by
+206 ps. The spread is therefore 204.6 ps, now between ``tof_s10``
+(315.0 ps) and ``tof_s4`` (110.4 ps). The check fails. Every other stage
+lies between 110.4 and 220.6 ps, so the next step is to give ``tof_s10``
+work from ``tof_s9``, the sticky and overflow terms with the product's low
+bits registered, and to shorten ``tof_s4`` (from ``tof_s3_u``) and
+``tof_s1``.
