@@ -5,7 +5,8 @@
 # DATABASE and FAULTY come from the environment, and LEVEL (proj_tile by
 # default). In the tile the copy moves evt_valid to the west edge and opens
 # the scan input of one flop. In the top it moves the second tile 2 um east,
-# which widens its west channel past 10 um. scripts/check_floorplan.tcl must
+# which widens its west channel past 10 um, and moves the scan input of a
+# north tile's chain to the south edge. scripts/check_floorplan.tcl must
 # report each of them.
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "proj_tile"}]
@@ -29,6 +30,9 @@ if {$level eq "proj_tile"} {
     $tile setLocation [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
     $tile setPlacementStatus FIRM
     puts "moved [$tile getName] 2 um east"
+
+    place_pin -pin_name {scan_in[0]} -layer M7 -location {20 0} -pin_size {0.032 0.072} -force_to_die_boundary
+    puts "moved scan_in\[0\] to the south edge"
 }
 
 write_db $::env(FAULTY)
