@@ -172,8 +172,10 @@ check-faults: $(FLAT_INPUTS)
 	@$(call caught,floorplan_tile,FAIL port evt_valid,\
 	    $(CHECK) "floorplan proj_tile" $(FAULTS)/floorplan_tile.log env LEVEL=proj_tile DATABASE=$(FAULTS)/tile_floorplan.odb $(CHECK_ROUTE) scripts/check_floorplan.tcl)
 	@LEVEL=proj_cluster DATABASE=$(TOP_DB) FAULTY=$(FAULTS)/top_floorplan.odb $(CHECK_ROUTE) scripts/floorplan_fault.tcl >> $(FAULTS)/plant.log 2>&1
-	@$(call caught,floorplan_top,FAIL channel of 11.960 um,\
+	@$(call caught,floorplan_top,FAIL channel of 11.978 um,\
 	    $(CHECK) "floorplan proj_cluster" $(FAULTS)/floorplan_top.log env LEVEL=proj_cluster DATABASE=$(FAULTS)/top_floorplan.odb $(CHECK_ROUTE) scripts/check_floorplan.tcl)
+	@$(call caught,floorplan_top_scan,FAIL port scan_in.0. is on south M7,\
+	    $(CHECK) "floorplan proj_cluster" $(FAULTS)/floorplan_top_scan.log env LEVEL=proj_cluster DATABASE=$(FAULTS)/top_floorplan.odb $(CHECK_ROUTE) scripts/check_floorplan.tcl)
 	@LEVEL=proj_tile FAULT=slvt DATABASE=$(TILE_DB) FAULTY=$(FAULTS)/tile_slvt.odb $(CHECK_ROUTE) scripts/plant_fault.tcl >> $(FAULTS)/plant.log 2>&1
 	@$(call caught,slvt_share,FAIL slvt_share,\
 	    $(CHECK) "slvt_share proj_tile" $(FAULTS)/slvt_share.log env LEVEL=proj_tile DATABASE=$(FAULTS)/tile_slvt.odb $(CHECK_ROUTE) scripts/slvt_share.tcl)

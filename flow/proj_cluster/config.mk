@@ -80,3 +80,13 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 # Repair buffers on wires that cross a tile row land over a tile, up to 43 um
 # from the nearest row (DPL-0036 at the stock 500 sites and 100 rows)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# The flow's repair on global-route parasitics is left out. Its slew repair
+# took 23 minutes, and its hold repair then mended about 24 of 7,927
+# endpoints a minute, since each buffer reroutes nets; the repair after the
+# tree has already run at both corners.
+export SKIP_INCREMENTAL_REPAIR = 1
