@@ -15,8 +15,10 @@ with the utilization of the core. Sources name the hash over
 sources differ, since the top's sources changed meanwhile. Its slack and
 hold are sign-off's, with extracted parasitics and a propagated clock.
 The top's clock-tree row is the flow's report with placement parasitics
-and a propagated clock (hold at SS), and its global-route row gives the
-overflowing gcells at the 25th of 30 extra iterations.
+and a propagated clock (hold at SS). The first global-route row gives the
+overflowing gcells at the 25th of 30 extra iterations; the second row's
+slack and hold are the project's report with global-route parasitics, and
+its overflow is the router's at its end.
 
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 Level         Stage reached Sources     WNS ps TNS ps     Hold Overflow DRC Area um2      Record
@@ -34,4 +36,6 @@ proj_tile     routed, GDS   rtl 68bade0 +31.9  0.0        +1.8 n/a      0   4,86
 proj_tile     routed, GDS   rtl 522131b +39.7  0.0        +7.8 n/a      0   4,836 (62%)   ``tile_signoff.rst``
 top, 10 tiles clock tree    rtl 68bade0 -159.5 -7,644.7   -221 n/a      n/a see record    ``top_clock_tree.rst``
 top, 10 tiles global route  rtl 68bade0 n/a    n/a        n/a  412 gc   n/a see record    ``top_clock_tree.rst``
+top, 10 tiles clock tree    rtl 522131b -125.0 -10,977.8  -147 n/a      n/a see record    ``top_route.rst``
+top, 10 tiles global route  rtl 522131b -172.0 -8,203.0   -197 0 gc     n/a see record    ``top_route.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

@@ -12,64 +12,62 @@ The top level is `proj_cluster`.
 
 ## Status
 
-The design is **not signed off**. Bench, mutant and coverage figures come
-from commit 195bd57 (RTL sources `1252059`); the tile's routed figures
-from commits 5da8e4b to de90353 (sources `68bade0`, which differ from
-`1252059` only in the top's stream ports); the top's clock-tree and
-routing figures from the same sources. `runs/runs.rst` lists every run with
-its source hash. `TILES` is 10, the count nearest 305,000 cells among
-those that meet the throughput target (`runs/synthesis_counts.rst`).
+The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
+not. Figures come from RTL sources `522131b` (commits a082461 to 9a51fee)
+unless a row names another run. `runs/runs.rst` lists every run with its
+source hash. `TILES` is 10, the count nearest 305,000 cells among those
+that meet the throughput target (`runs/synthesis_counts.rst`).
 
 - Closed: specification, interface, review table, reference model, Murphi
   models, full-size RTL of both levels, self-checking bench (7 runs),
   mutants, coverage (lines and branches above 99% at both levels), the
-  four-state reset check, the scan shift simulation on the placed netlists
-  of both levels, and the designed floorplans of both levels.
-- Tile: routed to GDS and run through the whole sign-off configuration
-  (`runs/tile_signoff.rst` section 5). 24 checks pass, among them timing
-  (+31.9 ps setup at SS, +1.8 ps hold at FF), equivalence, `rtl`, DRC, LVS
-  and IR drop (0.148%). Open: `electrical` (13 input pins up to 0.3259 ns
-  of slew against 0.32 ns), the weight pipeline's stage balance (spread
-  122.3 ps against 110 ps, `runs/tile_stage_slack.rst`) and the routed
-  utilization (62.8% against 58%; 57.4% placed).
-- Top: placed, clock tree built, and global routing started, which had not
-  converged after 25 of 30 extra iterations (412 overflowing gcells, in
-  the north strip and the middle of the bank band). After the tree the top
-  missed setup by 159.5 ps and hold by 221.2 ps at SS with 14,414 hold
-  buffers (`runs/top_clock_tree.rst`). The clock gates on the stream ports
-  have since been enabled from registers (commit 195bd57). Detailed
-  routing, GDS, sign-off of the top, flat timing with the routed top and
-  RTL freeze are not done.
+  four-state reset check, the scan shift simulation of the routed tile and
+  the placed top, and the designed floorplans of both levels.
+- RTL freeze: declared at sources `522131b`. A later RTL change needs a
+  reason from a report, a review or a failing test. The open RTL item is
+  the weight pipeline's stage balance (`runs/tile_stage_slack.rst`).
+- Tile: signed off. `signoff run signoff/proj_tile.toml --record` passed
+  all 26 groups (`runs/tile_signoff.rst` section 6): setup +39.7 ps at SS,
+  hold +7.8 ps at FF, no slew over the limit. Open in the project's own
+  checks: the stage slack spread (204.6 ps against 110 ps) and the routed
+  utilization (62.3% against 58% within three points).
+- Top: placed, clock tree built and globally routed without overflow after
+  the north strip was doubled and the upper layers' derating lowered
+  (`runs/top_route.rst`). After the tree and repair the top misses setup by
+  125.0 ps and hold by 146.9 ps at SS with 12,913 hold buffers; at global
+  routing by 172.0 ps and 197.3 ps. Detailed routing, GDS, the top's
+  sign-off run and flat timing with the routed top are running or not yet
+  done.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `cycles_per_event` | 12 or fewer | 10.755 at TILES = 10 | `make sim`, workload run (195bd57) |
+| Throughput, `cycles_per_event` | 12 or fewer | 10.755 at TILES = 10 | `signoff run ... --only bench` (522131b) |
 | TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (769a767) |
-| Bench on RTL | every run passes | 7 of 7 | `signoff run signoff/proj_cluster.toml --only lock,design,bench` (195bd57) |
-| Mutants | sign-off's bars (85% of all) | 86.7% (26 of 30), control 90% (18 of 20), PASS | `signoff run ... --only mutants -j 4` (195bd57) |
-| Coverage | 90% of lines and branches | top 99.93% and 99.55%, tile 100% and 100% | `signoff run ... --only coverage` (195bd57, tile 5da8e4b) |
-| Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (195bd57) |
-| Scan shift | every chain shifts | tile 6 chains, top 18 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` (placed, 18-chain top) |
+| Bench on RTL | every run passes | 7 of 7 | `signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants` (522131b) |
+| Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (522131b) |
+| Coverage | 90% of lines and branches | top 99.93% and 99.55%, tile 100% and 100% | same runs (522131b) |
+| Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
+| Scan shift | every chain shifts | routed tile 6 chains PASS (522131b); placed top 18 + 60 tile chains PASS (earlier 18-chain top) | `make scan-shift-tile`, `make scan-shift-top` |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
-| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (31,029 at 68bade0) | `make tile-synth` |
-| Top cells | 51,000 bar (1.5 x 34,000) | 63,021 at TILES = 10 (open) | `make top-yosys` (3d89fa8) |
-| Tile setup at SS, routed | 0 or more | +31.9 ps | `signoff run signoff/proj_tile.toml --record` (68bade0) |
-| Tile hold at FF, routed | 0 or more | +1.8 ps | same run |
-| Tile slew | 0.32 ns | 13 pins over, worst 0.3259 ns (open) | same run |
+| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (31,152 at 522131b) | `make tile-synth` |
+| Top cells | 51,000 bar (1.5 x 34,000) | 62,931 at TILES = 10 (open) | `make top-yosys` (522131b) |
+| Tile setup at SS, routed | 0 or more | +39.7 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (522131b) |
+| Tile hold at FF, routed | 0 or more | +7.8 ps | same run |
+| Tile slew | 0.32 ns | 0 pins over, worst 0.2869 ns | same run |
 | Tile DRC | no class beyond a stock block's | 0 violations | same run |
-| Tile IR drop | 1.0% (tile's share) | 0.148% | same run |
-| Tile utilization | 58% | 57.4% placed, 62.8% routed (open) | `make check-tile` |
-| Weight pipeline stage slack | spread 110 ps or less | 122.3 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`) |
-| SLVT share | 28% or less | tile 11.3% routed, top 7.9% placed | `make check-tile`, `make check-top PLACED=1` |
-| Top setup at SS after the clock tree | 0 or more | -159.5 ps (open) | `make top-cts` (`runs/top_clock_tree.rst`) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing not converged (open) | `make top-final` |
+| Tile IR drop | 1.0% (tile's share) | 0.165% VDD, 0.182% VSS | same run |
+| Tile utilization | 58% | 62.3% routed (open) | `make check-tile` (522131b) |
+| Weight pipeline stage slack | spread 110 ps or less | 204.6 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b) |
+| SLVT share | 28% or less | tile 13.7% routed (522131b), top 7.9% placed (earlier top) | `make check-tile`, `make check-top PLACED=1` |
+| Top setup at SS after the clock tree | 0 or more | -125.0 ps, hold -146.9 ps (open) | `make top-cts` (`runs/top_route.rst`, 522131b) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow; detailed routing running (open) | `make top-final` (522131b) |
 | Top IR drop | 2.0% (top's share) | not measured | open |
 
-Open items stand in `signoff/pending`. Mutants are judged at the top only,
-where the bench tests every copy of the tile.
+Open items stand in `signoff/pending`. The bench tests every copy of the
+tile where it stands, at the cluster's ports.
 
 ## Tools
 
@@ -90,7 +88,7 @@ Verilog, Python 3 and, for `make model`, rumur. Only SIGNOFF PASS from
 | `make reset-xcheck` | the four-state reset check in Icarus |
 | `make flow-tile`, `make flow-top` | each level through placement, with timing reports |
 | `make tile-final`, `make tile-abstract` | the tile through clock tree, routing and GDS, and its LEF and Liberty views |
-| `make top-final` | the top through clock tree, routing and GDS (global routing has not yet converged) |
+| `make top-final` | the top through clock tree, routing and GDS |
 | `make scan-shift-tile`, `make scan-shift-top` | a pattern through every scan chain of the gate netlist |
 | `make check-tile`, `make check-top`, `make flat-timing`, `make ir-split` | the project's own checks of targets that sign-off does not judge |
 
