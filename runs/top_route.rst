@@ -90,3 +90,42 @@ The flow's repair on global-route parasitics then ran for 23 minutes of
 slew repair (1,133 buffers in 755 nets) and, in its hold repair, mended
 about 24 of 7,927 endpoints a minute. It was stopped, and the top now
 skips it (``SKIP_INCREMENTAL_REPAIR``, commit ``9a51fee``).
+
+4 Detailed Routing
+==================
+
+``make top-final`` then ran global routing again without that repair (no
+overflow, 8 min 50 s) and began detailed routing on 8 threads at 20:10.
+The project's report at global routing (``grt_timing.rpt``, slow corner,
+global-route parasitics) gives -172.0 ps setup, worst on the crossing bus
+from stage 1 to stage 2 over 174 um, and -197.3 ps hold at 1,801
+endpoints. Detailed routing's first pass ended with 42,405 violations
+after 44 min 51 s, most of them on M2 (9,294 end-of-line keep-outs, 5,892
+rechecks, 3,693 shorts) and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1710      0    466      0    346      0     40      0     72      0      1
+   Metal Spacing      629   1036      0   2142      0   1020      0    417      0    348      0     11
+   Recheck             22   5892      0   3997      0   1604      0    795      0    379      0    159
+   Short                0   3693    194   1209     31   1108     50    363      6    184     26     76
+   eolKeepOut           0   9294      0   1609      0   1817      0    243      0    109      0     24
+
+Its second pass stood at 33,538 violations at 20% after 19 minutes, so
+detailed routing would not end within the session, and the GDS and the
+top's sign-off run could not follow it. The run ended with the session.
+
+5 Next Steps
+============
+
+Detailed routing is bound by M2 and M3 around the cells, where the 12,913
+hold buffers of the repair after the tree crowd the ingress queues and
+the SRAM inputs. The hold misses come from the spread of the registers'
+clock arrival within each depth of clock gates (section 2), from the port
+budgets with no minimum delay (283 crossing-bus and 128 stream inputs) and
+from the tiles, whose registers arrive about 90 ps before the top's mean.
+The next top run needs fewer hold buffers (a tighter register tree or
+tile taps placed on a trunk of their own), the crossing bus's stage 1 to 2
+wire buffered, and its routing judged at global routing with the repair
+in place before detailed routing starts.

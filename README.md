@@ -35,9 +35,10 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   the north strip was doubled and the upper layers' derating lowered
   (`runs/top_route.rst`). After the tree and repair the top misses setup by
   125.0 ps and hold by 146.9 ps at SS with 12,913 hold buffers; at global
-  routing by 172.0 ps and 197.3 ps. Detailed routing, GDS, the top's
-  sign-off run and flat timing with the routed top are running or not yet
-  done.
+  routing by 172.0 ps and 197.3 ps. Detailed routing's first pass left
+  42,405 violations after 45 minutes, mostly on M2 and M3, and the run did
+  not end within the session. The top's GDS, its sign-off run and flat
+  timing with the routed top are not done.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -63,7 +64,7 @@ that gave each figure.
 | Weight pipeline stage slack | spread 110 ps or less | 204.6 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b) |
 | SLVT share | 28% or less | tile 13.7% routed (522131b), top 7.9% placed (earlier top) | `make check-tile`, `make check-top PLACED=1` |
 | Top setup at SS after the clock tree | 0 or more | -125.0 ps, hold -146.9 ps (open) | `make top-cts` (`runs/top_route.rst`, 522131b) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow; detailed routing running (open) | `make top-final` (522131b) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow; detailed routing 42,405 violations after its first pass, not ended (open) | `make top-final` (522131b, `runs/top_route.rst`) |
 | Top IR drop | 2.0% (top's share) | not measured | open |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
