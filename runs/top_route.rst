@@ -114,14 +114,16 @@ rechecks, 3,693 shorts) and M3:
 
 Its second pass stood at 33,538 violations at 20% after 19 minutes, so
 detailed routing would not end within the session, and the GDS and the
-top's sign-off run could not follow it. The run ended with the session.
+top's sign-off run could not follow it. The run stops with the session.
 
 5 Next Steps
 ============
 
-Detailed routing is bound by M2 and M3 around the cells, where the 12,913
-hold buffers of the repair after the tree crowd the ingress queues and
-the SRAM inputs. The hold misses come from the spread of the registers'
+Detailed routing is bound by M2 and M3, the layers of the cells' pins.
+Where its violations lie was not read, since the router writes its
+markers only at its end; the 12,913 hold buffers of the repair after the
+tree are the likeliest crowding, and the next run should map them. The
+hold misses come from the spread of the registers'
 clock arrival within each depth of clock gates (section 2), from the port
 budgets with no minimum delay (283 crossing-bus and 128 stream inputs) and
 from the tiles, whose registers arrive about 90 ps before the top's mean.
