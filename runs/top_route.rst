@@ -121,13 +121,17 @@ top's sign-off run could not follow it. The run stops with the session.
 
 Detailed routing is bound by M2 and M3, the layers of the cells' pins.
 Where its violations lie was not read, since the router writes its
-markers only at its end; the 12,913 hold buffers of the repair after the
-tree are the likeliest crowding, and the next run should map them. The
-hold misses come from the spread of the registers'
+markers only at its end. A map of the cells of ``5_1_grt.odb`` in bins of
+40 x 20 um shows the densest bins in the crossbar strips along the bank
+band's south and north edges (y from 100 to 120 um and 240 to 280 um)
+between x = 120 and 360 um, with cells on 24 to 45% of each bin's area.
+Hold buffers take 0.5 to 3.1% of those bins, so they are not what crowds
+them; the crossbar's ingress and return logic is, and the next run should
+spread it along the strips. The hold misses come from the spread of the registers'
 clock arrival within each depth of clock gates (section 2), from the port
 budgets with no minimum delay (283 crossing-bus and 128 stream inputs) and
 from the tiles, whose registers arrive about 90 ps before the top's mean.
-The next top run needs fewer hold buffers (a tighter register tree or
-tile taps placed on a trunk of their own), the crossing bus's stage 1 to 2
-wire buffered, and its routing judged at global routing with the repair
-in place before detailed routing starts.
+The next top run needs a lower cell density in the crossbar strips, fewer
+hold buffers (a tighter register tree or tile taps on a trunk of their
+own), the crossing bus's stage 1 to 2 wire buffered, and a detailed route
+started only once these are judged at global routing.
