@@ -86,6 +86,13 @@ over 171 um), the crossing bus from stage 1 to stage 2 (-88.0 ps over
 175 um), the bank gates' enables from ``u_control.state`` (-58.1 ps) and
 the south row's delivery (-51.6 ps).
 
+``make clock-skew-top PLACED=1`` on ``4_cts.odb`` puts the registers at
+696.2 to 990.4 ps at SS (mean 810.3 ps), the tiles' registers 11.7 to
+84.3 ps before that mean (six of ten beyond the check's 46.9 ps), and 27 of
+the 32 SRAMs outside the window of 30 to 60 ps ahead of their registers
+(24 at FF). On ``3_place.odb`` the scan shift simulation passes through all
+80 chains (``make scan-shift-top``) and SLVT cells are 7.1%.
+
 The flow's repair on global-route parasitics then ran for 23 minutes of
 slew repair (1,133 buffers in 755 nets) and, in its hold repair, mended
 about 24 of 7,927 endpoints a minute. It was stopped, and the top now

@@ -51,7 +51,7 @@ that gave each figure.
 | Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (522131b) |
 | Coverage | 90% of lines and branches | top 99.93% and 99.55%, tile 100% and 100% | same runs (522131b) |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
-| Scan shift | every chain shifts | routed tile 6 chains PASS (522131b); placed top 18 + 60 tile chains PASS (earlier 18-chain top) | `make scan-shift-tile`, `make scan-shift-top` |
+| Scan shift | every chain shifts | routed tile 6 chains, placed top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` (522131b) |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (31,152 at 522131b) | `make tile-synth` |
 | Top cells | 51,000 bar (1.5 x 34,000) | 62,931 at TILES = 10 (open) | `make top-yosys` (522131b) |
@@ -62,7 +62,8 @@ that gave each figure.
 | Tile IR drop | 1.0% (tile's share) | 0.165% VDD, 0.182% VSS | same run |
 | Tile utilization | 58% | 62.3% routed (open) | `make check-tile` (522131b) |
 | Weight pipeline stage slack | spread 110 ps or less | 204.6 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b) |
-| SLVT share | 28% or less | tile 13.7% routed (522131b), top 7.9% placed (earlier top) | `make check-tile`, `make check-top PLACED=1` |
+| SLVT share | 28% or less | tile 13.7% routed, top 7.1% placed | `make check-tile`, `make check-top PLACED=1` (522131b) |
+| Top clock skew after the tree | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 696.2 to 990.4 ps, 6 of 10 tiles and 27 of 32 SRAMs outside at SS (open) | `make clock-skew-top PLACED=1 TOP_DB=.../4_cts.odb` (522131b) |
 | Top setup at SS after the clock tree | 0 or more | -125.0 ps, hold -146.9 ps (open) | `make top-cts` (`runs/top_route.rst`, 522131b) |
 | Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow; detailed routing 42,405 violations after its first pass, not ended (open) | `make top-final` (522131b, `runs/top_route.rst`) |
 | Top IR drop | 2.0% (top's share) | not measured | open |
