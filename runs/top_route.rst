@@ -93,6 +93,13 @@ the 32 SRAMs outside the window of 30 to 60 ps ahead of their registers
 (24 at FF). On ``3_place.odb`` the scan shift simulation passes through all
 80 chains (``make scan-shift-top``) and SLVT cells are 7.1%.
 
+Flat timing of both netlists (``make flat-timing PLACED=1`` with the
+signed-off tile's netlist and SPEF, the placed top's estimates and an
+ideal clock) gives the paths between the levels +191.0 ps of setup and
++71.4 ps of hold at SS (+348.5 and +31.6 ps at FF), the tiles +59.6 and
++39.5 ps, and the top's own paths -126.1 ps of setup at 137 endpoints and
+-11.5 ps of hold at SS (-10.8 ps at FF).
+
 The flow's repair on global-route parasitics then ran for 23 minutes of
 slew repair (1,133 buffers in 755 nets) and, in its hold repair, mended
 about 24 of 7,927 endpoints a minute. It was stopped, and the top now
