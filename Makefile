@@ -15,8 +15,11 @@ VARIANT   ?= base
 export FLOW_HOME VARIANT
 export PROJECT_ROOT := $(CURDIR)
 
-# Every flow step runs on 8 threads, and one flow job runs at a time
-NUM_CORES := 8
+# Every flow step runs on 8 threads, and one flow job runs at a time. The
+# top's detailed routing, the longest step, runs alone on 14 of the machine's
+# 15 cores (ROUTE_CORES).
+NUM_CORES   := 8
+ROUTE_CORES := 14
 .NOTPARALLEL:
 
 # DFFHQx4 has Q but no scan twin, so it is barred and synthesis maps to the
@@ -46,16 +49,18 @@ results = $(call work,$(1))/results/asap7/$(1)/base
 reports = $(call work,$(1))/reports/asap7/$(1)/base
 stamp   = $(call work,$(1))/stamps/$(2)
 
-# $(call orfs,LEVEL,TARGETS): ORFS targets of one level
+# $(call orfs,LEVEL,TARGETS[,CORES]): ORFS targets of one level, on
+# NUM_CORES threads unless CORES is given
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
            WORK_HOME=$(CURDIR)/$(call work,$(1)) \
-           NUM_CORES=$(NUM_CORES) \
+           NUM_CORES=$(if $(3),$(3),$(NUM_CORES)) \
            "DONT_USE_CELLS=$(DONT_USE)" \
            $(2)
 
-# $(call stage,LEVEL,STAGE,OUTPUT,COMMAND,INPUTS): run a stage when its inputs' content changed
-stage = FLOW_SETTINGS='$(VARIANT) $(NUM_CORES) $(DONT_USE)' \
+# $(call stage,LEVEL,STAGE,OUTPUT,COMMAND,INPUTS[,CORES]): run a stage when its
+# inputs' content or the flow's settings changed
+stage = FLOW_SETTINGS='$(VARIANT) $(if $(6),$(6),$(NUM_CORES)) $(DONT_USE)' \
         flow/stage.sh $(call stamp,$(1),$(2)) $(3) '$(4)' -- $(5)
 
 OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
@@ -237,12 +242,12 @@ top-grt: top-cts
 	@$(call stage,proj_cluster,grt,$(call results,proj_cluster)/5_1_grt.odb,\
 	    $(call orfs,proj_cluster,do-5_1_grt) && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_timing.rpt,slow,global_routing),\
-	    $(call stamp,proj_cluster,cts) $(TOP_CONFIG))
+	    $(call stamp,proj_cluster,cts) $(TOP_CONFIG) flow/proj_cluster/grt.tcl)
 
 top-route: top-grt
 	@$(call stage,proj_cluster,route,$(call results,proj_cluster)/5_route.odb,\
-	    $(call orfs,proj_cluster,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc),\
-	    $(call stamp,proj_cluster,grt) $(TOP_CONFIG))
+	    $(call orfs,proj_cluster,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES)),\
+	    $(call stamp,proj_cluster,grt) $(TOP_CONFIG),$(ROUTE_CORES))
 
 # The GDS merges the tile's layout
 top-final: top-route

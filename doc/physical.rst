@@ -116,6 +116,18 @@ SRAMs, and an M8 and M9 mesh joined to M5 by via stacks, with no straps on
 M6 or M7. M9 straps lie under the bumps, VDD at x = 30 + 50 i and VSS 25 um
 east of it, and M8 straps follow the same pattern north.
 
+The top's global placer counts one site more on both sides of each cell
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``), since detailed routing's first
+pass had left half its violations on M2, the cells' pin layer. The
+legaliser keeps no padding: with it, the tree step's own legalisation,
+which runs at the stock reach, could not place its buffers (DPL-0036).
+Global routing reads its layer derating from
+``flow/proj_cluster/grt.tcl`` (M2 and M3 by 25%, M4 by 15%, M5 to M7 by
+10%), apart from the placer's in ``flow/proj_cluster/fastroute.tcl``, so
+that it can change without placing the top again. Detailed routing writes
+its violations after every iteration and runs on 14 threads
+(``ROUTE_CORES``), the other stages on 8.
+
 4 Scan
 ======
 

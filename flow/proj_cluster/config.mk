@@ -75,6 +75,13 @@ export FASTROUTE_TCL     = $(LEVEL_DIR)/fastroute.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+
+# Detailed routing's first pass left 21,625 of its 42,405 violations on M2,
+# the cells' pin layer (9,294 end-of-line keep-outs, 3,693 shorts), so the
+# global placer counts a site more on both sides of each cell. The same
+# padding in the legaliser stopped the tree step's own legalisation, which
+# runs at the stock reach (DPL-0036 on clock and repair buffers).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Repair buffers on wires that cross a tile row land over a tile, up to 43 um
@@ -90,3 +97,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 # endpoints a minute, since each buffer reroutes nets; the repair after the
 # tree has already run at both corners.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The layers' derating for global routing itself, set apart from the
+# placer's in grt.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The flow's own arguments, with a violation report after every iteration,
+# since the router writes its markers only at its end otherwise
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
