@@ -18,7 +18,9 @@ The top's clock-tree row is the flow's report with placement parasitics
 and a propagated clock (hold at SS). The first global-route row gives the
 overflowing gcells at the 25th of 30 extra iterations; the second row's
 slack and hold are the project's report with global-route parasitics, and
-its overflow is the router's at its end.
+its overflow is the router's at its end. The last two rows are the run
+on the flow of commit ``910bdb0`` (padded global placement), read the same
+way as the two before them.
 
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 Level         Stage reached Sources     WNS ps TNS ps     Hold Overflow DRC Area um2      Record
@@ -38,4 +40,6 @@ top, 10 tiles clock tree    rtl 68bade0 -159.5 -7,644.7   -221 n/a      n/a see 
 top, 10 tiles global route  rtl 68bade0 n/a    n/a        n/a  412 gc   n/a see record    ``top_clock_tree.rst``
 top, 10 tiles clock tree    rtl 522131b -125.0 -10,977.8  -147 n/a      n/a see record    ``top_route.rst``
 top, 10 tiles global route  rtl 522131b -172.0 -8,203.0   -197 0 gc     n/a see record    ``top_route.rst``
+top, 10 tiles clock tree    rtl 522131b -90.7  -15,851.9  -166 n/a      n/a see record    ``top_route.rst``
+top, 10 tiles global route  rtl 522131b -66.0  -4,670.5   -145 0 gc     n/a see record    ``top_route.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

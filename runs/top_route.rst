@@ -149,3 +149,104 @@ The next top run needs a lower cell density in the crossbar strips, fewer
 hold buffers (a tighter register tree or tile taps on a trunk of their
 own), the crossing bus's stage 1 to 2 wire buffered, and a detailed route
 started only once these are judged at global routing.
+
+6 Second Run: Padded Placement
+==============================
+
+The build folder was empty at the start of this run, so the tile was
+built again from sources ``522131b`` by ``make tile-abstract`` on 8
+threads: synthesis to views in 1 h 23 min, 54 minutes of it in detailed
+routing. Its final reports repeat the signed-off figures: setup +39.7 ps
+at SS and hold +7.8 ps at FF.
+
+The top then ran from synthesis (62,931 cells) by ``make top-grt`` on 8
+threads with one change of flow (commit ``910bdb0``): the global placer
+pads each cell by a site on both sides, against the M2 violations of
+section 4. The same padding in the legaliser stopped the tree step's own
+legalisation (``DPL-0036`` on clock and repair buffers, in a trial on a
+scratch copy), so the legaliser keeps none. Synthesis to placement took
+18 minutes, the tree and its repair 9 min 31 s.
+
+6.1 Clock Tree
+--------------
+
+A trial of the tree alone on the same placement, on 4 threads in a scratch
+folder with the flow's settings, built the same tree as the flow (same
+buffer names on the paths read) and gives its shape before repair:
+
+============================ =========================================
+Sinks at SS, placement RC    Clock arrival (ps)
+============================ =========================================
+top registers (18,233)       771.2 (5th percentile) to 887.7 (95th),
+                             943.9 at most, mean 824.0
+clock gates' inputs (308)    543.0 to 800.6, mean 725.3
+tile clock pins (10)         369.8 to 419.3, mean 400.0
+============================ =========================================
+
+The path to the latest register (``u_xbus.bus_out[234]``, in the north
+strip) shows where the time goes: two buffers from the clock port with
+118 ps of slew, twelve delay buffers in a row (``delaybuf_307_clk`` to
+``delaybuf_318_clk``, 265 ps) ahead of the root of the free registers'
+tree, seven levels of that tree (about 400 ps), and two buffers that the
+tree step's own wire repair put on its leaf net in the north strip, with
+258 ps of slew at the second one. The delay chain holds the registers back
+so that they meet the tiles, whose pins the tree reaches at 400 ps and
+whose registers lie 351 ps behind them. The tree therefore cannot come
+out shorter than the tiles' pins plus their own insertion, and its length
+is what sets the spread.
+
+The tree alone left 5,059 endpoints short of hold at SS or FF. Of the
+3,765 violating paths read by group, the largest groups are the ingress
+queues' entries, which have a clock gate each, fed from the ingress's
+free registers (286 + 246 paths, down to -78.3 ps), the crossing bus's
+input ports to stage 1 (284 paths, -193.8 ps; stage 1 lies in the north
+strip at the tree's far end, while the ports' hold budget counts from the
+mean arrival), entry to entry in each queue (215 + 181), the tiles'
+outputs to the ingress registers (143, -162.6 ps; the tiles' registers
+arrive about 73 ps ahead of the top's mean), and the stream input to its
+beat register (128, -104.0 ps).
+
+The repair after the tree (``flow/proj_cluster/eco.tcl``) then found 12,152
+endpoints within the 12 ps margin at either corner, inserted 3,953 hold
+buffers and stopped short of the rest (``RSZ-0064``). The project's report
+of the tree (``make top-cts``, slow corner, placement parasitics):
+
+=========================== ============================= ==================
+Figure                      This run                      Section 3's run
+=========================== ============================= ==================
+setup WNS                   -90.7 ps                      -125.0 ps
+setup TNS                   -15,851.9 ps, 440 endpoints   -10,977.8 ps, 368
+hold WNS at SS              -166.0 ps                     -146.9 ps
+hold TNS at SS              -67,196.6 ps, 1,491 endpoints -67,484.3 ps, 1,597
+hold buffers                3,953                         12,913
+=========================== ============================= ==================
+
+``make clock-skew-top PLACED=1`` on ``4_cts.odb`` (placement estimates,
+no derates) puts the registers at 743.8 to 1,042.1 ps at SS (mean 835.2 ps,
+skew 298.2 ps) and 465.4 to 740.5 ps at FF, the tiles' registers 10.4 to
+77.5 ps ahead of that mean at SS (eight of ten beyond the check's 46.9 ps;
+four at FF), and 27 of the 32 SRAMs outside their window of 30 to 60 ps
+ahead of their registers at both corners.
+
+The worst setup paths are again the crossing bus: stage 2 to its output
+ports (-90.7 ps; the stage's clock arrives at about 990 ps against the
+mean of 824 ps that the output budget counts from) and stage 1 to stage 2
+over 175 um (-62.6 ps).
+
+6.2 Global Routing
+------------------
+
+Global routing converged after 9 extra iterations in 12 min 22 s on 8
+threads with no overflow (60 overflowing gcells at the fifth). Usage of
+the derated capacity: M2 26.6%, M3 23.6%, M4 26.7%, M5 11.4%, M6 27.3%,
+M7 3.2%. The project's report there (``grt_timing.rpt``, slow corner,
+global-route parasitics) gives -66.0 ps setup (245 endpoints), worst on
+the crossing bus from stage 1 to stage 2 (175 um), and -145.4 ps hold at
+1,019 endpoints.
+
+Two trials of global routing alone on the same ``4_cts.odb`` (4 threads,
+scratch folders, ``PRE_GLOBAL_ROUTE_TCL`` with other derating) tested
+moving wires off M2 and M3, as the M2 violations of section 4 suggest:
+with M2 at 50% and M3 at 40%, 446 gcells overflowed at the fifth extra
+iteration; with 40% and 30%, 235, and the run had not converged after 13
+iterations. Both were stopped, and the flow's 25% stays.
