@@ -171,3 +171,28 @@ The utilization (62.3% against 58% within three points) and the stage
 slack spread (204.6 ps against 110 ps) remain misses of the project's own
 checks.
 
+
+7 Rebuilt Tile
+==============
+
+The build folder was empty at the start of the next session, so the tile
+was built again from the same sources and flow (``make tile-abstract`` on
+8 threads, ``runs/top_route.rst`` section 6). Its whole run was repeated
+without ``--record``, so that ``record`` compares it with the row above in
+``runs/signoff.csv`` (``signoff run signoff/proj_tile.toml -j 4``, at a
+lower priority beside the top's detailed routing; 1 h 6 min):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  gatesim      14 of 14 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       15 of 15 items passed
+   SIGNOFF PASS proj_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The figures equal the signed-off ones: setup +39.7 ps at SS, hold +7.8 ps
+at FF (+20.7 ps at SS), IR drop 0.182% on the worse rail, mutants 29 of 30.
+``make check-tile`` on the rebuilt database repeats its own results:
+SLVT 13.7% (PASS), insertion 351.3 ps at SS and 201.3 ps at FF (PASS),
+utilization 62.3% (FAIL) and stage slack spread 204.6 ps (FAIL).

@@ -28,17 +28,20 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   the weight pipeline's stage balance (`runs/tile_stage_slack.rst`).
 - Tile: signed off. `signoff run signoff/proj_tile.toml --record` passed
   all 26 groups (`runs/tile_signoff.rst` section 6): setup +39.7 ps at SS,
-  hold +7.8 ps at FF, no slew over the limit. Open in the project's own
+  hold +7.8 ps at FF, no slew over the limit. The tile rebuilt from the
+  same sources passed again with the same figures, 27 groups with
+  `record` (section 7). Open in the project's own
   checks: the stage slack spread (204.6 ps against 110 ps) and the routed
   utilization (62.3% against 58% within three points).
-- Top: placed, clock tree built and globally routed without overflow after
-  the north strip was doubled and the upper layers' derating lowered
-  (`runs/top_route.rst`). After the tree and repair the top misses setup by
-  125.0 ps and hold by 146.9 ps at SS with 12,913 hold buffers; at global
-  routing by 172.0 ps and 197.3 ps. Detailed routing's first pass left
-  42,405 violations after 45 minutes, mostly on M2 and M3, and the run did
-  not end within the session. The top's GDS, its sign-off run and flat
-  timing with the routed top are not done.
+- Top: placed with padded cells, clock tree built and globally routed
+  without overflow (`runs/top_route.rst` section 6, flow of commit
+  910bdb0). After the tree and repair the top misses setup by 90.7 ps and
+  hold by 166.0 ps at SS with 3,953 hold buffers; at global routing by
+  66.0 ps and 145.4 ps. The tree holds the top's registers back by a chain
+  of delay buffers to meet the tiles' insertion, and the clock skew check
+  fails. Detailed routing is running: 35,776 violations after its first
+  pass, 6,017 after the second, 3,999 after the third. The top's GDS, its
+  sign-off run and flat timing with the routed top are not done.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -62,10 +65,10 @@ that gave each figure.
 | Tile IR drop | 1.0% (tile's share) | 0.165% VDD, 0.182% VSS | same run |
 | Tile utilization | 58% | 62.3% routed (open) | `make check-tile` (522131b) |
 | Weight pipeline stage slack | spread 110 ps or less | 204.6 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b) |
-| SLVT share | 28% or less | tile 13.7% routed, top 7.1% placed | `make check-tile`, `make check-top PLACED=1` (522131b) |
-| Top clock skew after the tree | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 696.2 to 990.4 ps, 6 of 10 tiles and 27 of 32 SRAMs outside at SS (open) | `make clock-skew-top PLACED=1 TOP_DB=.../4_cts.odb` (522131b) |
-| Top setup at SS after the clock tree | 0 or more | -125.0 ps, hold -146.9 ps (open) | `make top-cts` (`runs/top_route.rst`, 522131b) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow; detailed routing 42,405 violations after its first pass, not ended (open) | `make top-final` (522131b, `runs/top_route.rst`) |
+| SLVT share | 28% or less | tile 13.7% routed, top 7.1% placed | `make check-tile`, `make slvt-top PLACED=1` (522131b, flow 910bdb0) |
+| Top clock skew after the tree | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 743.8 to 1,042.1 ps, 8 of 10 tiles and 27 of 32 SRAMs outside at SS (open) | `make clock-skew-top PLACED=1 TOP_DB=.../4_cts.odb` (522131b, flow 910bdb0) |
+| Top setup at SS after the clock tree | 0 or more | -90.7 ps, hold -166.0 ps (open) | `make top-cts` (`runs/top_route.rst` section 6, 522131b, flow 910bdb0) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow, -66.0 ps setup; detailed routing 3,999 violations after its third pass, running (open) | `make top-final` (522131b, flow 910bdb0, `runs/top_route.rst` section 6) |
 | Top IR drop | 2.0% (top's share) | not measured | open |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
