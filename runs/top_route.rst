@@ -250,3 +250,61 @@ moving wires off M2 and M3, as the M2 violations of section 4 suggest:
 with M2 at 50% and M3 at 40%, 446 gcells overflowed at the fifth extra
 iteration; with 40% and 30%, 235, and the run had not converged after 13
 iterations. Both were stopped, and the flow's 25% stays.
+
+6.3 Detailed Routing
+--------------------
+
+``make top-final`` began detailed routing on the global route of
+section 6.2 on 14 threads (``ROUTE_CORES``), with the router's markers
+written after every pass. Pin access took 4 minutes. The passes:
+
+====== ====================== ============ ==============
+Pass   Kind                   Violations   Time
+====== ====================== ============ ==============
+0      first                  35,776       50 min 16 s
+1      optimisation           6,017        58 min 48 s
+2      optimisation           3,999        30 min 30 s
+3      optimisation           265          17 min 36 s
+4      optimisation           73           8 min 55 s
+5      guides tiles           3            8 min 44 s
+6      guides tiles           2            4 min 22 s
+7      guides tiles           2            0 s
+====== ====================== ============ ==============
+
+Passes 1 and 2 ran beside the tile's repeated sign-off run and a dry run
+of CI at lower priority, so their times are longer than the router's
+alone. After pass 1, 5,671 of the 6,017 violations lay in the bank band,
+most in its crossbar strips: 1,805 and 636 in the rows of 20 um bins from
+y = 240 and 260 um (the north strip of the band), 958 and 338 from
+y = 100 and 120 um (its south strip), worst between x = 220 and 340 um;
+by layer M2 2,765, M3 1,663, M4 800, M1 316. The two violations left
+after pass 7 lie on M6 at y = 260.3 um, a signal wire against a VSS via
+stack between M5 and M8 (one spacing, one short with a leaf clock net of
+an ingress queue entry). Pass 7 changed nothing.
+
+Pass 8, the first on stubborn tiles, stood at 50% after about 6 minutes
+with the same two violations, and the router would run on to its 64th
+pass. The session ended in pass 8, and the run stopped
+with it: there is no routed database of the top yet. The route stage now
+stops the router at a pass limit of 8 (``flow/proj_cluster/drt.tcl``, read
+ahead of the router), about 3 h 10 min on this global route, and what is
+left then is to be mended on the routed database by a scripted stage.
+
+6.4 Next Steps
+--------------
+
+1. Route again with the pass limit (``make top-final``), mend the last
+   violations on the routed database, then the GDS, the top's whole
+   sign-off run, flat timing with the routed top, the IR split and the
+   routed picture.
+2. The tree: the register tree waits 265 ps in a delay chain for the
+   tiles, whose pins it reaches at 400 ps. A shorter path to the tile pins
+   (a trunk of their own from the port) would let the registers' tree
+   start earlier and shorten the common insertion, which sets both the
+   spread and the OCV between branches; the ingress queues' gated entries
+   come later than their free feeders and carry most hold misses.
+3. The crossing bus: stage 2 to its ports and stage 1 to stage 2 are the
+   worst setup paths; the stages sit at the tree's far end in the north
+   strip.
+4. The tile's weight pipeline (``tof_s10`` against ``tof_s4``) and its
+   routed utilization, after which the top's views change.
