@@ -246,9 +246,8 @@ top-grt: top-cts
 
 top-route: top-grt
 	@$(call stage,proj_cluster,route,$(call results,proj_cluster)/5_route.odb,\
-	    $(call orfs,proj_cluster,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	        PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/proj_cluster/drt.tcl,$(ROUTE_CORES)),\
-	    $(call stamp,proj_cluster,grt) $(TOP_CONFIG) flow/proj_cluster/drt.tcl,$(ROUTE_CORES))
+	    $(call orfs,proj_cluster,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES)),\
+	    $(call stamp,proj_cluster,grt) $(TOP_CONFIG),$(ROUTE_CORES))
 
 # The GDS merges the tile's layout
 top-final: top-route

@@ -125,11 +125,8 @@ Global routing reads its layer derating from
 ``flow/proj_cluster/grt.tcl`` (M2 and M3 by 25%, M4 by 15%, M5 to M7 by
 10%), apart from the placer's in ``flow/proj_cluster/fastroute.tcl``, so
 that it can change without placing the top again. Detailed routing writes
-its violations after every iteration, stops at a pass limit of 8
-(``flow/proj_cluster/drt.tcl``, read ahead of the router, since later
-passes spent minutes each on two violations that they did not clear), and
-runs on 14 threads (``ROUTE_CORES``), the other stages on 8. What is left
-then is to be mended on the routed database.
+its violations after every iteration and runs on 14 threads
+(``ROUTE_CORES``), the other stages on 8.
 
 4 Scan
 ======

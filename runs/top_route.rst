@@ -269,9 +269,10 @@ Pass   Kind                   Violations   Time
 5      guides tiles           3            8 min 44 s
 6      guides tiles           2            4 min 22 s
 7      guides tiles           2            0 s
+8      stubborn tiles         0            12 min 14 s
 ====== ====================== ============ ==============
 
-Passes 1 and 2 ran beside the tile's repeated sign-off run and a dry run
+Passes 1 to 5 ran beside the tile's repeated sign-off run and dry runs
 of CI at lower priority, so their times are longer than the router's
 alone. After pass 1, 5,671 of the 6,017 violations lay in the bank band,
 most in its crossbar strips: 1,805 and 636 in the rows of 20 um bins from
@@ -282,21 +283,19 @@ after pass 7 lie on M6 at y = 260.3 um, a signal wire against a VSS via
 stack between M5 and M8 (one spacing, one short with a leaf clock net of
 an ingress queue entry). Pass 7 changed nothing.
 
-Pass 8, the first on stubborn tiles, stood at 50% after about 6 minutes
-with the same two violations, and the router would run on to its 64th
-pass. The session ended in pass 8, and the run stopped
-with it: there is no routed database of the top yet. The route stage now
-stops the router at a pass limit of 8 (``flow/proj_cluster/drt.tcl``, read
-ahead of the router), about 3 h 10 min on this global route, and what is
-left then is to be mended on the routed database by a scripted stage.
+Pass 8, the first on stubborn tiles, cleared both, and the router ended
+with 0 violations after 3 h 11 min 34 s (33 h 50 min of processor time,
+28.4 GB at most). The antenna check after it found no violation, so the
+flow's antenna repair did not route again. The route stage took 3 h 18 min
+32 s in all; the placed cells then cover 128,443 um2 (65% of the core with
+the macros).
 
 6.4 Next Steps
 --------------
 
-1. Route again with the pass limit (``make top-final``), mend the last
-   violations on the routed database, then the GDS, the top's whole
-   sign-off run, flat timing with the routed top, the IR split and the
-   routed picture.
+1. ``make top-final`` from the routed database (fill, final report, GDS),
+   then the top's whole sign-off run, flat timing with the routed top, the
+   IR split and the routed picture.
 2. The tree: the register tree waits 265 ps in a delay chain for the
    tiles, whose pins it reaches at 400 ps. A shorter path to the tile pins
    (a trunk of their own from the port) would let the registers' tree

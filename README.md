@@ -39,14 +39,10 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   hold by 166.0 ps at SS with 3,953 hold buffers; at global routing by
   66.0 ps and 145.4 ps. The tree holds the top's registers back by a chain
   of delay buffers to meet the tiles' insertion, and the clock skew check
-  fails. Detailed routing came down from 35,776 violations after pass 0
-  to 2 after passes 6 and 7 (two M6 wires against a VSS via stack) in
-  about 3 h on 14 threads; its later passes did not clear them,
-  and the run stopped with the session, so the top has no routed database
-  yet. The route stage now stops the router at a pass limit of 8
-  (`flow/proj_cluster/drt.tcl`).
-  The top's GDS, its sign-off run and flat timing with the routed top are
-  not done.
+  fails. Detailed routing ended with no violation after 3 h 12 min on 14
+  threads (35,776 after its first pass, 2 after its seventh, 0 after its
+  ninth), and the antenna check found none. The top's GDS, its sign-off
+  run and flat timing with the routed top are not done.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -73,7 +69,7 @@ that gave each figure.
 | SLVT share | 28% or less | tile 13.7% routed, top 7.1% placed | `make check-tile`, `make slvt-top PLACED=1` (522131b, flow 910bdb0) |
 | Top clock skew after the tree | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 743.8 to 1,042.1 ps, 8 of 10 tiles and 27 of 32 SRAMs outside at SS (open) | `make clock-skew-top PLACED=1 TOP_DB=.../4_cts.odb` (522131b, flow 910bdb0) |
 | Top setup at SS after the clock tree | 0 or more | -90.7 ps, hold -166.0 ps (open) | `make top-cts` (`runs/top_route.rst` section 6, 522131b, flow 910bdb0) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow, -66.0 ps setup; detailed routing 2 violations after pass 7, then stopped with the session (open) | `make top-final` (522131b, flow 910bdb0, `runs/top_route.rst` section 6) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow, -66.0 ps setup; detailed routing 0 violations, 0 antenna violations; GDS and sign-off run not done (open) | `make top-final` (522131b, flow 910bdb0, `runs/top_route.rst` section 6) |
 | Top IR drop | 2.0% (top's share) | not measured | open |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
