@@ -288,7 +288,9 @@ with 0 violations after 3 h 11 min 34 s (33 h 50 min of processor time,
 28.4 GB at most). The antenna check after it found no violation, so the
 flow's antenna repair did not route again. The route stage took 3 h 18 min
 32 s in all; the placed cells then cover 128,443 um2 (65% of the core with
-the macros).
+the macros). ``runs/proj_cluster_routed.png`` is the routed database
+(``5_route.odb``) drawn by ``flow/image.sh``; the wires crowd the bank
+band's middle columns and its two crossbar strips.
 
 6.4 Next Steps
 --------------
