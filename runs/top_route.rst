@@ -309,3 +309,138 @@ band's middle columns and its two crossbar strips.
    strip.
 4. The tile's weight pipeline (``tof_s10`` against ``tof_s4``) and its
    routed utilization, after which the top's views change.
+
+7 Final Views and the Top's Sign-off Run
+========================================
+
+``make top-final`` ran from the routed database of section 6.3 on 8
+threads in 23 minutes: fill 1 minute, the flow's final report 17 min
+32 s, the GDS merge with the tile's layout 52 s, and the project's timing
+reports at both corners (``final_timing_slow.rpt``, ``final_timing_fast.rpt``,
+propagated clock, parasitics from ``6_final.spef``) 3 minutes. The picture
+of ``6_final.odb`` drawn by ``flow/image.sh`` is byte for byte the same as
+``runs/proj_cluster_routed.png`` (fill cells do not show at that scale),
+so no second picture is committed.
+
+The flow's own drop analysis in its final report gave 98% on VDD. Its
+map shows the drop rising from the die's west and east edges towards the
+middle: it feeds the grid from the top's supply pins on those edges, not
+from bumps, so it is no measure of the grid; sign-off's ``ir`` check
+reads the bump points of ``signoff/proj_cluster.power.toml``.
+
+7.1 Sign-off Run
+----------------
+
+``signoff run signoff/proj_cluster.toml -j 12 --record`` (routed tile's
+views, 1 h 13 min; ``runs/signoff.csv`` rows of ``proj_cluster``) ended
+SIGNOFF FAIL with every check run. Nine groups passed outright (lock,
+design, bench, coverage, mutants, sdc, constrained, exceptions, goals).
+Fifteen more failed only on their rows in ``signoff/pending``, which
+still said they could not run (gatesim, equiv, rtl, crossings,
+placement, macros, grid, routing, antenna, power, lvs, corners,
+parasitics, levels, record); every other item in them passed, and the
+rows are removed. The misses:
+
+=========== ==================================================================
+Group       Miss
+=========== ==================================================================
+size        58,385 cells, buffers and ties aside, against 51,000 (the
+            pending row on the limit stands)
+structure   ``s_axis_tlast`` unread; the Interface Specification (section
+            4.3) leaves it unread on every beat, and the configuration now
+            lists it under ``[[allow]]`` with that reason. ``--only
+            structure`` then passed every item (117 s).
+ir          error: the bump points lay on no wire. They were written from
+            the floorplan of an earlier die, on which each rail's straps had
+            the other phase; ``scripts/power_sources.tcl`` wrote them again
+            from this run's ``2_floorplan.odb`` (the same points from
+            ``6_final.odb``). The run of ``ir`` alone is below.
+drc         634 M6.W.2 (maximum M6 width, 0.64 um) and 158 V7.M7.EN.1
+            markers; the other classes are the stock cells' markers.
+slack       setup -99.5 ps at SS (94 endpoints), output setup -69.9 ps
+            (112 of 499 ports), hold -150.5 ps at SS (1,052 endpoints),
+            -115.6 ps at TT (1,389), -99.8 ps at FF (2,316)
+clocks      port skew 150.9 ps at SS against 46.9 (274 of 876 port
+            registers), clock slew 114.9 ps at TT against 60 (112 of 18,223
+            register clock pins)
+electrical  514 pins over 0.32 ns of slew at SS, worst 0.516 ns (49 at TT,
+            34 at FF)
+=========== ==================================================================
+
+The worst setup paths are those of section 6.1: the crossing bus from
+stage 1 to stage 2 over 175 um (-99.5 ps), stage 2 to ``xbus_out``
+(-69.9 ps; stage 2's clock arrives at 921 ps at SS against the
+registers' mean of 770 ps, which is also the worst port skew), and the
+crossing bus's inputs to stage 1 (-30.3 ps in the project's report). The
+worst hold paths run from a ratio pair's ``unload_select`` into the
+scan input of the next pair's ``pending_value`` (SS), and from a bank's
+``word`` register into the scan input of a ratio pair's ``sram_address``
+(FF). These are shift paths, timed in both modes: the chains are
+stitched by location, and neighbours in a chain can sit on different
+leaves of a tree with 242.6 ps of skew.
+
+The DRC markers read lie on the grid's stacked vias from the M5 straps
+up to the M8 straps (``via6_7`` and ``via7_8`` arrays of 21 cuts in one
+column under the 1.6 um M8 strap). Their M6 shape is 54 nm by 1.536 um,
+and M6 runs east to west, so that its extent north to south is a width
+above the rule's 0.64 um; the V7 markers lie at the same stacks, on the
+strap's edge. Not every stack of the grid is marked, and why those are
+was not read. The tile's grid ends on M5, so the tile has no such stack.
+
+``signoff run signoff/proj_cluster.toml -j 8 --only ir`` with the bump
+points written again (25 min 14 s, its own folder): static drop 4.373% on
+VDD (30.6 mV, at ``gen_bank[15]``'s image SRAM, x = 510 um) and 4.557% on
+VSS (31.9 mV, at ``gen_bank[0]``'s image SRAM, x = 22 um), against 2%.
+Both lie at the die's ends, about 30 um beyond the last M9 strap of
+their rail (VDD straps at x = 29.2 to 479.2 um, VSS at 54.2 to 504.2 um
+on the 520.7 um die). ``make ir-split`` with this run and the tile's:
+4.539% and 4.739% in all, against 3.0% (FAIL).
+
+The electrical misses: the worst pin read is fed by a placement buffer
+on ``gen_ratio[3].u_ratio_pair.u_even.unload_select``, whose register
+drives the OA22 cells of its pair's unload mux through placement
+buffers; one of them (``place41222``, BUFx6f) drives 29 loads.
+
+7.2 Own Checks on the Routed Top
+--------------------------------
+
+=============================== =========================================
+Check                           Result
+=============================== =========================================
+``make check-top``: floorplan   PASS on ``6_final.odb``: pins, macros,
+                                channels 9.978 um, 20 chains of 18,223
+                                flops, layers
+``make check-top``: SLVT        PASS, 7.0% (6,448 of 91,802 cells)
+``make check-top``: clock skew  FAIL: registers 677.9 to 920.5 ps at SS
+                                (mean 769.5, skew 242.6 ps), 416.5 to
+                                614.4 ps at FF; tiles' registers 29.7 to
+                                76.1 ps ahead of the mean at SS (6 of 10
+                                beyond 46.9 ps, 2 of 10 at FF); 28 of 32
+                                SRAMs at SS and 30 of 32 at FF outside 30
+                                to 60 ps ahead of their registers
+``make scan-shift-top`` on the  PASS: 20 top chains (18,223 flops, 911 or
+final databases                 912 each) and 60 tile chains shift;
+                                18,541 scan enable pins on ``scan_en``
+``make flat-timing``            FAIL, see below
+=============================== =========================================
+
+Flat timing (both levels' ``6_final`` netlists and SPEF, ten copies of
+the tile as netlists, 427,804 instances, propagated clock, no derates,
+0 drivers unannotated):
+
+========= ================= ================== =================== =========
+Corner    Class             Setup ps (failing) Hold ps (failing)   Endpoints
+========= ================= ================== =================== =========
+SS        tiles             +42.9              +26.5               92,311
+SS        top               -147.0 (300)       -168.5 (1,119)      40,262
+SS        between levels    +79.9              -110.5 (262)        2,602
+FF        tiles             +423.7             +7.3                92,314
+FF        top               +13.2              -129.6 (2,289)      40,262
+FF        between levels    +273.1             -101.1 (343)        2,599
+========= ================= ================== =================== =========
+
+The worst hold paths between the levels run from ``gen_tile[4]``'s
+request port registers into its ingress queue at the top (-110.5 ps):
+the tile's registers are clocked 69.5 ps ahead of the top's mean at SS.
+Inside the tiles, hold at FF is +7.3 ps flat against +7.8 ps on the tile
+alone.

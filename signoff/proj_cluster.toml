@@ -11,6 +11,10 @@ patience = 4
 [vars]
 tile_views = "build/flow/proj_tile/base/results/asap7/proj_tile/base"
 
+# The top's final database and GDS: the flow's own (variant base), or the
+# routed repair's (-D top_results=.../eco, see make top-eco)
+top_results = "build/flow/proj_cluster/base/results/asap7/proj_cluster/base"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
@@ -50,10 +54,22 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and the top's chains stitched on the placed database"
 
 # ----------------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------------
+
+# The Interface Specification (section 4.3, Configuration Packet) leaves TLAST of the event
+# stream unread: events are single beats, and a configuration packet's length
+# follows from its operation code.
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tlast"]
+reason = "the event and configuration stream is framed by s_axis_tuser and the operation code; TLAST is not read on any beat (Siddon Projector Cluster: Interface Specification, section 4.3)"
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
 [files]
 synth = "build/flow/proj_cluster/base/results/asap7/proj_cluster/base/1_2_yosys.v"
-odb   = "build/flow/proj_cluster/base/results/asap7/proj_cluster/base/6_final.odb"
-gds   = "build/flow/proj_cluster/base/results/asap7/proj_cluster/base/6_final.gds"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"

@@ -21,8 +21,8 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
 - Closed: specification, interface, review table, reference model, Murphi
   models, full-size RTL of both levels, self-checking bench (7 runs),
   mutants, coverage (lines and branches above 99% at both levels), the
-  four-state reset check, the scan shift simulation of the routed tile and
-  the placed top, and the designed floorplans of both levels.
+  four-state reset check, the scan shift simulation of the final tile and
+  top databases, and the designed floorplans of both levels.
 - RTL freeze: declared at sources `522131b`. A later RTL change needs a
   reason from a report, a review or a failing test. The open RTL item is
   the weight pipeline's stage balance (`runs/tile_stage_slack.rst`).
@@ -33,16 +33,19 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   `record` (section 7). Open in the project's own
   checks: the stage slack spread (204.6 ps against 110 ps) and the routed
   utilization (62.3% against 58% within three points).
-- Top: placed with padded cells, clock tree built and globally routed
-  without overflow (`runs/top_route.rst` section 6, flow of commit
-  910bdb0). After the tree and repair the top misses setup by 90.7 ps and
-  hold by 166.0 ps at SS with 3,953 hold buffers; at global routing by
-  66.0 ps and 145.4 ps. The tree holds the top's registers back by a chain
-  of delay buffers to meet the tiles' insertion, and the clock skew check
-  fails. Detailed routing ended with no violation after 3 h 12 min on 14
-  threads (35,776 after its first pass, 2 after its seventh, 0 after its
-  ninth), and the antenna check found none. The top's GDS, its sign-off
-  run and flat timing with the routed top are not done.
+- Top: routed, filled and streamed to GDS (`make top-final`, flow of
+  commit 910bdb0), and its whole sign-off run has run once
+  (`runs/top_route.rst` section 7): SIGNOFF FAIL. Every group ran;
+  the misses are the cell count (58,385 against 51,000), setup -99.5 ps
+  and hold -150.5 ps at SS (-99.8 ps at FF), port skew 150.9 ps and clock
+  slew 114.9 ps on the tree, 514 pins over the slew limit, and 792 DRC
+  markers of two rules (M6 width, V7 enclosure), those read all at the
+  grid's M5-to-M8 via stacks. The IR drop is in the
+  table, and it misses too. Flat timing with both levels routed misses hold at the top and
+  between the levels (-168.5 ps at SS); the clock skew check fails.
+  Detailed routing ended with no violation after 3 h 12 min on 14
+  threads, and the antenna check found none. The scan shift simulation
+  passes on both final databases.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -55,10 +58,10 @@ that gave each figure.
 | Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (522131b) |
 | Coverage | 90% of lines and branches | top 99.93% and 99.55%, tile 100% and 100% | same runs (522131b) |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
-| Scan shift | every chain shifts | routed tile 6 chains, placed top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` (522131b) |
+| Scan shift | every chain shifts | routed tile 6 chains; final top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases (522131b, flow 910bdb0) |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (31,152 at 522131b) | `make tile-synth` |
-| Top cells | 51,000 bar (1.5 x 34,000) | 62,931 at TILES = 10 (open) | `make top-yosys` (522131b) |
+| Top cells | 51,000 bar (1.5 x 34,000) | 62,931 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside (open) | `make top-yosys`, the sign-off run (522131b) |
 | Tile setup at SS, routed | 0 or more | +39.7 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (522131b) |
 | Tile hold at FF, routed | 0 or more | +7.8 ps | same run |
 | Tile slew | 0.32 ns | 0 pins over, worst 0.2869 ns | same run |
@@ -66,11 +69,15 @@ that gave each figure.
 | Tile IR drop | 1.0% (tile's share) | 0.165% VDD, 0.182% VSS | same run |
 | Tile utilization | 58% | 62.3% routed (open) | `make check-tile` (522131b) |
 | Weight pipeline stage slack | spread 110 ps or less | 204.6 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b) |
-| SLVT share | 28% or less | tile 13.7% routed, top 7.1% placed | `make check-tile`, `make slvt-top PLACED=1` (522131b, flow 910bdb0) |
-| Top clock skew after the tree | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 743.8 to 1,042.1 ps, 8 of 10 tiles and 27 of 32 SRAMs outside at SS (open) | `make clock-skew-top PLACED=1 TOP_DB=.../4_cts.odb` (522131b, flow 910bdb0) |
-| Top setup at SS after the clock tree | 0 or more | -90.7 ps, hold -166.0 ps (open) | `make top-cts` (`runs/top_route.rst` section 6, 522131b, flow 910bdb0) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing 0 overflow, -66.0 ps setup; detailed routing 0 violations, 0 antenna violations; GDS and sign-off run not done (open) | `make top-final` (522131b, flow 910bdb0, `runs/top_route.rst` section 6) |
-| Top IR drop | 2.0% (top's share) | not measured | open |
+| SLVT share | 28% or less | tile 13.7% routed, top 7.0% routed | `make check-tile`, `make check-top` (522131b, flow 910bdb0) |
+| Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 677.9 to 920.5 ps, 6 of 10 tiles and 28 of 32 SRAMs outside at SS (open) | `make check-top` on 6_final.odb (522131b, flow 910bdb0) |
+| Top setup at SS, routed | 0 or more | -99.5 ps (94 endpoints), outputs -69.9 ps (open) | `signoff run signoff/proj_cluster.toml --record` (`runs/top_route.rst` section 7, 522131b, flow 910bdb0) |
+| Top hold, routed | 0 or more | -150.5 ps at SS, -99.8 ps at FF (open) | same run |
+| Top slew | 0.32 ns | 514 pins over at SS, worst 0.516 ns (open) | same run |
+| Top DRC | no class beyond a stock block's | 634 M6.W.2, 158 V7.M7.EN.1 (open) | same run |
+| Flat timing, both levels routed | 0 or more | setup -147.0 ps, hold -168.5 ps at SS; hold -129.6 ps at FF (open) | `make flat-timing` (522131b, flow 910bdb0) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations, 0 antenna violations, GDS written; SIGNOFF FAIL (open) | `make top-final`, then the sign-off run above |
+| Top IR drop | 2.0% (top's share) | 4.373% VDD, 4.557% VSS at the end SRAMs (open) | `signoff run signoff/proj_cluster.toml --only ir` with the regenerated bump points (522131b, flow 910bdb0) |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
 tile where it stands, at the cluster's ports.
