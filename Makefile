@@ -67,7 +67,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-cts tile-grt tile-route tile-final
 .PHONY: tile-abstract tile-abstract-placed tile-check tile-images
-.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-repair top-cts top-grt top-route top-final
+.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-repair top-cts top-grt top-route top-final top-eco
 .PHONY: top-power-sources top-check top-images
 .PHONY: flow-tile flow-top cells clean-flow
 
@@ -258,6 +258,29 @@ top-final: top-route
 	    done,\
 	    $(call stamp,proj_cluster,route) $(call stamp,proj_tile,final) $(TOP_CONFIG) flow/report_timing.tcl \
 	    constraints/proj_cluster.func.sdc)
+
+# Repair of the routed top on its extraction (flow/proj_cluster/eco_route.tcl):
+# slew, setup and hold at both corners, the new and resized cells legalised
+# around the locked rest, their nets routed again. Its database is the fill
+# step's output of the flow variant eco, whose final report and GDS the
+# flow then makes as for the base variant.
+ECO_RESULTS = $(call work,proj_cluster)/results/asap7/proj_cluster/eco
+ECO_REPORTS = $(call work,proj_cluster)/reports/asap7/proj_cluster/eco
+
+top-eco: top-final
+	@$(call stage,proj_cluster,eco,$(ECO_RESULTS)/6_final.gds,\
+	    mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
+	    DATABASE=$(call results,proj_cluster)/6_final.odb SPEF=$(call results,proj_cluster)/6_final.spef \
+	    OUTPUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS=$(ECO_REPORTS) SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 \
+	    openroad -no_splash -threads $(ROUTE_CORES) -exit flow/proj_cluster/eco_route.tcl && \
+	    cp $(call results,proj_cluster)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	    $(call orfs,proj_cluster,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds) && \
+	    for corner in slow fast; do \
+	        LEVEL=proj_cluster DATABASE=$(ECO_RESULTS)/6_final.odb REPORTS=$(ECO_REPORTS) REPORT=final_timing_$$corner.rpt \
+	        CORNER=$$corner PARASITICS=$(ECO_RESULTS)/6_final.spef CLOCK_TREE=1 $(OPENROAD) flow/report_timing.tcl || exit 1; \
+	    done,\
+	    $(call stamp,proj_cluster,final) flow/proj_cluster/eco_route.tcl flow/proj_cluster/grt.tcl flow/proj_cluster/flow.sdc \
+	    constraints/proj_cluster.func.sdc flow/report_timing.tcl,$(ROUTE_CORES))
 
 # Sign-off's feed points from the top's grid, one at each bump
 top-power-sources: top-floorplan

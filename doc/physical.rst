@@ -128,6 +128,21 @@ that it can change without placing the top again. Detailed routing writes
 its violations after every iteration and runs on 14 threads
 (``ROUTE_CORES``), the other stages on 8.
 
+``make top-eco`` repairs the routed top on its own extraction
+(``flow/proj_cluster/eco_route.tcl``): with both corners loaded it mends
+slew (20% margin), then setup (10 ps) and hold (12 ps, with the HB1xp67 to
+HB4xp67 delay cells, which the flow's list of barred cells otherwise
+keeps out). Cells that the repair leaves alone are locked while the new
+and resized ones are legalised; the nets of every new, resized or moved
+cell lose their wires, and global and detailed routing fill them in
+again. The result is the fill step's database of the flow variant
+``eco``, from which the flow writes the final report and the GDS as for
+the base variant; sign-off reads it with ``-D top_results=`` that
+variant's results folder. Its routing part has not yet run to its end:
+on the first run of record, with thousands of hold buffers, detailed
+routing's first pass walked the whole die (``runs/top_route.rst``
+section 8).
+
 4 Scan
 ======
 

@@ -444,3 +444,54 @@ request port registers into its ingress queue at the top (-110.5 ps):
 the tile's registers are clocked 69.5 ps ahead of the top's mean at SS.
 Inside the tiles, hold at FF is +7.3 ps flat against +7.8 ps on the tile
 alone.
+
+8 Repair of the Routed Top: Trial
+=================================
+
+``make top-eco`` ran
+``flow/proj_cluster/eco_route.tcl`` on the final database of section 7
+with its extraction for both corners, on 14 threads, under the flow's
+constraints (scan enable free, so the shift paths are timed too). Its
+steps and figures:
+
+=============================== ==========================================
+Step                            Result
+=============================== ==========================================
+as routed                       setup -99.5 ps, hold -150.5 ps; 203 setup
+                                and 2,351 hold endpoints below zero
+slew repair, 20% margin         1,013 slew violations: 753 buffers in 834
+                                nets, 257 cells resized
+setup repair, 10 ps margin      273 endpoints: 1,004 cells resized (389
+                                larger, 615 to a faster flavour), 1
+                                buffer; ``RSZ-0062``, and ``RSZ-0075`` on
+                                the drivers of ``u_xbus.first``
+hold repair, 12 ps margin,      4,602 endpoints: 4,187 hold buffers;
+HB1xp67 to HB4xp67 allowed      ``RSZ-0064``
+after repair                    setup -39.4 ps (6 endpoints), hold
+                                -22.2 ps (46), with the extraction for
+                                unchanged nets and the resizer's estimates
+                                for new ones
+legalisation                    5,778 new or resized cells among the
+                                locked rest, 1.3 um moved on average,
+                                48.5 um at most; 11,193 nets lose their
+                                wires
+=============================== ==========================================
+
+The repair took about 13 minutes, and a trial of it alone on 6 threads
+gave the same figures. Detailed routing then took 14 minutes for pin
+access and its preparation, and its first pass walks the whole die: it
+stood at 1,792 violations at 10% and 8,191 at 20% after 12 min 25 s, with
+28.8 GB in use. At that rate the first pass alone would have taken about
+an hour, and the route of section 6.3 needed 2 h 21 min more after its
+first pass, so the run could not end with a final report and a sign-off
+run within this session and was stopped. No repaired database, GDS or
+sign-off figure exists; the figures above are the resizer's own.
+
+What it shows: slew repair on the extraction mends the 514 pins of
+section 7.1 with 753 buffers; setup repair gets the crossing bus to
+within 39.4 ps by sizing, but cannot rebuffer the weak first stage's
+nets (``RSZ-0075``); hold needs about 4,200 buffers on this tree. That
+many new cells change nets over the whole die, so that detailed routing
+costs nearly as much as routing the top afresh. Hold belongs in the
+tree's own repair (section 9), so that the repair of the routed top is
+left with tens of cells, not thousands.

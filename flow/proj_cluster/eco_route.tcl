@@ -1,0 +1,154 @@
+# ============================================================================
+# eco_route.tcl : timing and slew repair of the routed top, on its extraction
+# ============================================================================
+
+# DATABASE (the routed, filled top), SPEF (its extraction), OUTPUT (the
+# repaired database) and REPORTS come from the environment. ROUTE = 0 stops
+# after the repair and legalisation, so that a trial can be judged on the
+# extraction for unchanged nets and the resizer's estimates for new ones.
+# THREADS gives the router's threads.
+#
+# Both corners are loaded: the slow one for slew and setup, the fast one
+# for hold. Cells that the repair leaves alone are locked while the new and
+# resized ones are legalised, and only nets whose pins changed or moved are
+# routed again.
+
+set root      $::env(PROJECT_ROOT)
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set libraries $platform/lib/NLDM
+set tile_view $root/build/flow/proj_tile/$::env(VARIANT)/results/asap7/proj_tile/base
+set route     [expr {[info exists ::env(ROUTE)] ? $::env(ROUTE) : 1}]
+set reports   $::env(REPORTS)
+file mkdir $reports
+
+source $platform/liberty_suppressions.tcl
+
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach flavour {L R SL} {
+        foreach name [list \
+            AO_${flavour}VT_${process}_nldm_211120.lib.gz \
+            INVBUF_${flavour}VT_${process}_nldm_220122.lib.gz \
+            OA_${flavour}VT_${process}_nldm_211120.lib.gz \
+            SIMPLE_${flavour}VT_${process}_nldm_211120.lib.gz \
+            SEQ_${flavour}VT_${process}_nldm_220123.lib] {
+            read_liberty -corner $corner $libraries/asap7sc7p5t_$name
+        }
+    }
+    # The SRAMs have a typical view only, which serves both corners
+    read_liberty -corner $corner $libraries/fakeram_256x64.lib
+    read_liberty -corner $corner $libraries/fakeram_256x128.lib
+    read_liberty -corner $corner $tile_view/proj_tile_$corner.lib
+}
+
+read_db $::env(DATABASE)
+source $platform/setRC.tcl
+source $root/flow/proj_cluster/rc.tcl
+
+# Parasitics ahead of the constraints, which measure the tree's mean arrival
+# for the port budgets
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $root/flow/proj_cluster/flow.sdc
+set_propagated_clock [all_clocks]
+
+# The flow's list of barred cells, but for the hold buffers HB1xp67 to
+# HB4xp67, whose delay per cell is larger than a buffer's
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+proc report_state {label} {
+    utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps, %d setup and %d hold endpoints below zero" \
+        $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# Instances and their masters and places as routed
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+report_state "routed"
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $root/flow/proj_cluster/grt.tcl
+global_route -start_incremental
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_state "repaired"
+
+# New and resized cells are legalised around the locked rest
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement -max_displacement {1000 200}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+utl::info FLW 972 "[llength $changed] cells new, resized or moved; [dict size $touched] nets to route again"
+report_state "legalised"
+
+if {!$route} {
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+    -drc_report_iter_step 1
+check_antennas -report_file $reports/eco_antennas.log
+
+# Fill again, as the flow's fill step does
+set fill {}
+foreach flavour {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill
+global_connect
+check_placement -verbose
+write_db $::env(OUTPUT)
