@@ -495,3 +495,68 @@ many new cells change nets over the whole die, so that detailed routing
 costs nearly as much as routing the top afresh. Hold belongs in the
 tree's own repair (section 9), so that the repair of the routed top is
 left with tens of cells, not thousands.
+
+9 Trials for the Next Top Run
+=============================
+
+9.1 Power Grid
+--------------
+
+The grid of ``flow/proj_cluster/pdn.tcl`` was changed in two ways: the
+M5-to-M8 connections take at most seven cuts a column (``-max_rows 7``),
+against the M6.W.2 markers of section 7.1, and M8 and M9 carry a second
+set of straps 12.5 um on from the first, with the rails swapped, against
+the drop at the end SRAMs. A trial rebuilt the grid alone on the final
+database of section 7 (``pdngen -ripup``, then the new script; the signal
+wires were left as they were, which static drop does not read) and ran
+``signoff run signoff/proj_cluster.toml -j 4 --only ir -D top_results=``
+its folder, with the same bump points (19 min 6 s):
+
+============================== ================ ================
+Figure                         Grid of record   Trial grid
+============================== ================ ================
+tallest M6 pad in a grid via   1.536 um         0.522 um
+VDD static drop                4.373%           3.044%
+VSS static drop                4.557%           2.803%
+worst VDD point                end SRAM         cell at (196.0,
+                                                188.2) um
+worst VSS point                end SRAM         cell at (13.3,
+                                                357.5) um
+============================== ================ ================
+
+The change is taken into the flow. The drop still misses the top's 2.0%,
+and now at cells, so the rails and the M5 straps of the cell areas are
+the next thing to read; whether the V7.M7.EN.1 markers go with the shorter
+arrays is known only from a sign-off DRC run on a routed top.
+
+9.2 Hold Repair after the Tree
+------------------------------
+
+A trial of the tree step on the placed top of record (``do-4_1_cts`` in a
+scratch folder, 8 threads, 11 min 56 s) let the hold repair use the delay
+cells HB1xp67 to HB4xp67, which the flow's list of barred cells keeps out,
+and ran it twice. The repair's own count was 222 and 1 insertions, but
+the database then holds 9,993 HB4xp67 and 114 BUFx2 cells named as hold
+cells, against 3,953 buffers in the run of record. The project's reports
+of the result (``report_timing.tcl``, placement parasitics):
+
+=============== ======================= =======================
+Figure          Run of record           Trial
+=============== ======================= =======================
+setup, SS       -90.7 ps (440)          -90.7 ps (445)
+hold, SS        -166.0 ps (1,491)       -93.1 ps (248)
+hold, FF        -158.4 ps (2,837)       -122.3 ps (1,199)
+hold cells      3,953                   10,107
+=============== ======================= =======================
+
+At FF the largest group left is the crossing bus's inputs to stage 1
+(282 paths, -122.3 ps), which also miss setup at SS (section 7.1): stage 1
+is clocked far behind the mean that the port budget counts from, so no
+delay cell can serve both corners. Next come the ingress read queue's
+entries to its offer register (135 paths, -88.9 ps), the stream input
+(102), the update queue's entries (84) and the tiles' outputs into the
+ingress (74 + 34). Ten thousand cells for this gain would crowd the
+crossbar strips that detailed routing already found hardest, so the flow
+keeps its repair as it was; these groups are clock-tree skews (crossing
+bus, gated queue entries against their free neighbours, tiles' early
+registers), which the tree must mend.

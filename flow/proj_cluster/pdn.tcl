@@ -15,19 +15,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 straps lie under the bumps, VDD at x = 30 + 50 i and VSS 25 um east of
 # it, each rail on a 50 um pitch. M8 follows the same pattern north, so each
 # bump feeds a crossing of the mesh. Without -starts_with, pdngen puts VSS
-# first on these layers. M6 and M7 carry no straps, which leaves
-# them to the crossing bus and the event bus, and M5 reaches M8 by via stacks.
+# first on these layers. A second set of straps on both layers, 12.5 um on
+# from the first and with the rails swapped, halves the distance from a
+# cell or SRAM to its rail's mesh; signals do not use M8 or M9. M6 and M7
+# carry no straps, which leaves them to the crossing bus and the event bus,
+# and M5 reaches M8 by via stacks.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 24.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 36.7 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 29.2 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 41.7 -starts_with GROUND
 
+# A stack from an M5 strap to an M8 strap spanned the M8 strap's width with
+# 20 cuts in one column, and its M6 and M7 pads broke M6's largest width of
+# 0.64 um (M6.W.2, 634 markers). Seven cuts a column keep the pads at
+# 0.522 um.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -40,8 +49,8 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram_256x128} \
     -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 
 # The tile's M5 straps are its supply pins, reached from M8 by via stacks
 define_pdn_grid -name tile -macro -cells proj_tile -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
