@@ -560,3 +560,29 @@ crossbar strips that detailed routing already found hardest, so the flow
 keeps its repair as it was; these groups are clock-tree skews (crossing
 bus, gated queue entries against their free neighbours, tiles' early
 registers), which the tree must mend.
+
+9.3 Reading of the Routed Tree
+------------------------------
+
+A script in a scratch folder read every clock sink of the final database
+at SS with its extraction (no derates) and walked each one's path back to
+the clock port. Its arrivals lie 40 to 60 ps later than those of
+``make check-top`` for the same database, and why was not read, so only
+the differences below are taken from it:
+
+- The tiles' clock pins arrive at 363 to 413 ps, ten cells from the port;
+  the registers' median is 812.7 ps (5th percentile 758.0, 95th 901.6).
+- The latest registers are the crossing bus's second stage in the north
+  strip (``u_xbus.bus_out``, around x = 370 um, y = 361 to 370 um): 977 ps,
+  165 ps after the median, 28 cells from the port against 26 for most free
+  registers; their leaf stage alone takes 52 ps.
+- Registers behind a clock gate come later the more cells their branch
+  has: means of 785 ps (24 cells), 832 (26), 842 (28) and 862 ps (29),
+  against 803 ps for the 5,394 free registers at 26 cells.
+- By band, the north strip's registers average 856 to 875 ps and the bank
+  band's 805 to 831 ps.
+
+The tree therefore needs the crossing bus's stages brought to the
+registers' mean, the gated branches balanced against the free ones, and
+the tiles' pins reached later or the registers earlier, in that order of
+the misses they carry (sections 7.1 and 9.2).

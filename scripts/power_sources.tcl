@@ -7,6 +7,7 @@
 # crossing is one feed point on M9. Straps off that pitch, such as the edge
 # straps that pdngen adds along the core's south side, carry no bump.
 set pitch 50.0
+set bump_phase {VDD {M9 29.2 M8 24.74} VSS {M9 4.2 M8 49.74}}
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -29,15 +30,16 @@ proc strap_centres {net layer} {
         }
     }
 
-    # Keep the straps in the phase of the pitch that most of them share
-    set phases {}
-    foreach centre $centres {
-        dict incr phases [format %.1f [expr {fmod($centre, $::pitch)}]]
-    }
-    set phase [lindex [lsort -stride 2 -index 1 -integer -decreasing $phases] 0]
+    # Keep the straps under the bumps. The grid has a second set of straps
+    # 12.5 um on from the bump set, as many as the first, so the bump set is
+    # named by its phase on the pitch (bump_phase): VDD bumps at
+    # (29.2 + 50 i, 24.74 + 50 j) um and VSS bumps 25 um east and north of
+    # them, the centres of the first strap set of flow/proj_cluster/pdn.tcl.
+    set phase [dict get $::bump_phase $net $layer]
     set kept {}
     foreach centre $centres {
-        if {abs(fmod($centre, $::pitch) - $phase) < 0.1} {
+        set offset [expr {fmod($centre - $phase, $::pitch)}]
+        if {abs($offset) < 0.1 || abs(abs($offset) - $::pitch) < 0.1} {
             lappend kept $centre
         }
     }

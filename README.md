@@ -46,6 +46,16 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   Detailed routing ended with no violation after 3 h 12 min on 14
   threads, and the antenna check found none. The scan shift simulation
   passes on both final databases.
+- Top flow after that run: the grid takes at most seven cuts a column
+  from M5 to M8 and a second set of M8 and M9 straps (rebuilt alone on the
+  same database, the drop reads 3.044% and 2.803%; `runs/top_route.rst`
+  section 9.1). `make top-eco` repairs the routed top on its extraction;
+  on this run it met slew and left setup -39.4 ps and hold -22.2 ps on the
+  resizer's estimates with 4,187 hold buffers, but its routing walked the
+  whole die and was stopped (section 8). Hold after the tree needs the
+  tree itself mended: delay cells alone took 10,107 cells to reach
+  -122.3 ps at FF (section 9.2). The top has not yet run through the new
+  grid.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
