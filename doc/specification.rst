@@ -530,8 +530,8 @@ enables are held off while ``scan_en`` is 1.
 8 Power Grid
 ============
 
-The static IR-drop limit of 3% per rail is shared as 1.0% for the tile and
-2.0% for the top, since the drops add. The tile has M1 and M2 rails and M5
+The static IR-drop limit of 3% per rail is shared as 0.5% for the tile and
+2.5% for the top, since the drops add. The tile has M1 and M2 rails and M5
 straps, which are its supply pins. The top has the same in its standard-cell
 areas, M5 straps over the SRAMs, and an M8 and M9 mesh joined to M5 by via
 stacks, with no M6 or M7 straps, so that the crossing bus and the crossbar

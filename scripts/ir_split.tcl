@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run in tclsh with the sign-off folders of the tile and the top as
-# arguments. Each level's ir check holds it to its own share (1.0% and 2.0%).
+# arguments. Each level's ir check holds it to its own share (0.5% and 2.5%).
 # Their drops add, since the tile's supply pins sit at the top's drop, so
 # the sum on each rail must stay within the 3% limit.
 

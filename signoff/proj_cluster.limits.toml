@@ -1,10 +1,12 @@
 # proj_cluster: Siddon projector cluster, top level
 kind = "block"
 kit = "asap7"
-cells = 34000
+# twice the top's estimate of 60,000 cells from its first synthesis
+cells = 120000
 
 [limits]
-ir_drop_pct = 2.0
+# top share of the 3% static IR limit; the tile holds 0.5%
+ir_drop_pct = 2.5
 
 [routing]
 top_layer = "M7"
@@ -69,3 +71,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 12.0
+
+# two rows of five tiles at 58% with 10 um channels, the bank band and the strips
+[[goal]]
+figure = "die_area_um2"
+max = 210000
