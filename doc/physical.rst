@@ -114,9 +114,12 @@ functional clock by 159.5 ps across the bank band.
 The grid has M1 and M2 rails, M5 straps in the cell areas and over the
 SRAMs, and an M8 and M9 mesh joined to M5 by via stacks, with no straps on
 M6 or M7. M9 straps lie under the bumps, VDD at x = 30 + 50 i and VSS 25 um
-east of it, and M8 straps follow the same pattern north. A second set of
-straps on both layers, 12.5 um on from the first with the rails swapped,
-halves the way from a cell to its rail's mesh. Each via stack from M5 to
+east of it, and M8 straps follow the same pattern north. Two more sets of
+straps on both layers, a third and two thirds of the 50 um pitch on, give
+each rail a strap every 16.7 um, with the rails alternating every 8.3 um,
+so no cell lies more than 8.3 um of M5 from its rail's mesh. A single
+second set 12.5 um on had left each rail's straps in pairs 37.5 um apart,
+with the worst drop midway. Each via stack from M5 to
 M8 has at most seven cuts a column, so that its M6 and M7 pads stay under
 M6's largest width.
 

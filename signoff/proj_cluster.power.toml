@@ -14,11 +14,11 @@ sources.VDD = [
     ["M9", 29.20, 374.74], ["M9", 79.20, 374.74], ["M9", 129.20, 374.74], ["M9", 179.20, 374.74], ["M9", 229.20, 374.74], ["M9", 279.20, 374.74], ["M9", 329.20, 374.74], ["M9", 379.20, 374.74], ["M9", 429.20, 374.74], ["M9", 479.20, 374.74],
 ]
 sources.VSS = [
-    ["M9", 54.20, 49.74], ["M9", 104.20, 49.74], ["M9", 154.20, 49.74], ["M9", 204.20, 49.74], ["M9", 254.20, 49.74], ["M9", 304.20, 49.74], ["M9", 354.20, 49.74], ["M9", 404.20, 49.74], ["M9", 454.20, 49.74], ["M9", 504.20, 49.74],
-    ["M9", 54.20, 99.74], ["M9", 104.20, 99.74], ["M9", 154.20, 99.74], ["M9", 204.20, 99.74], ["M9", 254.20, 99.74], ["M9", 304.20, 99.74], ["M9", 354.20, 99.74], ["M9", 404.20, 99.74], ["M9", 454.20, 99.74], ["M9", 504.20, 99.74],
-    ["M9", 54.20, 149.74], ["M9", 104.20, 149.74], ["M9", 154.20, 149.74], ["M9", 204.20, 149.74], ["M9", 254.20, 149.74], ["M9", 304.20, 149.74], ["M9", 354.20, 149.74], ["M9", 404.20, 149.74], ["M9", 454.20, 149.74], ["M9", 504.20, 149.74],
-    ["M9", 54.20, 199.74], ["M9", 104.20, 199.74], ["M9", 154.20, 199.74], ["M9", 204.20, 199.74], ["M9", 254.20, 199.74], ["M9", 304.20, 199.74], ["M9", 354.20, 199.74], ["M9", 404.20, 199.74], ["M9", 454.20, 199.74], ["M9", 504.20, 199.74],
-    ["M9", 54.20, 249.74], ["M9", 104.20, 249.74], ["M9", 154.20, 249.74], ["M9", 204.20, 249.74], ["M9", 254.20, 249.74], ["M9", 304.20, 249.74], ["M9", 354.20, 249.74], ["M9", 404.20, 249.74], ["M9", 454.20, 249.74], ["M9", 504.20, 249.74],
-    ["M9", 54.20, 299.74], ["M9", 104.20, 299.74], ["M9", 154.20, 299.74], ["M9", 204.20, 299.74], ["M9", 254.20, 299.74], ["M9", 304.20, 299.74], ["M9", 354.20, 299.74], ["M9", 404.20, 299.74], ["M9", 454.20, 299.74], ["M9", 504.20, 299.74],
-    ["M9", 54.20, 349.74], ["M9", 104.20, 349.74], ["M9", 154.20, 349.74], ["M9", 204.20, 349.74], ["M9", 254.20, 349.74], ["M9", 304.20, 349.74], ["M9", 354.20, 349.74], ["M9", 404.20, 349.74], ["M9", 454.20, 349.74], ["M9", 504.20, 349.74],
+    ["M9", 4.20, 49.74], ["M9", 54.20, 49.74], ["M9", 104.20, 49.74], ["M9", 154.20, 49.74], ["M9", 204.20, 49.74], ["M9", 254.20, 49.74], ["M9", 304.20, 49.74], ["M9", 354.20, 49.74], ["M9", 404.20, 49.74], ["M9", 454.20, 49.74], ["M9", 504.20, 49.74],
+    ["M9", 4.20, 99.74], ["M9", 54.20, 99.74], ["M9", 104.20, 99.74], ["M9", 154.20, 99.74], ["M9", 204.20, 99.74], ["M9", 254.20, 99.74], ["M9", 304.20, 99.74], ["M9", 354.20, 99.74], ["M9", 404.20, 99.74], ["M9", 454.20, 99.74], ["M9", 504.20, 99.74],
+    ["M9", 4.20, 149.74], ["M9", 54.20, 149.74], ["M9", 104.20, 149.74], ["M9", 154.20, 149.74], ["M9", 204.20, 149.74], ["M9", 254.20, 149.74], ["M9", 304.20, 149.74], ["M9", 354.20, 149.74], ["M9", 404.20, 149.74], ["M9", 454.20, 149.74], ["M9", 504.20, 149.74],
+    ["M9", 4.20, 199.74], ["M9", 54.20, 199.74], ["M9", 104.20, 199.74], ["M9", 154.20, 199.74], ["M9", 204.20, 199.74], ["M9", 254.20, 199.74], ["M9", 304.20, 199.74], ["M9", 354.20, 199.74], ["M9", 404.20, 199.74], ["M9", 454.20, 199.74], ["M9", 504.20, 199.74],
+    ["M9", 4.20, 249.74], ["M9", 54.20, 249.74], ["M9", 104.20, 249.74], ["M9", 154.20, 249.74], ["M9", 204.20, 249.74], ["M9", 254.20, 249.74], ["M9", 304.20, 249.74], ["M9", 354.20, 249.74], ["M9", 404.20, 249.74], ["M9", 454.20, 249.74], ["M9", 504.20, 249.74],
+    ["M9", 4.20, 299.74], ["M9", 54.20, 299.74], ["M9", 104.20, 299.74], ["M9", 154.20, 299.74], ["M9", 204.20, 299.74], ["M9", 254.20, 299.74], ["M9", 304.20, 299.74], ["M9", 354.20, 299.74], ["M9", 404.20, 299.74], ["M9", 454.20, 299.74], ["M9", 504.20, 299.74],
+    ["M9", 4.20, 349.74], ["M9", 54.20, 349.74], ["M9", 104.20, 349.74], ["M9", 154.20, 349.74], ["M9", 204.20, 349.74], ["M9", 254.20, 349.74], ["M9", 304.20, 349.74], ["M9", 354.20, 349.74], ["M9", 404.20, 349.74], ["M9", 454.20, 349.74], ["M9", 504.20, 349.74],
 ]

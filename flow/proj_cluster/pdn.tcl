@@ -12,23 +12,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M9 straps lie under the bumps, VDD at x = 30 + 50 i and VSS 25 um east of
-# it, each rail on a 50 um pitch. M8 follows the same pattern north, so each
-# bump feeds a crossing of the mesh. Without -starts_with, pdngen puts VSS
-# first on these layers. A second set of straps on both layers, 12.5 um on
-# from the first and with the rails swapped, halves the distance from a
-# cell or SRAM to its rail's mesh; signals do not use M8 or M9. M6 and M7
-# carry no straps, which leaves them to the crossing bus and the event bus,
-# and M5 reaches M8 by via stacks.
+# M9 straps lie under the bumps, VDD at x = 29.2 + 50 i and VSS 25 um east
+# of it, each rail on a 50 um pitch, and M8 follows the same pattern north
+# (offsets count from the core's origin). Two more strap sets on each layer,
+# a third and two thirds of the pitch on, give each rail a strap every
+# 16.7 um with the rails alternating every 8.3 um, so no cell lies more than
+# 8.3 um of M5 from its rail's mesh. With one extra set 12.5 um on, the
+# rails came in pairs 37.5 um apart, and the worst drop lay midway between
+# them. The bump set starts with VSS at x = 4.2 um, so the die's west end
+# has its strap too. Signals do not use M8 or M9. M6 and M7 carry no
+# straps, which leaves them to the crossing bus and the event bus, and M5
+# reaches M8 by via stacks.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 24.2 -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 36.7 -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 29.2 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 41.7 -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 24.2   -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 7.533  -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 23.4  -pitch 50  -offset 15.867 -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 4.2    -starts_with GROUND
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 12.533 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 23.4  -pitch 50  -offset 20.867 -starts_with GROUND
 
 # A stack from an M5 strap to an M8 strap spanned the M8 strap's width with
 # 20 cuts in one column, and its M6 and M7 pads broke M6's largest width of

@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. top_closure.rst : top closure trials on the routed top's databases
+.. ===========================================================================
+
+===================================
+Run: Top Closure Trials
+===================================
+
+1 Limits
+========
+
+The locked limits changed at RTL freeze: the top's cell bar is now
+120,000, the static drop is shared as 0.5% for the tile and 2.5% for the
+top, and both levels have a die-area goal (8,750 um2 for the tile,
+210,000 um2 for the top). ``signoff run signoff/proj_cluster.toml --only
+size,goals`` on the synthesis of record (sources ``522131b``) passes the
+size group in 55 s, so its pending row is gone. The goals group needs the
+figures of a whole run and did not judge here. The routed tile's die of
+record is 8,029 um2 and the top's 197,395 um2 (both runs of record).
+
+2 Clock Tree without the Tiles
+==============================
+
+The tree step was run alone on the placed top of record
+(``3_place.odb``, sources ``522131b``, 4 threads, scratch folder) with the
+tile and SRAM clock pins off the tree, to see the tree that the registers
+need by themselves. The tree builder then inserted no delay chain, and the
+registers' arrivals at SS (placement parasitics, 5% derates) were as
+follows.
+
+======================== ====================== =====================
+Figure                   Tiles on the tree      Tiles off the tree
+                         (section 6.1 of the    (this trial)
+                         routed top's record)
+======================== ====================== =====================
+registers, mean at SS    824.0 ps               582.1 ps
+registers, p5 to p95     771.2 to 887.7 ps      539.4 to 632.1 ps
+registers, mean at FF    not read               317.3 ps
+crossing bus registers   not read               663 ps mean, 719 max
+clock gate pins          725.3 ps mean          476.9 ps mean
+======================== ====================== =====================
+
+The tree is 242 ps shorter and its 5th-to-95th percentile spread 24 ps
+narrower. The tiles' registers then need their pins at about 201 ps at SS
+and 119 ps at FF (register mean without derates, 555.6 and 334.8 ps, less
+the tile view's insertion of 353.9 and 216.2 ps).
+
+A tap step that joined each tile pin to the ungated tree net within 40 um
+whose arrival came nearest that aim (reviewed beforehand, Siddon
+Projector Cluster: Review, section 2) was tried next on the same
+placement. It stopped at its own limit:
+
+.. code-block:: text
+
+   [INFO FLW-0956] register mean 555.6 ps slow, 334.8 ps fast, no derates
+   [ERROR FLW-0959] the best tap for gen_tile\[0\].u_tile, clknet_6_17_0_clk_regs,
+                    leaves its registers +356.8 ps from the mean
+
+Only leaf nets of the tree pass within 40 um of a tile's clock pin, since
+the tile rows hold no top registers. The tiles therefore need their own
+branch: buffers from an early tree net (about 200 ps at SS) out to each
+tile pin, placed along the way and timed at both corners. That branch is
+not yet written, and the flow keeps the tiles on the tree as before.
+
+3 Power Grid
+============
+
+With the second strap set of the routed top's record (section 9.1 there),
+each rail's M8 and M9 straps came in pairs 37.5 um apart, and the worst
+drop lay midway between a pair at a cell at (196.0, 188.2) um. The flow's
+grid now has three strap sets a layer, a third of the 50 um pitch apart,
+so each rail has a strap every 16.7 um and the rails alternate every
+8.3 um. The bump set starts with VSS at x = 4.2 um, which gives the die's
+west end a VSS strap and seven more VSS feed points
+(``scripts/power_sources.tcl``, 77 in all). The grid was rebuilt alone on
+the final database of the routed top of record (``pdngen -ripup``, then
+``flow/proj_cluster/pdn.tcl``; the signal wires stay as they were, which
+static drop does not read), and ``signoff run signoff/proj_cluster.toml
+-j 4 --only ir -D top_results=`` its folder ran in 26 min 8 s:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1561 s
+           fail pending/*: nothing fails under the pending row proj_cluster:ir: remove the row
+           note: static, with ideal supplies: VDD at the 80 points of power.sources; VSS at the 77 points of power.sources
+
+The one failed item is the pending row itself, since the drop passes. The
+figures against the two earlier grids are given in the following table.
+
+================== =============== ============== ==============
+Figure             Grid of record  Two sets       Three sets
+================== =============== ============== ==============
+VDD static drop    4.373%          3.044%         2.250%
+VSS static drop    4.557%          2.803%         2.212%
+worst VDD point    end SRAM        (196.0, 188.2) (196.0, 188.2)
+worst VSS point    end SRAM        (13.3, 357.5)  (392.4, 357.5)
+tile and top, VDD  4.539%          not run        2.416%
+tile and top, VSS  4.739%          not run        2.394%
+================== =============== ============== ==============
+
+The last two rows are ``make ir-split`` with the tile's sign-off run of
+record and each top run (3% limit; PASS on three sets). The top's limit is
+now 2.5%. The pending rows for ``ir`` and ``ir_split`` stay until a routed
+top with this grid has run, and sign-off's DRC on the denser via stacks
+is not yet known.
+

@@ -56,6 +56,15 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   tree itself mended: delay cells alone took 10,107 cells to reach
   -122.3 ps at FF (section 9.2). The top has not yet run through the new
   grid.
+- Closure work on the routed top's databases (`runs/top_closure.rst`):
+  the new lock's limits are in (top cells 120,000, IR shares 0.5% and
+  2.5%, die-area goals), and the top's size group passes. The grid now has
+  three M8 and M9 strap sets; rebuilt on the routed top, the drop is
+  2.250% and 2.212% against 2.5%. With the tiles off the clock tree the
+  registers' tree is 242 ps shorter (582 ps mean at SS), but tapping the
+  tiles on existing tree nets failed, since only leaf nets pass near the
+  tile pins; a buffered tile branch is the open next step, and the flow
+  keeps the tiles on the tree.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -87,7 +96,8 @@ that gave each figure.
 | Top DRC | no class beyond a stock block's | 634 M6.W.2, 158 V7.M7.EN.1 (open) | same run |
 | Flat timing, both levels routed | 0 or more | setup -147.0 ps, hold -168.5 ps at SS; hold -129.6 ps at FF (open) | `make flat-timing` (522131b, flow 910bdb0) |
 | Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations, 0 antenna violations, GDS written; SIGNOFF FAIL (open) | `make top-final`, then the sign-off run above |
-| Top IR drop | 2.5% (top's share) | 4.373% VDD, 4.557% VSS at the end SRAMs (open) | `signoff run signoff/proj_cluster.toml --only ir` with the regenerated bump points (522131b, flow 910bdb0) |
+| Top IR drop | 2.5% (top's share) | 4.373% VDD, 4.557% VSS at the end SRAMs on the routed top of record (open); 2.250% and 2.212% with the flow's current grid rebuilt on that database | `signoff run signoff/proj_cluster.toml --only ir` (522131b, flow 910bdb0; the rebuild: `runs/top_closure.rst` section 3) |
+| Tile and top IR drop | 3% | 4.539%, 4.739% on the routed top of record (open); 2.416%, 2.394% with the current grid, PASS | `make ir-split` on the runs above |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
 tile where it stands, at the cluster's ports.
@@ -103,7 +113,7 @@ Verilog, Python 3 and, for `make model`, rumur. Only SIGNOFF PASS from
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the CI test: lock, design, bench and mutant checks, tile flow to global placement, early sign-off of both levels, floorplan check |
+| `bash .ci/run` | the CI test: lock, design, bench, coverage and mutant checks, tile flow to global placement, early sign-off of both levels, floorplan check |
 | `make sim` | every run of the cluster bench in Verilator |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make model-check` | regenerates the ROMs and test cases and compares them with the committed files |
