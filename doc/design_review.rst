@@ -72,3 +72,56 @@ No. Failing case                                          Severity Fix          
     makes input hold worse by the delay and takes it               earlier than their bank registers, which        sign-off run and in flat timing
     from the read path's setup.                                    eases input hold and the read path.
 === ===================================================== ======== =============================================== ==========================================
+
+2 Review of the Top's Clock Taps
+================================
+
+The top's clock structure was changed after the first routed top
+(``runs/top_route.rst`` sections 6.1 and 9.3): the tile clock pins leave
+the tree before it is built, as the SRAM pins already did, so the tree
+builder balances only the top's registers and clock gates and no longer
+holds them back behind a delay chain to meet the tiles. After the tree,
+each tile pin joins the ungated tree net within 40 um whose arrival plus
+the tile's insertion delay lies nearest the mean of the top's registers at
+SS and FF. The change was reviewed once before its first run in the flow,
+against the specification and the run records alone. The fixes below were
+written into the tap step, and its first trial on the placed top then
+stopped at finding 15 (``runs/top_closure.rst`` section 2): only leaf
+nets lie within 40 um of the tile pins, and the best of them left a tile's
+registers 356.8 ps late. The change is therefore not in the flow, and the
+findings stand for its next form, a buffered branch from an early tree net
+to each tile pin. The findings are listed in the following table.
+
+=== ===================================================== ======== =============================================== ==========================================
+No. Failing case                                          Severity Fix                                             Cover
+=== ===================================================== ======== =============================================== ==========================================
+15  With no net near the right arrival, a tile is tapped  high     The tap step stops (``FLW-0959``) when the best ``make clock-skew-top`` on the tree and
+    on the best net in reach and its registers land far           net leaves a tile beyond the check's 46.9 ps    on ``6_final.odb``
+    from the mean without any error.                              at either corner.
+16  The tap is aimed with the constraints' derates and   high/    Arrivals are read with the derates removed, as  The tap step's ``FLW-0958`` lines against
+    the view's largest insertion, while the clock skew   medium   the check reads them; the view's                ``make clock-skew-top``
+    check reads undrated arrivals and the tile's                  ``max_clock_tree_path`` stays the insertion,
+    measured mean, so the step can call a tile                    about 2.6 ps above the measured mean at SS and
+    balanced that the check fails.                                15 ps at FF (open: both should read one figure)
+17  Upper trunk nets carry mostly wire delay, so a tap's  medium   The tap is scored at both corners at once       ``make clock-skew-top`` at FF, flat timing
+    fast-to-slow ratio differs from the tile's and FF                                                              hold between the levels at FF
+    lands late.
+18  A tap adds a stub and a pin to a clock net that no    medium   One tile a net at most; the tap step reports    Sign-off clock slew and electrical groups
+    repair touches, and its slew is not the one the               the slew at each tile pin                       
+    tile's view was built at.
+19  The net is scored at its driver, not where the tile  low/     The net is scored at its input pin nearest the  ``FLW-0958`` lines
+    joins, on long trunks 10 to 20 ps apart.             medium   tile
+20  The choice uses placement estimates and is not        medium   None in the flow; the margin must hold          ``make clock-skew-top`` on ``6_final.odb``
+    revisited after routing.                                                                                       with ``6_final.spef``
+21  A tile far from any tree net stops the tree step,     low      The stop stands; CI ends at global placement,   The tree step's log
+    with no fallback.                                              so it shows first in the flow
+22  The insertion read from a placed tile's view (9.7 ns) low      The step rejects an insertion outside 100 to    ``FLW-0955``
+    would give a wrong tap without an error.                       600 ps
+23  The crossing bus and the SRAM windows are not         medium   Open, with the crossing bus's registers 80 ps   Sign-off clocks and slack groups
+    addressed by this change.                                      after the register mean on the trial tree
+=== ===================================================== ======== =============================================== ==========================================
+
+The repair step's second slew repair (35% margin) was reviewed with it: it
+acts on signal nets only and can add buffers in the crossbar strips, which
+the next global route must show. It was tried apart from the taps
+(``runs/top_closure.rst`` section 4).
