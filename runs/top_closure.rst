@@ -104,3 +104,41 @@ now 2.5%. The pending rows for ``ir`` and ``ir_split`` stay until a routed
 top with this grid has run, and sign-off's DRC on the denser via stacks
 is not yet known.
 
+
+4 Repair after the Tree
+=======================
+
+The routed top of record left 514 pins over the slew limit, worst on the
+unload mux's select nets, and its crossing bus missed setup by 99.5 ps
+with ``RSZ-0075`` on the drivers of stage 1: the setup repair could not
+rebuffer those nets. The tree step's repair (``flow/proj_cluster/eco.tcl``)
+now runs a second slew and capacitance repair with 35% and 20% margins
+ahead of its setup repair. The tree step with the flow's own tree and
+this repair ran on the placed top of record (sources ``522131b``, 8
+threads, scratch folder); the slew repair found 662 violations at its
+margin, resized 276 cells and inserted 599 buffers in 603 nets. The
+figures after the whole repair, as the tree step itself reports them at
+its end (``report_worst_slack``, placement parasitics, propagated clock,
+the flow's constraints), are given in the following table against the
+same lines of the tree step of record.
+
+======================== ====================== =====================
+Figure                   Tree step of record    This trial
+                         (section 6.1 of the
+                         routed top's record)
+======================== ====================== =====================
+worst setup slack        -12.0 ps               -11.5 ps
+worst hold slack         -118.8 ps              -118.8 ps
+slew repair buffers      none                   599
+hold buffers             3,953                  3,969
+======================== ====================== =====================
+
+On placement estimates the second slew repair changes neither setup nor
+hold: it aims at the routed top's slew misses, and whether its margin
+holds after routing is known only from a routed top. The project's
+report of the tree (``make top-cts``) gave -90.7 ps on the tree of record
+against the step's own -12.0 ps; why the two differ was not read, and that
+report was not run on this trial. Hold
+is unchanged in kind: the tree's skews (section 9.3 of the routed top's
+record) still need about 4,000 buffers, and the repair stops at
+``RSZ-0064``.

@@ -40,7 +40,11 @@ proc tree_nets {net} {
         set cell [get_property [$load instance] ref_name]
         if {![string match BUF* $cell] && ![string match CLKBUF* $cell]} continue
         set output [get_pins -of_objects [$load instance] -filter "direction == output"]
-        lappend found {*}[tree_nets [get_nets -of_objects $output]]
+        set next [get_nets -quiet -of_objects $output]
+
+        # The tree builder's dummy loads drive nothing
+        if {$next eq "" || $next eq "NULL"} continue
+        lappend found {*}[tree_nets $next]
     }
     return $found
 }
@@ -135,6 +139,11 @@ foreach blockage [$block getBlockages] {
     }
 }
 utl::info FLW 953 "$freed hold-buffer strips freed"
+
+# Placement's repair aims 20% below the slew limit, yet the routed top left
+# 514 pins over it, mostly on long select nets of the unload mux, so the
+# tree step repairs again with more margin
+repair_design -slew_margin 35 -cap_margin 20
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
