@@ -47,4 +47,12 @@ top, 10 tiles global route  rtl 522131b -172.0 -8,203.0   -197 0 gc     n/a see 
 top, 10 tiles clock tree    rtl 522131b -90.7  -15,851.9  -166 n/a      n/a see record    ``top_route.rst``
 top, 10 tiles global route  rtl 522131b -66.0  -4,670.5   -145 0 gc     n/a see record    ``top_route.rst``
 top, 10 tiles routed, GDS   rtl 522131b -99.5  -5,245.1   -150 n/a      792 128,443 (65%) ``top_route.rst``
+top, 10 tiles clock tree    rtl 522131b -11.5  n/a        -119 n/a      n/a see record    ``top_closure.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
+
+The last row is a trial of the tree step on the placed top of record with
+the step's second slew repair; its slack and hold are the step's own end
+report (``report_worst_slack``, both corners), not the project's report
+of the other clock-tree rows. The trials of the grid and of the tree
+without the tiles, which give no row of this kind, are in
+``top_closure.rst``.
