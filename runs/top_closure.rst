@@ -60,7 +60,25 @@ Only leaf nets of the tree pass within 40 um of a tile's clock pin, since
 the tile rows hold no top registers. The tiles therefore need their own
 branch: buffers from an early tree net (about 200 ps at SS) out to each
 tile pin, placed along the way and timed at both corners. That branch is
-not yet written, and the flow keeps the tiles on the tree as before.
+A second trial wrote that branch in its simplest form: for each tile a
+BUFx12 placed at the nearest pin of the ungated tree net whose arrival,
+plus an estimate of the branch, came nearest the aim, driving the tile
+pin alone, with a second pass that corrects each choice by the first
+pass's measured error. It also stopped at its limit:
+
+.. code-block:: text
+
+   [INFO FLW-0958] pass 2: gen_tile\[0\].u_tile registers at -202.4 ps slow, -118.9 ps fast
+                   from the mean, branch from delaynet_63_clk 106.6 um away
+   [ERROR FLW-0959] gen_tile\[0\].u_tile registers stay -202.4 ps from the mean
+
+All ten tiles read the same offset in both passes, which is the tile's
+insertion less the register mean: the timer saw no clock arrival at the
+tile pins through the new buffers, whatever net fed them. Why was not
+found in this run (the same connection without a new cell, in the SRAM
+taps, is timed), so the branch is not in the flow. The flow keeps the
+tiles on the tree as before; the tree builder also inserted 114 delay
+buffers with the tiles off, on gated branches.
 
 3 Power Grid
 ============
