@@ -63,8 +63,11 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   2.250% and 2.212% against 2.5%. With the tiles off the clock tree the
   registers' tree is 242 ps shorter (582 ps mean at SS), but tapping the
   tiles on existing tree nets failed, since only leaf nets pass near the
-  tile pins; a buffered tile branch is the open next step, and the flow
-  keeps the tiles on the tree.
+  tile pins, and a first buffered tile branch was not timed through its
+  new buffers; the flow keeps the tiles on the tree. The tree step now
+  repairs slew a second time at 35% margin (599 buffers on the placed top
+  of record, no change of setup or hold on placement estimates). These
+  flow changes have not yet run through a routed top.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
