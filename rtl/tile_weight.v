@@ -43,25 +43,29 @@ module tile_weight (
     localparam CONTROL = 6;
 
     // ------------------------------------------------------------------------
-    // tof_s1: exit time of the last boundary, D = B - tc, Booth digits of D,
+    // tof_s1: exit time of the last boundary, D = B - tc, Booth digits of S,
     // voxel placement
     // ------------------------------------------------------------------------
 
     reg                tof_s1_valid;
     reg [CONTROL-1:0]  tof_s1_control;
     reg [13:0]         tof_s1_place;
+    reg [24:0]         tof_s1_difference;
     reg [38:0]         tof_s1_digits;
-    reg [23:0]         tof_s1_scale;
 
     // The last boundary's select comes after the subtraction, since it
-    // fans out across the word and was the stage's latest input
+    // fans out across the word and was the stage's latest input. It is
+    // written as AND-OR because synthesis turns a multiplexer of the two
+    // differences into one subtraction behind an operand multiplexer.
     wire [24:0] s1_exit       = {1'b0, pass_exit} - {1'b0, pass_center};
     wire [24:0] s1_boundary   = {1'b0, boundary_time} - {1'b0, pass_center};
-    wire [24:0] s1_difference = boundary_last ? s1_exit : s1_boundary;
+    wire [24:0] s1_difference = ({25{boundary_last}} & s1_exit) | ({25{~boundary_last}} & s1_boundary);
     wire [38:0] s1_digits;
 
+    // S is the Booth operand and D the multiplicand, so the encoder stays
+    // off the subtraction's path. S holds for the whole pass.
     tile_booth_encoder #(.DIGITS(13)) u_s1_encoder (
-        .operand ({s1_difference[24], s1_difference}),
+        .operand ({2'b00, pass_scale}),
         .digits  (s1_digits)
     );
 
@@ -78,10 +82,10 @@ module tile_weight (
     end
 
     always @(posedge clk) begin
-        tof_s1_control <= {boundary_first, boundary_last, boundary_back, boundary_tag, boundary_context};
-        tof_s1_place   <= {s1_bank, boundary_z, boundary_y[3:0], boundary_y[4], boundary_x[4]};
-        tof_s1_digits  <= s1_digits;
-        tof_s1_scale   <= pass_scale;
+        tof_s1_control    <= {boundary_first, boundary_last, boundary_back, boundary_tag, boundary_context};
+        tof_s1_place      <= {s1_bank, boundary_z, boundary_y[3:0], boundary_y[4], boundary_x[4]};
+        tof_s1_difference <= s1_difference;
+        tof_s1_digits     <= s1_digits;
     end
 
     // ------------------------------------------------------------------------
@@ -98,7 +102,7 @@ module tile_weight (
     wire [2*49-1:0]  s2_reduced;
 
     tile_booth_rows #(.MULTIPLICAND(25), .DIGITS(13), .WIDTH(49)) u_s2_rows (
-        .multiplicand ({1'b0, tof_s1_scale}),
+        .multiplicand (tof_s1_difference),
         .digits       (tof_s1_digits),
         .rows         (s2_rows)
     );
@@ -131,6 +135,7 @@ module tile_weight (
     reg [CONTROL-1:0]  tof_s3_control;
     reg [13:0]         tof_s3_place;
     reg [14:0]         tof_s3_u;
+    reg [4:0]          tof_s3_inverse_index;
 
     // The range test of P[48:32] runs beside the low add for both carries
     // into bit 32, so the clamp waits only for that carry.
@@ -143,6 +148,7 @@ module tile_weight (
     wire        s3_negative = s3_high[16] ^ (s3_carry & (&s3_high[15:0]));
     wire [14:0] s3_value    = {s3_high[0] ^ s3_carry, s3_low[31:18]};
     wire [14:0] s3_limit    = s3_negative ? 15'h4000 : 15'h3FFF;
+    wire [14:0] s3_u        = s3_in_range ? s3_value : s3_limit;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -153,9 +159,10 @@ module tile_weight (
     end
 
     always @(posedge clk) begin
-        tof_s3_control <= tof_s2_control;
-        tof_s3_place   <= tof_s2_place;
-        tof_s3_u       <= s3_in_range ? s3_value : s3_limit;
+        tof_s3_control       <= tof_s2_control;
+        tof_s3_place         <= tof_s2_place;
+        tof_s3_u             <= s3_u;
+        tof_s3_inverse_index <= {s3_u[14], ~s3_u[13:10]};
     end
 
     // ------------------------------------------------------------------------
@@ -170,8 +177,11 @@ module tile_weight (
     reg [16:0]         tof_s4_c0;
     reg [9:0]          tof_s4_fraction;
 
-    // V = U + 16384 only flips the sign bit
+    // V = U + 16384 only flips the sign bit. c2 is looked up from a copy of
+    // the index, since the ROM's 45 outputs loaded one register too heavily
+    // for the c2 path. The copy is inverted, or synthesis would merge it.
     wire [4:0]  s4_index    = {~tof_s3_u[14], tof_s3_u[13:10]};
+    wire [4:0]  s4_c2_index = ~tof_s3_inverse_index;
     wire [9:0]  s4_fraction = tof_s3_u[9:0];
     wire [16:0] s4_c0;
     wire [15:0] s4_c1;
@@ -184,6 +194,13 @@ module tile_weight (
         .index (s4_index),
         .c0    (s4_c0),
         .c1    (s4_c1),
+        .c2    ()
+    );
+
+    tile_erf_rom u_s4_c2_rom (
+        .index (s4_c2_index),
+        .c0    (),
+        .c1    (),
         .c2    (s4_c2)
     );
 
@@ -386,38 +403,30 @@ module tile_weight (
     end
 
     // ------------------------------------------------------------------------
-    // tof_s9: q = w R, shift by h - 16, sticky and overflow
+    // tof_s9: q = w R, shift by h - 16, sticky and overflow terms
     // ------------------------------------------------------------------------
 
     reg                tof_s9_valid;
     reg [CONTROL-1:2]  tof_s9_control;
     reg [13:0]         tof_s9_place;
     reg [15:0]         tof_s9_weight;
-    reg [16:0]         tof_s9_shifted;
+    reg [17:0]         tof_s9_shifted;
+    reg                tof_s9_odd;
     reg                tof_s9_sticky;
     reg                tof_s9_overflow;
+    reg [6:0]          tof_s9_below;
+    reg [6:0]          tof_s9_above;
 
     // Bit 15 + a of q is the guard bit for h = 16 + a
     wire [47:0] s9_product = tof_s8_sum + tof_s8_carry;
-    wire [5:0]  s9_amount  = tof_s8_shift;
+    wire [2:0]  s9_coarse  = tof_s8_shift[5:3];
+    wire [2:0]  s9_fine    = tof_s8_shift[2:0];
     wire [32:0] s9_upper   = s9_product[47:15];
-    wire [32:0] s9_low_mask;
-    wire [15:0] s9_high_mask;
-
-    genvar k;
-    generate
-        for (k = 0; k < 33; k = k + 1) begin : g_low_mask
-            assign s9_low_mask[k] = (s9_amount > k);
-        end
-        for (k = 0; k < 16; k = k + 1) begin : g_high_mask
-            assign s9_high_mask[k] = (s9_amount <= k);
-        end
-    endgenerate
 
     reg [23:0] s9_partial;
 
     always @(*) begin
-        case (s9_amount[5:3])
+        case (s9_coarse)
             3'd0:    s9_partial = s9_upper[23:0];
             3'd1:    s9_partial = s9_upper[31:8];
             3'd2:    s9_partial = {7'd0, s9_upper[32:16]};
@@ -426,11 +435,32 @@ module tile_weight (
         endcase
     end
 
-    wire [16:0] s9_shifted = s9_partial[{2'b00, s9_amount[2:0]} +: 17];
+    // The last step of the fine shift, by one, is left to tof_s10
+    wire [17:0] s9_shifted = s9_partial[{1'b0, s9_fine[2:1], 1'b0} +: 18];
 
-    // Bits of q above the 24 kept here can only be set when overflow is
-    wire s9_sticky   = (|s9_product[14:0]) | (|(s9_upper & s9_low_mask));
-    wire s9_overflow = |(s9_product[47:32] & s9_high_mask);
+    // Bits that the fine shift drops below the guard bit or leaves above
+    // the 17 kept
+    wire [6:0] s9_below_mask;
+    wire [6:0] s9_above_mask;
+
+    genvar k;
+    generate
+        for (k = 0; k < 7; k = k + 1) begin : g_fine_mask
+            assign s9_below_mask[k] = (s9_fine > k);
+            assign s9_above_mask[k] = (s9_fine <= k);
+        end
+    endgenerate
+
+    // Bytes of q that the coarse shift drops, and those it leaves above the
+    // kept bits. Bit 47 of q is sticky as well for a shift of 40 or more.
+    wire s9_sticky = (|s9_product[14:0]) |
+                     ((s9_coarse > 3'd0) & (|s9_upper[7:0])) |
+                     ((s9_coarse > 3'd1) & (|s9_upper[15:8])) |
+                     ((s9_coarse > 3'd2) & (|s9_upper[23:16])) |
+                     ((s9_coarse > 3'd3) & (|s9_upper[31:24])) |
+                     ((s9_coarse > 3'd4) & s9_upper[32]);
+    wire s9_overflow = ((s9_coarse == 3'd0) & (|s9_upper[32:24])) |
+                       ((s9_coarse == 3'd1) & s9_upper[32]);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -445,12 +475,15 @@ module tile_weight (
         tof_s9_place    <= tof_s8_place;
         tof_s9_weight   <= tof_s8_weight;
         tof_s9_shifted  <= s9_shifted;
+        tof_s9_odd      <= s9_fine[0];
         tof_s9_sticky   <= s9_sticky;
         tof_s9_overflow <= s9_overflow;
+        tof_s9_below    <= s9_partial[6:0] & s9_below_mask;
+        tof_s9_above    <= s9_partial[23:17] & s9_above_mask;
     end
 
     // ------------------------------------------------------------------------
-    // tof_s10: round to nearest even, saturate, drop zeros
+    // tof_s10: shift by one, round to nearest even, saturate, drop zeros
     // ------------------------------------------------------------------------
 
     reg                tof_s10_slot;
@@ -461,10 +494,14 @@ module tile_weight (
     reg [13:0]         tof_s10_place;
     reg [15:0]         tof_s10_data;
 
-    wire [15:0] s10_value    = tof_s9_shifted[16:1];
-    wire        s10_round    = tof_s9_shifted[0] & (tof_s9_sticky | s10_value[0]);
+    wire [16:0] s10_shifted  = tof_s9_odd ? tof_s9_shifted[17:1] : tof_s9_shifted[16:0];
+    wire        s10_sticky   = tof_s9_sticky | (|tof_s9_below);
+    wire        s10_overflow = tof_s9_overflow | (|tof_s9_above);
+
+    wire [15:0] s10_value    = s10_shifted[16:1];
+    wire        s10_round    = s10_shifted[0] & (s10_sticky | s10_value[0]);
     wire [16:0] s10_rounded  = {1'b0, s10_value} + {16'd0, s10_round};
-    wire [15:0] s10_update   = (tof_s9_overflow | s10_rounded[16]) ? 16'hFFFF : s10_rounded[15:0];
+    wire [15:0] s10_update   = (s10_overflow | s10_rounded[16]) ? 16'hFFFF : s10_rounded[15:0];
 
     wire        s10_first    = tof_s9_control[5];
     wire        s10_last     = tof_s9_control[4];
@@ -473,7 +510,7 @@ module tile_weight (
     wire [15:0] s10_data     = s10_back ? s10_update : tof_s9_weight;
 
     // Zero tests run beside the rounding add instead of after it
-    wire        s10_nonzero  = s10_back ? (tof_s9_overflow | s10_round | (|s10_value)) : (|tof_s9_weight);
+    wire        s10_nonzero  = s10_back ? (s10_overflow | s10_round | (|s10_value)) : (|tof_s9_weight);
     wire        s10_keep     = ~s10_first & s10_nonzero;
 
     always @(posedge clk) begin
