@@ -43,15 +43,15 @@ module tile_weight (
     localparam CONTROL = 6;
 
     // ------------------------------------------------------------------------
-    // tof_s1: exit time of the last boundary, D = B - tc, Booth digits of S,
+    // tof_s1: exit time of the last boundary, D = B - tc, Booth digits of D,
     // voxel placement
     // ------------------------------------------------------------------------
 
     reg                tof_s1_valid;
     reg [CONTROL-1:0]  tof_s1_control;
     reg [13:0]         tof_s1_place;
-    reg [24:0]         tof_s1_difference;
     reg [38:0]         tof_s1_digits;
+    reg [23:0]         tof_s1_scale;
 
     // The last boundary's select comes after the subtraction, since it
     // fans out across the word and was the stage's latest input. It is
@@ -62,10 +62,8 @@ module tile_weight (
     wire [24:0] s1_difference = ({25{boundary_last}} & s1_exit) | ({25{~boundary_last}} & s1_boundary);
     wire [38:0] s1_digits;
 
-    // S is the Booth operand and D the multiplicand, so the encoder stays
-    // off the subtraction's path. S holds for the whole pass.
     tile_booth_encoder #(.DIGITS(13)) u_s1_encoder (
-        .operand ({2'b00, pass_scale}),
+        .operand ({s1_difference[24], s1_difference}),
         .digits  (s1_digits)
     );
 
@@ -84,8 +82,8 @@ module tile_weight (
     always @(posedge clk) begin
         tof_s1_control    <= {boundary_first, boundary_last, boundary_back, boundary_tag, boundary_context};
         tof_s1_place      <= {s1_bank, boundary_z, boundary_y[3:0], boundary_y[4], boundary_x[4]};
-        tof_s1_difference <= s1_difference;
         tof_s1_digits     <= s1_digits;
+        tof_s1_scale      <= pass_scale;
     end
 
     // ------------------------------------------------------------------------
@@ -102,7 +100,7 @@ module tile_weight (
     wire [2*49-1:0]  s2_reduced;
 
     tile_booth_rows #(.MULTIPLICAND(25), .DIGITS(13), .WIDTH(49)) u_s2_rows (
-        .multiplicand (tof_s1_difference),
+        .multiplicand ({1'b0, tof_s1_scale}),
         .digits       (tof_s1_digits),
         .rows         (s2_rows)
     );
@@ -166,7 +164,7 @@ module tile_weight (
     end
 
     // ------------------------------------------------------------------------
-    // tof_s4: erf ROM, c1 + c2 f / 1024 in carry-save form
+    // tof_s4: erf ROM, c1 + c2 f / 1024 in carry-save form from six rows
     // ------------------------------------------------------------------------
 
     reg                tof_s4_valid;
@@ -178,45 +176,59 @@ module tile_weight (
     reg [9:0]          tof_s4_fraction;
 
     // V = U + 16384 only flips the sign bit. c2 is looked up from a copy of
-    // the index, since the ROM's 45 outputs loaded one register too heavily
-    // for the c2 path. The copy is inverted, or synthesis would merge it.
+    // the index, since the ROM's outputs loaded one register too heavily for
+    // the c2 path. The copy is inverted, or synthesis would merge it.
     wire [4:0]  s4_index    = {~tof_s3_u[14], tof_s3_u[13:10]};
     wire [4:0]  s4_c2_index = ~tof_s3_inverse_index;
     wire [9:0]  s4_fraction = tof_s3_u[9:0];
     wire [16:0] s4_c0;
-    wire [15:0] s4_c1;
+    wire [16:0] s4_c1_row;
+    wire [16:0] s4_c12_row;
     wire [11:0] s4_c2;
-    wire [17:0] s4_digits;
-    wire [7*27-1:0] s4_products;
+    wire [14:0] s4_digits;
+    wire [6*27-1:0] s4_products;
     wire [2*27-1:0] s4_reduced;
 
-    tile_erf_rom u_s4_rom (
-        .index (s4_index),
-        .c0    (s4_c0),
-        .c1    (s4_c1),
-        .c2    ()
+    // f is encoded as a signed operand, so five Booth digits cover it, and
+    // 1024 c2 comes back for f >= 512 through the c1 row (c1 + c2 from the
+    // ROM). The ROM also adds the rows' sign constant into the c1 row, whose
+    // low bits take the negation bits, so the tree has six rows, not eight.
+    localparam signed [16:0] SIGN_CONSTANT = -17'sd1364;
+
+    tile_erf_rom #(.ROW_OFFSET(SIGN_CONSTANT)) u_s4_rom (
+        .index   (s4_index),
+        .c0      (s4_c0),
+        .c1      (),
+        .c2      (),
+        .c1_row  (s4_c1_row),
+        .c12_row (s4_c12_row)
     );
 
     tile_erf_rom u_s4_c2_rom (
-        .index (s4_c2_index),
-        .c0    (),
-        .c1    (),
-        .c2    (s4_c2)
+        .index   (s4_c2_index),
+        .c0      (),
+        .c1      (),
+        .c2      (s4_c2),
+        .c1_row  (),
+        .c12_row ()
     );
 
-    tile_booth_encoder #(.DIGITS(6)) u_s4_encoder (
-        .operand ({2'b00, s4_fraction}),
+    tile_booth_encoder #(.DIGITS(5)) u_s4_encoder (
+        .operand (s4_fraction),
         .digits  (s4_digits)
     );
 
-    tile_booth_rows #(.MULTIPLICAND(12), .DIGITS(6), .WIDTH(27)) u_s4_rows (
+    tile_booth_rows #(.MULTIPLICAND(12), .DIGITS(5), .WIDTH(27)) u_s4_rows (
         .multiplicand (s4_c2),
         .digits       (s4_digits),
         .rows         (s4_products)
     );
 
-    tile_carry_save #(.ROWS(8), .OUTPUTS(2), .WIDTH(27)) u_s4_tree (
-        .rows    ({{s4_c1[15]}, s4_c1, 10'd0, s4_products}),
+    wire [16:0] s4_c1_upper = s4_fraction[9] ? s4_c12_row : s4_c1_row;
+    wire [26:0] s4_c1_term  = {s4_c1_upper, s4_products[5*27 +: 10]};
+
+    tile_carry_save #(.ROWS(6), .OUTPUTS(2), .WIDTH(27)) u_s4_tree (
+        .rows    ({s4_c1_term, s4_products[5*27-1:0]}),
         .reduced (s4_reduced)
     );
 
@@ -403,7 +415,7 @@ module tile_weight (
     end
 
     // ------------------------------------------------------------------------
-    // tof_s9: q = w R, shift by h - 16, sticky and overflow terms
+    // tof_s9: q = w R, shift by h - 16, bits and bytes for sticky and overflow
     // ------------------------------------------------------------------------
 
     reg                tof_s9_valid;
@@ -412,8 +424,9 @@ module tile_weight (
     reg [15:0]         tof_s9_weight;
     reg [17:0]         tof_s9_shifted;
     reg                tof_s9_odd;
-    reg                tof_s9_sticky;
-    reg                tof_s9_overflow;
+    reg [2:0]          tof_s9_coarse;
+    reg                tof_s9_low;
+    reg [4:0]          tof_s9_bytes;
     reg [6:0]          tof_s9_below;
     reg [6:0]          tof_s9_above;
 
@@ -451,16 +464,9 @@ module tile_weight (
         end
     endgenerate
 
-    // Bytes of q that the coarse shift drops, and those it leaves above the
-    // kept bits. Bit 47 of q is sticky as well for a shift of 40 or more.
-    wire s9_sticky = (|s9_product[14:0]) |
-                     ((s9_coarse > 3'd0) & (|s9_upper[7:0])) |
-                     ((s9_coarse > 3'd1) & (|s9_upper[15:8])) |
-                     ((s9_coarse > 3'd2) & (|s9_upper[23:16])) |
-                     ((s9_coarse > 3'd3) & (|s9_upper[31:24])) |
-                     ((s9_coarse > 3'd4) & s9_upper[32]);
-    wire s9_overflow = ((s9_coarse == 3'd0) & (|s9_upper[32:24])) |
-                       ((s9_coarse == 3'd1) & s9_upper[32]);
+    // Each byte of q above the guard range reduced to one bit, for the
+    // sticky and overflow terms that tof_s10 picks by the coarse shift
+    wire [4:0] s9_bytes = {s9_upper[32], |s9_upper[31:24], |s9_upper[23:16], |s9_upper[15:8], |s9_upper[7:0]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -476,14 +482,16 @@ module tile_weight (
         tof_s9_weight   <= tof_s8_weight;
         tof_s9_shifted  <= s9_shifted;
         tof_s9_odd      <= s9_fine[0];
-        tof_s9_sticky   <= s9_sticky;
-        tof_s9_overflow <= s9_overflow;
+        tof_s9_coarse   <= s9_coarse;
+        tof_s9_low      <= |s9_product[14:0];
+        tof_s9_bytes    <= s9_bytes;
         tof_s9_below    <= s9_partial[6:0] & s9_below_mask;
         tof_s9_above    <= s9_partial[23:17] & s9_above_mask;
     end
 
     // ------------------------------------------------------------------------
-    // tof_s10: shift by one, round to nearest even, saturate, drop zeros
+    // tof_s10: shift by one, sticky and overflow, round to nearest even,
+    // saturate, drop zeros
     // ------------------------------------------------------------------------
 
     reg                tof_s10_slot;
@@ -495,8 +503,19 @@ module tile_weight (
     reg [15:0]         tof_s10_data;
 
     wire [16:0] s10_shifted  = tof_s9_odd ? tof_s9_shifted[17:1] : tof_s9_shifted[16:0];
-    wire        s10_sticky   = tof_s9_sticky | (|tof_s9_below);
-    wire        s10_overflow = tof_s9_overflow | (|tof_s9_above);
+
+    // Bytes that the coarse shift drops are sticky, and those it leaves above
+    // the kept bits overflow. Bit 47 of q is sticky as well for a shift of
+    // 40 or more.
+    wire        s10_sticky   = tof_s9_low | (|tof_s9_below) |
+                               ((tof_s9_coarse > 3'd0) & tof_s9_bytes[0]) |
+                               ((tof_s9_coarse > 3'd1) & tof_s9_bytes[1]) |
+                               ((tof_s9_coarse > 3'd2) & tof_s9_bytes[2]) |
+                               ((tof_s9_coarse > 3'd3) & tof_s9_bytes[3]) |
+                               ((tof_s9_coarse > 3'd4) & tof_s9_bytes[4]);
+    wire        s10_overflow = (|tof_s9_above) |
+                               ((tof_s9_coarse == 3'd0) & (|tof_s9_bytes[4:3])) |
+                               ((tof_s9_coarse == 3'd1) & tof_s9_bytes[4]);
 
     wire [15:0] s10_value    = s10_shifted[16:1];
     wire        s10_round    = s10_shifted[0] & (s10_sticky | s10_value[0]);
