@@ -449,8 +449,12 @@ of lines were then added to the ``edges`` run. Four lines under ``kscale`` =
 so each of the bits 20 to 23 of S is set below saturation, and the model's
 image changes when any one of them is cleared. A burst of 60 lines that
 cross only zero voxels follows a KERNEL packet, so every tile drops a zero
-forward sum in each of its three line contexts. The survivors and their
-outcome are listed in the following table.
+forward sum in each of its three line contexts. Twelve lines under
+``kscale`` = 3200 were added later, each centred on a zero voxel that takes
+most of the kernel beside voxels of the random image. Their updates
+saturate with h from 26 to 30 and bit 47 of q as the only bit above the
+kept ones, which tests the overflow term of that bit. The survivors and
+their outcome are listed in the following table.
 
 ============ ====== ================================================ ============================
 Level        Number Mutant                                           Outcome
@@ -458,6 +462,8 @@ Level        Number Mutant                                           Outcome
 proj_tile    4      ``u_weight.tof_s1_scale[20]`` stuck at 0         caught by ``edges``
 proj_tile    23     ``read_credit == LINK_CREDITS`` stuck at 1 in    not visible at the cluster
                     ``credits_home``                                 ports
+proj_tile    25     ``tof_s9_bytes[4]`` stuck at 0 in the overflow   caught by ``edges``
+                    term for a coarse shift by 8
 proj_cluster 97     ``here_ratio & ratio_dropped`` stuck at 0 in     caught by ``edges``, which
                     context 2 of tile 7                              hangs
 proj_cluster 0      ``step_next >= 6'd2`` becomes ``>= 6'd0`` in     equivalent

@@ -462,6 +462,23 @@ def case_edges():
         start, end = zero_lines[number % len(zero_lines)]
         case.event(local_line(case.origin, start, end, 40000,
                               target=[(a + b) // 2 for a, b in zip(start, end)]))
+
+    # Updates that saturate with h from 26 to 30 and bit 47 of q as their
+    # only bit above the kept ones, a zero voxel taking most of the kernel
+    # beside voxels of the random image. Twelve lines, so every tile takes
+    # at least one.
+    case.set_kernel(3200)
+    single_overflow = [
+        ((10, 8), 564, 65535),
+        ((13, 12), 468, 65535),
+        ((4, 12), 552, 65535),
+        ((10, 12), 556, 60000),
+    ]
+    for number in range(12):
+        (y, z), target, ew = single_overflow[number % len(single_overflow)]
+        row = (y * 32 + 16, z * 32 + 16)
+        case.event(local_line(case.origin, (12 * 32 + 8,) + row, (20 * 32,) + row, ew,
+                              target=(target,) + row))
     case.unload()
     return case
 
