@@ -275,21 +275,22 @@ a = h - 16 and the guard bit of q is bit 15 + a.
 Stage    Work
 ======== ==================================================================
 tof_s1   D = B - tc, with the exit time for the last boundary, Booth digits
-         of S, and the bank, address and lane
+         of D, and the bank, address and lane
 tof_s2   D S partial products, reduced to two carry-save rows
 tof_s3   U = clamp((D S) >>> 18, -16384, 16383), and an inverted copy of
          the segment index i for the c2 lookup
-tof_s4   erf ROM, and c1 + c2 f / 1024 in two carry-save rows
+tof_s4   erf ROM, and c1 + c2 f / 1024 in two carry-save rows from six, with
+         f taken as signed and c1 + c2 from the ROM for f >= 512
 tof_s5   t1 = c1 + ((c2 f) >>> 10), then c0 + f t1 / 1024 in four rows
 tof_s6   E, clamped to 16 bits
 tof_s7   w = max(0, E - E_previous), Booth digits of w, and R and h of the
          context
 tof_s8   w R partial products, reduced to two carry-save rows
-tof_s9   q = w R, shifted right by 15 + a - (a mod 2) into 18 bits, and
-         the sticky and overflow terms of the bits that the whole shift
-         drops or leaves above the 17 kept
-tof_s10  shift by a mod 2, round to nearest even, saturate, and drop
-         a zero weight or update (request register)
+tof_s9   q = w R, shifted right by 15 + a - (a mod 2) into 18 bits, the
+         masked bits on either side of the 17 that the whole shift keeps,
+         and each byte of q above bit 14 reduced to one bit
+tof_s10  shift by a mod 2, sticky and overflow, round to nearest even,
+         saturate, and drop a zero weight or update (request register)
 ======== ==================================================================
 
 4.5 Setup Engine Interface

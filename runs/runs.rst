@@ -18,13 +18,16 @@ The top's clock-tree row is the flow's report with placement parasitics
 and a propagated clock (hold at SS). The first global-route row gives the
 overflowing gcells at the 25th of 30 extra iterations; the second row's
 slack and hold are the project's report with global-route parasitics, and
-its overflow is the router's at its end. The last two rows are the run
-on the flow of commit ``910bdb0`` (padded global placement), read the same
-way as the two before them; the routed top's row after them gives the
+its overflow is the router's at its end. The second pair of clock-tree
+and global-route rows of ``522131b`` is the run on the flow of commit
+``910bdb0`` (padded global placement), read the same way as the two before
+them; the routed top's row after them gives the
 project's final report at SS (slack, TNS and hold, propagated clock,
 extracted parasitics, equal to sign-off's worst slack and hold at SS),
 sign-off's DRC markers beyond the stock cells' and the placed cells' area
-from the router's report.
+from the router's report. The two tile placements at the end hold the
+weight pipeline before and after its third rebalance, and name the commit
+of their sources.
 
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 Level         Stage reached Sources     WNS ps TNS ps     Hold Overflow DRC Area um2      Record
@@ -47,4 +50,6 @@ top, 10 tiles global route  rtl 522131b -172.0 -8,203.0   -197 0 gc     n/a see 
 top, 10 tiles clock tree    rtl 522131b -90.7  -15,851.9  -166 n/a      n/a see record    ``top_route.rst``
 top, 10 tiles global route  rtl 522131b -66.0  -4,670.5   -145 0 gc     n/a see record    ``top_route.rst``
 top, 10 tiles routed, GDS   rtl 522131b -99.5  -5,245.1   -150 n/a      792 128,443 (65%) ``top_route.rst``
+proj_tile     placement     rtl a991bd5 +65.0  0.0        n/a  0.193    n/a 4,577 (59%)   ``tile_stage_slack.rst``
+proj_tile     placement     rtl 428873b +74.4  0.0        n/a  0.194    n/a 4,557 (58%)   ``tile_stage_slack.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================

@@ -92,3 +92,81 @@ lies between 110.4 and 220.6 ps, so the next step is to give ``tof_s10``
 work from ``tof_s9``, the sticky and overflow terms with the product's low
 bits registered, and to shorten ``tof_s4`` (from ``tof_s3_u``) and
 ``tof_s1``.
+
+5 Third Rebalance, Placed
+-------------------------
+
+The worst paths of the placed tile of the unchanged sources (``a991bd5``,
+the RTL of ``20bc276``) showed three causes. ``tof_s10`` held only the
+rounding. ``tof_s4`` started at the segment index register, whose output
+drove 15 loads (122 ps from clock to output), ahead of the c2 lookup, the
+Booth select and a carry-save tree of four levels. In ``tof_s1`` synthesis
+had turned the two subtractions behind the last boundary's select into one
+subtraction behind an operand multiplexer, so ``boundary_last`` (40 loads
+through one buffer) led the carry chain.
+
+The changes of sources ``428873b`` follow. The select of the last boundary
+is written as AND-OR, so the two subtractions stay apart and
+``boundary_last`` only drives the select. ``tof_s3`` registers an inverted
+copy of the segment index, from which ``tof_s4`` looks up c2 alone.
+``tof_s4`` encodes f as a signed operand in five Booth digits, and the erf
+ROM gives c1 and c1 + c2 with the rows' sign constant added, chosen by the
+top bit of f, so its carry-save tree takes six rows in three levels.
+``tof_s9`` registers the masked bits on either side of the kept ones and
+each byte of q above bit 14 as one bit, and leaves the last step of the
+fine shift, by one, to ``tof_s10``, which now forms sticky and overflow.
+The latency is unchanged. The function is unchanged: ``tof_s4`` to
+``tof_s6`` gave the same E as before for all 32,768 values of U,
+``tof_s9`` and ``tof_s10`` were proved equal to the former ones for every
+product and shift by a Yosys SAT proof of a miter over four cycles, and
+the old and new modules ran side by side for four million cycles of random
+inputs with equal outputs. Those checks ran on scratch copies outside the
+repository.
+
+An earlier version (sources ``7d1fc8e``) registered D and the Booth digits
+of S in ``tof_s1`` instead. It left a mutant at the top that no run can
+catch: S is at most 0xDFFE20, so bits 21 to 23 of S never form the digit
+that the mutant changes, and mutants at the top fell to 25 of 30. The
+digits of D came back once the AND-OR select had left ``tof_s1`` with room.
+Its placed figures are given for comparison.
+
+A mutant of the tile survived these sources, the overflow term of bit 47
+of q for a coarse shift by 8, and the ``edges`` run got twelve lines that
+reach it (sources ``6731cf9``). With them, ``signoff run
+signoff/proj_tile.toml --only lock,design,bench,coverage,mutants`` and
+``signoff run signoff/proj_cluster.toml --only lock,design,bench,mutants``
+pass. The tile's coverage is 100% of 1,088 lines and 492 branches, its
+mutants 29 of 30 and 20 of 20 in control, and the top's mutants 26 of 30
+and 18 of 20 with the survivors of the verification plan. Synthesis
+counts 30,999 cells and 4,739 registers, against 31,152 and 4,713 for the
+unchanged sources, and the placed tile holds 29,699 cells besides taps,
+against 29,795.
+
+Each of the sources was placed by ``make tile-place NUM_CORES=4``, the
+unchanged ones in a scratch checkout, and measured by ``make stage-slack
+PLACED=1``, which times the placed database with placement estimates on an
+ideal clock. The following table gives the stage slacks in ps.
+
+======== ======= ======= =======
+Stage    a991bd5 7d1fc8e 428873b
+======== ======= ======= =======
+tof_s1     142.7   218.6   169.1
+tof_s2     170.2   138.7   135.3
+tof_s3     218.2   126.7   159.4
+tof_s4     125.3   108.2   141.4
+tof_s5     214.0   166.3   165.7
+tof_s6     229.1   141.5   149.9
+tof_s7     235.3   196.7   192.9
+tof_s8     187.4   158.2   155.0
+tof_s9     217.6   173.6   155.2
+tof_s10    335.8   217.1   162.8
+spread     210.5   110.3    57.6
+======== ======= ======= =======
+
+Stages whose logic did not change also moved between the placements, by
+up to 88 ps (``tof_s6``), because synthesis chose another mix of threshold
+voltages (4,417 SLVT cells in the tile of ``a991bd5``, 2,771 in a trial of
+the same changes before the AND-OR select). The spread is therefore the
+figure to compare. Routed figures of ``428873b`` are not yet measured, and
+two routed runs of one source have moved a stage by up to 54 ps
+(section 1).

@@ -24,8 +24,10 @@ that meet the throughput target (`runs/synthesis_counts.rst`).
   four-state reset check, the scan shift simulation of the final tile and
   top databases, and the designed floorplans of both levels.
 - RTL freeze: declared at sources `522131b`. A later RTL change needs a
-  reason from a report, a review or a failing test. The open RTL item is
-  the weight pipeline's stage balance (`runs/tile_stage_slack.rst`).
+  reason from a report, a review or a failing test. The weight pipeline
+  was rebalanced after the routed tile missed its stage balance (sources
+  `428873b`, placed spread 57.6 ps, not yet routed;
+  `runs/tile_stage_slack.rst` section 5).
 - Tile: signed off. `signoff run signoff/proj_tile.toml --record` passed
   all 26 groups (`runs/tile_signoff.rst` section 6): setup +39.7 ps at SS,
   hold +7.8 ps at FF, no slew over the limit. The tile rebuilt from the
@@ -78,7 +80,7 @@ that gave each figure.
 | Tile DRC | no class beyond a stock block's | 0 violations | same run |
 | Tile IR drop | 0.5% (tile's share) | 0.165% VDD, 0.182% VSS | same run |
 | Tile utilization | 58% | 62.3% routed (open) | `make check-tile` (522131b) |
-| Weight pipeline stage slack | spread 110 ps or less | 204.6 ps (open) | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b) |
+| Weight pipeline stage slack | spread 110 ps or less | 204.6 ps routed (open), 57.6 ps placed at 428873b | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b and 428873b) |
 | SLVT share | 28% or less | tile 13.7% routed, top 7.0% routed | `make check-tile`, `make check-top` (522131b, flow 910bdb0) |
 | Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 677.9 to 920.5 ps, 6 of 10 tiles and 28 of 32 SRAMs outside at SS (open) | `make check-top` on 6_final.odb (522131b, flow 910bdb0) |
 | Top setup at SS, routed | 0 or more | -99.5 ps (94 endpoints), outputs -69.9 ps (open) | `signoff run signoff/proj_cluster.toml --record` (`runs/top_route.rst` section 7, 522131b, flow 910bdb0) |
