@@ -66,6 +66,19 @@ names  = ["s_axis_tlast"]
 reason = "the event and configuration stream is framed by s_axis_tuser and the operation code; TLAST is not read on any beat (Siddon Projector Cluster: Interface Specification, section 4.3)"
 
 # ----------------------------------------------------------------------------
+# White-box bench
+# ----------------------------------------------------------------------------
+
+# The cluster testbench with checks bound to clock gate cells, arbiters,
+# request ports and schedulers. It reads internal state, so it stays out of
+# the design description's bench, which must also run on netlists.
+[[extra_bench]]
+top      = "proj_cluster_tb"
+files    = ["tb/proj_cluster_tb.sv", "tb/proj_cluster_checks.sv"]
+plusargs = ["+test=workload", "+test=config", "+test=edges", "+test=load_unload",
+            "+test=backpressure", "+test=reset_mid", "+test=reset_long"]
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 

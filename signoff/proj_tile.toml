@@ -73,6 +73,24 @@ text   = ["s6_energy = s6_total[27] ? 16'h0000 :", "s6_total[26] ? 16'hFFFF : s6
 reason = "E before its clamp lies between 2 and 65534 for all 32 ROM segments and 1024 fractions"
 
 # ----------------------------------------------------------------------------
+# White-box bench
+# ----------------------------------------------------------------------------
+
+# The cluster's white-box bench, with the rest of the cluster's RTL (see the
+# cluster's configuration)
+[[extra_bench]]
+top      = "proj_cluster_tb"
+files    = ["rtl/sram_image.v", "rtl/sram_ratio.v", "rtl/cluster_arbiter.v", "rtl/cluster_clear.v",
+            "rtl/cluster_control.v", "rtl/cluster_dispatch.v", "rtl/cluster_image_bank.v",
+            "rtl/cluster_offer_queue.v", "rtl/cluster_ingress.v", "rtl/cluster_load.v",
+            "rtl/cluster_outstanding.v", "rtl/cluster_ratio_bank.v", "rtl/cluster_ratio_pair.v",
+            "rtl/cluster_reset.v", "rtl/cluster_return_port.v", "rtl/cluster_stream_in.v",
+            "rtl/cluster_unload.v", "rtl/cluster_xbus.v", "rtl/proj_cluster.v",
+            "tb/proj_cluster_tb.sv", "tb/proj_cluster_checks.sv"]
+plusargs = ["+test=workload", "+test=config", "+test=edges", "+test=load_unload",
+            "+test=backpressure", "+test=reset_mid", "+test=reset_long"]
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 

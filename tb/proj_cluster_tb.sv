@@ -22,6 +22,7 @@ module proj_cluster_tb;
     localparam integer STALL_LIMIT    = 20000;
     localparam integer CYCLE_LIMIT    = 150000;
     localparam integer ALIGN_LIMIT    = 2000;
+    localparam integer IDLE_SETTLE    = 16;
 
     localparam [3:0]   OP_ORIGIN      = 4'h1;
     localparam [3:0]   OP_KERNEL      = 4'h2;
@@ -184,7 +185,11 @@ module proj_cluster_tb;
     reg [418+SCAN_CHAINS:0] output_snapshot = 0;
 
     // watchdog
-    integer     idle_cycles              = 0;
+    integer     stall_cycles             = 0;
+
+    // idle window for the clock gate check
+    integer     idle_cycles              = -1;
+    reg         cluster_idle             = 1'b0;
 
     // ========================================================================
     // Statistics
@@ -256,6 +261,7 @@ module proj_cluster_tb;
         choose_crossing();
 
         account();
+        track_idle();
         watchdog();
     end
 
@@ -605,16 +611,33 @@ module proj_cluster_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Idle window
+    // ------------------------------------------------------------------------
+
+    // The cluster holds no work from the last beat of an UNLOAD until the
+    // next input beat is accepted. The window opens IDLE_SETTLE cycles after
+    // that beat, so that the last bank reads have drained.
+    task automatic track_idle;
+        if (!rst_n || (s_axis_tvalid && s_axis_tready))
+            idle_cycles = -1;
+        else if (m_axis_tvalid && m_axis_tready && m_axis_tlast)
+            idle_cycles = 0;
+        else if (idle_cycles >= 0)
+            idle_cycles = idle_cycles + 1;
+        cluster_idle = idle_cycles >= IDLE_SETTLE;
+    endtask
+
+    // ------------------------------------------------------------------------
     // Watchdog
     // ------------------------------------------------------------------------
 
     task automatic watchdog;
         if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || !rst_n || !(drive_busy || unload_active))
-            idle_cycles = 0;
+            stall_cycles = 0;
         else
-            idle_cycles = idle_cycles + 1;
-        if (idle_cycles > STALL_LIMIT)
-            fail($sformatf("no transfer for %0d cycles with %0s pending", idle_cycles, unload_active ? "an UNLOAD" : "input"));
+            stall_cycles = stall_cycles + 1;
+        if (stall_cycles > STALL_LIMIT)
+            fail($sformatf("no transfer for %0d cycles with %0s pending", stall_cycles, unload_active ? "an UNLOAD" : "input"));
         if (cycle > CYCLE_LIMIT)
             fail($sformatf("the run did not end within %0d cycles", CYCLE_LIMIT));
     endtask
