@@ -1,11 +1,11 @@
 # ============================================================================
-# scripts.mk : own checks, tile count sweep and four-state reset check
+# scripts.mk : own checks, sweeps, reset and bench fault runs
 # ============================================================================
 
 # Included ahead of the flow targets, so the default goal is left as it was
 VERIF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: tiles-sweep reset-xcheck
+.PHONY: tiles-sweep reset-xcheck bench-faults
 
 # Workload run of the cluster bench at TILES 10 to 16, table in build/verif/tiles
 tiles-sweep:
@@ -14,6 +14,10 @@ tiles-sweep:
 # Icarus run from power-up, log in build/verif/xcheck
 reset-xcheck:
 	scripts/reset_xcheck.sh
+
+# White-box checks of the bench against planted RTL faults, logs in build/verif/faults
+bench-faults:
+	scripts/bench_faults.sh
 
 # ----------------------------------------------------------------------------
 # Own checks
