@@ -13,7 +13,9 @@ The cluster ``proj_cluster`` is verified from its ports by one self-checking
 testbench, in which every copy of the projector tile is tested where it
 stands. The testbench compares every UNLOAD beat with the ratio image of the
 reference model, so a run passes only if the final memory contents are
-bit-exact. Three scripts add what the testbench does not cover: a sweep of
+bit-exact. A second build of the same testbench binds white-box checks into
+the design's clock gates, arbiters, request ports and schedulers (section
+2.5). Three scripts add what the testbench does not cover: a sweep of
 the tile count ``TILES`` with the sustained workload, a four-state simulation
 from power-up in Icarus, and a scan shift simulation of the placed netlists.
 Section 7 identifies the sources on which the figures of this document were
@@ -31,6 +33,8 @@ design description, at a clock period of 0.9375 ns and seed 1. It drives inputs 
 ``clk``. Each run reads a case from ``tests/cases``: the input stream, and
 the expected words of every UNLOAD, both written by the reference model's
 case generator. A run passes when its last line is ``BENCH PASS``.
+``make sim`` builds and runs both the testbench of the design description
+and the white-box testbench of section 2.5, which runs the same seven runs.
 
 2.2 Checks in Every Run
 -----------------------
@@ -121,6 +125,130 @@ Run              Cycles   Events Output beats UNLOADs Verdict
 
 The workload run printed ``FIGURE cycles_per_event 9.027``. In every reset,
 ``s_axis_tready`` rose 20 cycles after ``rst_n`` was sampled high.
+
+2.5 White-Box Checks
+--------------------
+
+Some rules of the design specification concern state that the ports do not
+show: the order of arbitration, the clock gates and the tile's link credit
+counters. ``tb/proj_cluster_checks.sv`` binds one check module into each
+module that holds such state, and each check fails through the testbench's
+own ``BENCH FAIL`` line. The checks are listed in the following table.
+
+=============== ================================ ==================================================
+Check           Bound to                         Rule
+=============== ================================ ==================================================
+scan enable     every ICG cell (682)             SE equals ``scan_en`` from the first reset on
+                                                 (design specification, section 7.3).
+idle clocks     the tile datapath gates and the  The gated clock has no edge while the testbench
+                bank gates (42), found by        marks the cluster idle, which is from 16 cycles
+                instance name                    after the last beat of an UNLOAD until the next
+                                                 input beat is accepted or ``rst_n`` falls
+                                                 (design specification, section 7.3, and
+                                                 interface specification, section 4.4).
+round robin     every ``cluster_arbiter`` (33,   In a cycle with ``advance`` and a request,
+                for 16 image banks, 16 ratio     exactly one requester is granted. Once a winner
+                banks and the dispatcher)        is known, it is the first requester counting up,
+                                                 cyclically, from the one after the last winner.
+                                                 No grant is given in other cycles (design
+                                                 specification, sections 3.1 and 3.3).
+link credits    every tile's request port (10)   The reads and updates out are counted from the
+                                                 request port register and the credit port
+                                                 register. Each counter equals 8 minus its count,
+                                                 and ``credits_home`` is high exactly when both
+                                                 counts are 0 (design specification, sections
+                                                 3.2 and 3.4).
+ratio jobs      every tile's scheduler (10)      The ratio busy flag is high exactly from the
+                                                 cycle after the setup engine accepts a ratio job
+                                                 until the cycle after its result is taken, and no
+                                                 job is accepted while one runs (design
+                                                 specification, section 4.5).
+=============== ================================ ==================================================
+
+The idle window is formed by the testbench from its own view of the ports.
+After the last beat of an UNLOAD the cluster holds no work until the next
+input beat is accepted, because every operation waits on the barrier and
+the UNLOAD accepts no beat before it has completed. The 16 cycles are a
+margin for the last bank reads to drain. In the seven runs no tile or bank
+clock passed an edge after the last beat of an UNLOAD. The input holding
+register's gate is left out, since it is enabled by ``s_axis_tready`` and
+runs while the port is open. A round-robin check takes the last winner from
+the grants it has seen, so it assumes no priority after reset.
+
+The design description's testbench also runs on netlists, and the sign-off
+design check does not allow it to reach inside the design. The white-box
+testbench is therefore the extra bench of both sign-off configurations
+(``[[extra_bench]]``, with the tile's configuration adding the rest of the
+cluster's RTL), where it counts for coverage and mutants but not at a
+release. A netlist keeps the ICG cells and their instance names but none of
+the RTL modules, so on a netlist only the scan enable and idle clock checks
+are bound and the other checks find no instance. This is also true of the
+flattened netlist on which sign-off runs its mutants (section 6.2).
+
+2.6 Sensitivity of the White-Box Checks
+---------------------------------------
+
+``make bench-faults`` (``scripts/bench_faults.sh``) applies each patch of
+``tests/cases/bench_faults`` to its own copy of the sources, builds the
+white-box testbench and runs the workload. A patch passes when the run ends
+in ``BENCH FAIL`` and that line names the check it was planted for. Four
+patches reproduce a sign-off mutant in its own instance, and the fifth
+holds a bank gate enable high, which only the idle clock check can see. The
+patches are listed in the following table.
+
+==================== ======================================================= ==============
+Patch                Change                                                  Check
+==================== ======================================================= ==============
+``round_robin``      bit 7 of the arbiter mask of ratio bank 4 held at 1     round robin
+                     (top mutant 9)
+``scan_enable``      SE of the bank gate of ratio bank 3 held at 1 (top      scan enable
+                     mutant 16)
+``bank_gate_enable`` enable of the bank gate of ratio bank 3 held at 1       idle clocks
+``ratio_busy``       ``ratio_busy`` of tile 4 set to ``~(ratio_accept |      ratio jobs
+                     ratio_busy)`` unless a job finishes (top mutant 105)
+``credits_home``     read term of ``credits_home`` held at 1 in every tile   link credits
+                     (tile mutant 23)
+==================== ======================================================= ==============
+
+Every patch failed on its own check, and the script ended in ``BENCH
+FAULTS PASS``. Its lines were as follows.
+
+.. code-block:: text
+
+   round_robin        caught   BENCH FAIL workload: proj_cluster_tb.dut.gen_ratio[2].u_ratio_pair.u_even_arbiter.u_round_robin_check: grant 0010000000 for requests 0010010000 after requester 7 won, round robin gives 0000010000 (cycle 3204, 3005.821 ns)
+   scan_enable        caught   BENCH FAIL workload: proj_cluster_tb.dut.gen_ratio[1].u_ratio_pair.u_odd.u_gate.u_icg.u_clock_gate_check: SE is 1 with scan_en 0 (cycle 1, 1.407 ns)
+   bank_gate_enable   caught   BENCH FAIL workload: proj_cluster_tb.dut.gen_ratio[1].u_ratio_pair.u_odd.u_gate.u_icg.u_clock_gate_check: gated clock ran 16 cycles after the last beat of an UNLOAD, with no input beat accepted since (cycle 10794, 10125.241 ns)
+   ratio_busy         caught   BENCH FAIL workload: proj_cluster_tb.dut.gen_tile[4].u_tile.u_scheduler.u_ratio_job_check: ratio busy flag 1 while no job runs (cycle 2376, 2229.157 ns)
+   credits_home       caught   BENCH FAIL workload: proj_cluster_tb.dut.gen_tile[1].u_tile.u_request_port.u_link_credit_check: credits_home 1 with 1 read and 0 update credits out (cycle 2451, 2299.507 ns)
+   BENCH FAULTS PASS: 5 of 5 planted faults fail their check
+
+2.7 Results of Both Testbenches
+-------------------------------
+
+Both testbenches were run with ``make sim`` (section 7). The runs of the
+white-box testbench drive the same stimulus and took the same number of
+cycles as those of the testbench of the design description, both before
+and after the idle window was added to it. The results are listed in the
+following table, with the wall time of each run before the change and of
+each testbench after it.
+
+================ ======== ========== =========== =========== ===========
+Run              Cycles   Verdict    Before      After       White-box
+================ ======== ========== =========== =========== ===========
+``workload``     10,842   BENCH PASS 0.7 s       1.1 s       0.8 s
+``config``       18,554   BENCH PASS 0.9 s       1.3 s       0.9 s
+``edges``        10,414   BENCH PASS 0.6 s       0.7 s       0.8 s
+``load_unload``  17,461   BENCH PASS 0.7 s       0.9 s       1.4 s
+``backpressure`` 29,597   BENCH PASS 1.9 s       1.5 s       1.7 s
+``reset_mid``    18,339   BENCH PASS 0.7 s       1.3 s       3.0 s
+``reset_long``   22,440   BENCH PASS 0.8 s       1.9 s       1.1 s
+================ ======== ========== =========== =========== ===========
+
+Every run of both testbenches ended in ``BENCH PASS`` on the unchanged RTL.
+The workload run printed ``FIGURE cycles_per_event 10.755``. The wall times
+vary with the load of the shared machine more than with the checks. The
+white-box testbench takes 141 s to build against 71 s for the testbench
+alone.
 
 3 Tile Count Sweep
 ==================
@@ -449,61 +577,115 @@ of lines were then added to the ``edges`` run. Four lines under ``kscale`` =
 so each of the bits 20 to 23 of S is set below saturation, and the model's
 image changes when any one of them is cleared. A burst of 60 lines that
 cross only zero voxels follows a KERNEL packet, so every tile drops a zero
-forward sum in each of its three line contexts. The survivors and their
-outcome are listed in the following table.
+forward sum in each of its three line contexts. With these lines the top
+still left four survivors that no port shows, and the tile one. The
+white-box testbench of section 2.5 was written for them. The survivors of
+the first runs and their outcome are listed in the following table.
 
-============ ====== ================================================ ============================
-Level        Number Mutant                                           Outcome
-============ ====== ================================================ ============================
-proj_tile    4      ``u_weight.tof_s1_scale[20]`` stuck at 0         caught by ``edges``
-proj_tile    23     ``read_credit == LINK_CREDITS`` stuck at 1 in    not visible at the cluster
-                    ``credits_home``                                 ports
-proj_cluster 97     ``here_ratio & ratio_dropped`` stuck at 0 in     caught by ``edges``, which
-                    context 2 of tile 7                              hangs
-proj_cluster 0      ``step_next >= 6'd2`` becomes ``>= 6'd0`` in     equivalent
+============ ====== ============================================= ==========================================
+Level        Number Mutant                                        Outcome
+============ ====== ============================================= ==========================================
+proj_tile    4      ``u_weight.tof_s1_scale[20]`` stuck at 0      caught by ``edges``
+proj_tile    23     ``read_credit == LINK_CREDITS`` stuck at 1 in caught on the RTL by the link credit
+                    ``credits_home``                              check; survives in the sign-off count
+proj_cluster 97     ``here_ratio & ratio_dropped`` stuck at 0 in  caught by ``edges``, which hangs
+                    context 2 of tile 7
+proj_cluster 0      ``step_next >= 6'd2`` becomes ``>= 6'd0`` in  equivalent, survives
                     ``op_normalize`` of tile 4
-proj_cluster 7      ``~load_write`` stuck at 1 in ``pending_read``   equivalent
-                    of image bank 14
-proj_cluster 93     ``~reset_n`` inverted in the datapath gate       caught by the four-state
-                    enable of tile 2                                 reset check
-proj_cluster 9      bit 7 of the arbiter mask of ratio bank 4 stuck  timing only
-                    at 1
-proj_cluster 16     SE of the clock gate of ratio bank 3 stuck at 1  timing only
-proj_cluster 105    ``ratio_busy`` of tile 4 inverted while no ratio timing only
-                    job is accepted or finished
-============ ====== ================================================ ============================
-
-The read credit term of ``credits_home`` is covered by ``sums_pending``,
-which is also a term of ``tile_busy``. A read counts as pending from the
-cycle after it enters the request FIFO, before it takes its link credit.
-The top returns the credit when the read enters its offer stage in cycle c,
-and the tile counts it home in c + 3, but the voxel reaches the forward sum
-in c + 8 at the earliest. ``tile_busy`` is therefore the same in every
-cycle. A probe in a copy of the testbench found read credits out in 64,550
-tile cycles of the seven runs, with ``sums_pending`` high in all of them.
+proj_cluster 7      ``~load_write`` stuck at 1 in                 equivalent, survives
+                    ``pending_read`` of image bank 14
+proj_cluster 93     ``~reset_n`` inverted in the datapath gate    caught by the idle clock check
+                    enable of tile 2                              (white-box ``edges``), and by the
+                                                                  four-state reset check
+proj_cluster 9      bit 7 of the arbiter mask of ratio bank 4     caught on the RTL by the round-robin
+                    stuck at 1                                    check; survives in the sign-off count
+proj_cluster 16     SE of the bank gate of ratio bank 3 stuck at  caught by the scan enable check
+                    1                                             (white-box ``edges``)
+proj_cluster 105    ``ratio_busy`` of tile 4 cleared when a ratio caught on the RTL by the ratio job
+                    job is accepted and inverted while none is    check; survives in the sign-off count
+                    accepted or finished
+============ ====== ============================================= ==========================================
 
 Mutant 0 adds normalize steps at step 0, where ``op_active`` is low, and at
 step 1, whose axis number 3 matches no axis. Mutant 7 matters only when a
 load write and a read grant fall in one cycle, and a LOAD starts behind the
-barrier and holds every later beat until it is written. Mutant 93 opens the
-datapath gate of tile 2 in reset only while one of the busy terms is set. A
-busy tile is still reset at the first edge of its reset, and an idle tile
-keeps an idle state that no port shows, so the mutant shows only from a
-power-up state with every busy term low, which the testbench cannot set.
-The four-state reset check of section 4 covers it. Run with ``--rtl`` on a
-copy that has the mutant in every tile, it prints XCHECK FAIL, and XCHECK
-PASS on the same copy without the mutant.
+barrier and holds every later beat until it is written.
 
-Mutants 9, 16 and 105 change only the cycle in which an update is granted
-or a ratio job is started. Results do not depend on that order (interface
-specification, section 7), and no latency is specified, so the testbench
-can check nothing there. With each of them the final image was unchanged
-and the run lengths moved by at most 47 cycles.
+Mutant 93 opens the datapath gate of tile 2 whenever the tile is out of
+reset, so the gate stays open while the cluster is idle and the idle clock
+check fails at the end of the first run that reaches it. Mutant 16 holds SE
+of one bank gate high, which the scan enable check finds in the first cycle
+of reset. Both checks are bound to the ICG cells, which the flattened
+netlist of the mutant check keeps, so both kills count in sign-off.
 
-With the added lines, both checks pass. The tile caught 29 of 30 mutants
-over all modules and 20 of 20 in control logic, and the top 26 of 30 and 18
-of 20. The survivors left are those of the table not marked as caught by
-``edges``.
+Mutants 9, 105 and 23 are caught only on the RTL. Sign-off runs its mutants
+on a flattened netlist of the level, in which the RTL modules are gone and
+the internal nets renamed, so the round-robin, link credit and ratio job
+checks have no instance to bind to. At the ports they cannot be told apart
+from the design. Mutants 9 and 105 change only the cycle in which an update
+is granted or a ratio job starts and ends. Results do not depend on that
+order (interface specification, section 7), and no latency is specified, so
+a port check has nothing to hold them to. With each of them the final image
+was unchanged and the run lengths moved by at most 47 cycles. The read term
+of ``credits_home`` is covered by ``sums_pending``, which is also a term of
+``tile_busy``. A read counts as pending from the cycle after it enters the
+request FIFO, before it takes its link credit. The top returns the credit
+when the read enters its offer stage in cycle c, and the tile counts it home
+in c + 3, but the voxel reaches the forward sum in c + 8 at the earliest.
+``tile_busy`` is therefore the same in every cycle. A probe in a copy of the
+testbench found read credits out in 64,550 tile cycles of the seven runs,
+with ``sums_pending`` high in all of them. The planted-fault runs of section
+2.6 reproduce all three in their own instances, and each run fails on its
+check.
+
+The runs before and after the white-box testbench are listed in the
+following table. A mutant counts as caught when a run of either testbench
+fails, and the figure in parentheses counts the design description's
+testbench alone, which is what a release holds to. The limits are 26 of 30
+over all modules and 14 of 20 in control logic.
+
+============ ====== ======================== ====================== ==================
+Level        Stage  All modules              Control logic          Survivors
+============ ====== ======================== ====================== ==================
+proj_cluster before 26 of 30                 18 of 20               0, 7, 9, 16 (all);
+                                                                    93, 105 (control)
+proj_cluster after  27 of 30 (26 alone)      19 of 20 (18 alone)    0, 7, 9 (all);
+                                                                    105 (control)
+proj_tile    before 28 of 30                 20 of 20               6, 23
+proj_tile    after  29 of 30 (29 alone)      20 of 20 (20 alone)    23
+============ ====== ======================== ====================== ==================
+
+Tile mutant 6 (bit 2 of ``partial_sum ^ partial_carry`` stuck at 1 in the
+last compression level of the setup multiplier) was still undecided when
+the proof's time ran out in the run before, and was proved equivalent and
+replaced in the run after. Whether such a proof finishes depends on the
+load of the machine, so the tile's figure of the run before may repeat.
+
+6.3 Run Times
+-------------
+
+The run times before and after the white-box testbench are listed in the
+following table. The machine was shared with flow runs throughout.
+
+=============================================== ============== ==============
+Run                                             Before         After
+=============================================== ============== ==============
+``make sim``, builds and runs                   1 min 11 s     3 min 57 s
+``make sim``, the runs alone                    6.3 s          18.4 s
+sign-off ``bench`` group, proj_cluster          49 s           65 s
+sign-off ``bench`` group, proj_tile             80 s           128 s
+sign-off ``mutants`` group, proj_cluster        917 s          1,060 s
+sign-off ``mutants`` group, proj_tile           209 s          255 s
+``lock,design,bench,mutants``, proj_cluster     15 min 21 s    17 min 44 s
+``lock,design,bench,mutants``, proj_tile        3 min 32 s     4 min 18 s
+``make bench-faults`` (outside CI)              none           11 min 37 s
+=============================================== ============== ==============
+
+The ``bench`` group runs the same seven runs of the same testbench before
+and after, since the extra bench is not part of it, so its change is the
+machine's load. The mutant check also builds the white-box testbench
+against the mutated netlist and runs it, which added 143 s at the top and
+46 s in the tile.
 
 7 Run Identification
 ====================
@@ -534,6 +716,24 @@ The commands were as follows, from the exported folder.
    scripts/reset_xcheck.sh --rtl build/verif/fixed_rtl --out build/verif/xcheck_fixed
    scripts/reset_xcheck.sh --rtl build/verif/fixed_rtl --out build/verif/xcheck_fixed_pulse --reset-cycles 1
    scripts/reset_xcheck.sh --rtl build/verif/bad_rtl --out build/verif/xcheck_bad
+
+The figures of sections 2.5 to 2.7, 6.2 and 6.3 for the white-box
+testbench were measured in the checkout. The runs before it used commit
+``a991bd5`` for sign-off and an export of commit ``20bc276`` with ``git
+archive`` for ``make sim``, whose RTL and testbench are the same. The runs
+after it used the sources of commit ``e6c6680``, and ``make bench-faults``
+those of commit ``c3ee6b6``. The sign-off runs before failed the lock
+check, since their checkout predated the limits of commit ``20bc276``. The
+commands were as follows, each sign-off run with its own ``--out`` folder
+(``mut_top_before``, ``mut_tile_before``, ``mut_top_after`` and
+``mut_tile_after``).
+
+.. code-block:: text
+
+   signoff run signoff/proj_cluster.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mut_top_after
+   signoff run signoff/proj_tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/mut_tile_after
+   make sim
+   make bench-faults
 
 The scan shift results of section 5 were measured in the checkout at commit
 ``9b6227c`` with the scan shift script, its testbench and its make targets

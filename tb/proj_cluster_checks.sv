@@ -32,6 +32,7 @@ module clock_gate_check (
         return 1'b0;
     endfunction
 
+    // tile datapath and bank gates
     initial begin : find_unit
         string path;
         path      = $sformatf("%m");
@@ -39,10 +40,12 @@ module clock_gate_check (
                     contains(path, ".u_even.u_gate.u_icg.") || contains(path, ".u_odd.u_gate.u_icg.");
     end
 
+    // SE tied to scan_en
     always @(posedge CLK)
         if (proj_cluster_tb.armed && SE !== proj_cluster_tb.scan_en)
             proj_cluster_tb.fail($sformatf("%m: SE is %b with scan_en %b", SE, proj_cluster_tb.scan_en));
 
+    // no edge while idle
     always @(posedge GCLK)
         if (unit_gate && proj_cluster_tb.cluster_idle)
             proj_cluster_tb.fail($sformatf("%m: gated clock ran %0d cycles after the last beat of an UNLOAD, with no input beat accepted since",
@@ -70,6 +73,7 @@ module round_robin_check #(
     reg     winner_known = 1'b0;
     integer last_winner  = 0;
 
+    // first requester after the last winner
     function automatic [N-1:0] expected_grant(input [N-1:0] requests, input integer last);
         integer step;
         integer index;
@@ -96,6 +100,7 @@ module round_robin_check #(
             if (grant != {N{1'b0}})
                 proj_cluster_tb.fail($sformatf("%m: grant %b with advance %b and requests %b", grant, advance, request));
         end else begin
+            // one grant, in round-robin order
             if ($countones(grant) != 1 || (grant & ~request) != {N{1'b0}})
                 proj_cluster_tb.fail($sformatf("%m: grant %b for requests %b", grant, request));
             else if (winner_known && grant != expected_grant(request, last_winner))
@@ -143,6 +148,7 @@ module link_credit_check (
             reads_now   = 0;
             updates_now = 0;
         end else begin
+            // credits out and counters
             reads_now   = reads_out + (req_valid && !req_write) - credit_used[0];
             updates_now = updates_out + (req_valid && req_write) - credit_used[1];
 
@@ -187,6 +193,7 @@ module ratio_job_check (
         if (!rst_n) begin
             running <= 1'b0;
         end else begin
+            // busy flag against the handshakes
             if (busy !== running)
                 proj_cluster_tb.fail($sformatf("%m: ratio busy flag %b while %0s", busy, running ? "a job runs" : "no job runs"));
             if (ratio_valid && ratio_ready && running && !(done_valid && done_ready))
