@@ -647,10 +647,10 @@ over all modules and 14 of 20 in control logic.
 ============ ====== ======================== ====================== ==================
 Level        Stage  All modules              Control logic          Survivors
 ============ ====== ======================== ====================== ==================
-proj_cluster before 26 of 30                 18 of 20               0, 7, 9, 16 (all);
-                                                                    93, 105 (control)
-proj_cluster after  27 of 30 (26 alone)      19 of 20 (18 alone)    0, 7, 9 (all);
-                                                                    105 (control)
+proj_cluster before 26 of 30                 18 of 20               0, 7, 9, 16, and
+                                                                    93, 105 in control
+proj_cluster after  27 of 30 (26 alone)      19 of 20 (18 alone)    0, 7, 9, and 105
+                                                                    in control
 proj_tile    before 28 of 30                 20 of 20               6, 23
 proj_tile    after  29 of 30 (29 alone)      20 of 20 (20 alone)    23
 ============ ====== ======================== ====================== ==================
@@ -659,7 +659,11 @@ Tile mutant 6 (bit 2 of ``partial_sum ^ partial_carry`` stuck at 1 in the
 last compression level of the setup multiplier) was still undecided when
 the proof's time ran out in the run before, and was proved equivalent and
 replaced in the run after. Whether such a proof finishes depends on the
-load of the machine, so the tile's figure of the run before may repeat.
+load of the machine. The runs were repeated on commit ``e86faa3``, whose
+check file differs only in comments, at a load average near 9. The top gave
+the same survivors and figures, with the mutant check in 1,057 s. The tile
+left mutant 6 undecided again and gave 28 of 30, with the mutant check in
+355 s.
 
 6.3 Run Times
 -------------
@@ -725,8 +729,9 @@ after it used the sources of commit ``e6c6680``, and ``make bench-faults``
 those of commit ``c3ee6b6``. The sign-off runs before failed the lock
 check, since their checkout predated the limits of commit ``20bc276``. The
 commands were as follows, each sign-off run with its own ``--out`` folder
-(``mut_top_before``, ``mut_tile_before``, ``mut_top_after`` and
-``mut_tile_after``).
+(``mut_top_before``, ``mut_tile_before``, ``mut_top_after``,
+``mut_tile_after``, and ``mut_top_final`` and ``mut_tile_final`` for the
+repeated runs of section 6.2).
 
 .. code-block:: text
 
