@@ -59,8 +59,10 @@ arrival at the top's registers.
 3.1 Tile
 --------
 
-The tile's core is sized from the area of its scan netlist at 58%
-utilization, long edge west to east. Its pins lie by edge as follows.
+The tile's core is sized from the area of its scan netlist at 54%
+utilization, long edge west to east. The specification's 58% counts the
+routed tile, and the tree, repair and hold buffers added 4.3 points to a
+core sized at 58% (62.3% on the routed tile of sources 522131b). Its pins lie by edge as follows.
 
 ========== ====== ===========================================================
 Edge       Layer  Ports

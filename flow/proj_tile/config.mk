@@ -21,8 +21,11 @@ export SDC_FILE      = $(LEVEL_DIR)/flow.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core sized from the scan netlist's area, long edge west to east
-export CORE_UTILIZATION  = 58
+# Core sized from the scan netlist's area, long edge west to east. The
+# specification's 58% counts the routed tile: the tree, repair and hold
+# buffers added 4.3 points to a core sized at 58 (62.3% routed, sources
+# 522131b), so the core is sized at 54.
+export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 0.905
 export CORE_MARGIN       = 0.54
 
