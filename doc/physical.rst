@@ -59,10 +59,12 @@ arrival at the top's registers.
 3.1 Tile
 --------
 
-The tile's core is sized from the area of its scan netlist at 54%
-utilization, long edge west to east. The specification's 58% counts the
-routed tile, and the tree, repair and hold buffers added 4.3 points to a
-core sized at 58% (62.3% on the routed tile of sources 522131b). Its pins lie by edge as follows.
+The tile's core is sized from the area of its scan netlist at 56%
+utilization, long edge west to east. The specification's 58% holds within
+three points for the placed and for the routed tile, and the tree, repair
+and hold buffers add 4 to 5 points: a core sized at 58% gave 62.3% routed
+(sources 522131b), one at 54% gave 53.5% placed and 58.1% routed (commit
+5fd2b62). Its pins lie by edge as follows.
 
 ========== ====== ===========================================================
 Edge       Layer  Ports

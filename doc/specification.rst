@@ -501,7 +501,7 @@ nearest its row.
 6.2 Tile
 --------
 
-The tile is a rectangle of about 98 x 89 um at 58% routed utilization, long edge
+The tile is a rectangle of about 96 x 87 um at 58% utilization, long edge
 from west to east. Its crossbar ports lie on the south edge and its event
 ports on the north edge in R0. A row of tiles and its 10 um channels span the
 bank band. The tile routes on M1 to M5.

@@ -22,10 +22,11 @@ export SDC_FILE      = $(LEVEL_DIR)/flow.sdc
 # ----------------------------------------------------------------------------
 
 # Core sized from the scan netlist's area, long edge west to east. The
-# specification's 58% counts the routed tile: the tree, repair and hold
-# buffers added 4.3 points to a core sized at 58 (62.3% routed, sources
-# 522131b), so the core is sized at 54.
-export CORE_UTILIZATION  = 54
+# specification's 58% holds within three points for the placed and the
+# routed tile (scripts/check_floorplan.tcl), and the tree, repair and hold
+# buffers add 4 to 5 points: a core sized at 58 gave 62.3% routed (sources
+# 522131b), one at 54 gave 53.5% placed and 58.1% routed (commit 5fd2b62).
+export CORE_UTILIZATION  = 56
 export CORE_ASPECT_RATIO = 0.905
 export CORE_MARGIN       = 0.54
 
