@@ -59,7 +59,8 @@ placement. It stopped at its own limit:
 Only leaf nets of the tree pass within 40 um of a tile's clock pin, since
 the tile rows hold no top registers. The tiles therefore need their own
 branch: buffers from an early tree net (about 200 ps at SS) out to each
-tile pin, placed along the way and timed at both corners. That branch is
+tile pin, placed along the way and timed at both corners.
+
 A second trial wrote that branch in its simplest form: for each tile a
 BUFx12 placed at the nearest pin of the ungated tree net whose arrival,
 plus an estimate of the branch, came nearest the aim, driving the tile
@@ -78,7 +79,8 @@ tile pins through the new buffers, whatever net fed them. Why was not
 found in this run (the same connection without a new cell, in the SRAM
 taps, is timed), so the branch is not in the flow. The flow keeps the
 tiles on the tree as before; the tree builder also inserted 114 delay
-buffers with the tiles off, on gated branches.
+buffers with the tiles off, on gated branches. Section 5 finds the cause
+and gives the branch that the flow now builds.
 
 3 Power Grid
 ============
@@ -160,3 +162,87 @@ report was not run on this trial. Hold
 is unchanged in kind: the tree's skews (section 9.3 of the routed top's
 record) still need about 4,000 buffers, and the repair stops at
 ``RSZ-0064``.
+
+
+5 Tile Clock Branches
+=====================
+
+Four more trials of the tree step ran on the same placed top (sources
+``522131b``, the routed tile's views of those sources, 4 threads, scratch
+folder), each with the tile and SRAM clock pins off the tree and the
+SRAM taps of the flow.
+
+**Why the new buffers were not timed.** A session on the tree step's
+database (tiles off) joined one tile pin to an early tree net and put a
+BUFx12 in front of it with ``insert_buffer -load_pins``. The timer then
+gave the buffer's pins and the tile pin their arrivals (865.2 ps at SS at
+the tile pin, its buffer placed at the pin, 270 um of wire from the net's
+nearest pin). ``insert_buffer`` stops with ``EST-0104`` (inconsistent
+parasitics) when a net has changed since the last
+``estimate_parasitics``, so the parasitics are estimated again after the
+tile pin is joined and before the buffer goes in. The cells made with
+``make_instance`` and ``connect_pin`` in the second trial of section 2
+were never timed; the resizer's own insertion is.
+
+**One buffer a tile** (trial A): the buffer at the source net's nearest
+pin, driving the tile pin over the whole distance. The first pass left
+the tiles 22.6 to 212.9 ps late at SS and 33.6 to 229.3 ps at FF, the
+far ones most: a BUFx12 driving 90 to 300 um of wire was up to 200 ps
+slower than the estimate of 30 ps and 0.08 ps/um, at FF as much as at SS.
+The second pass made it worse (up to +748 ps), partly because its
+correction had the wrong sign; the trial was stopped.
+
+**A chain of buffers 50 um apart** (trial B): the first pass left the
+tiles -20.8 to +109.6 ps from the mean at SS; two chains of six buffers
+to the corner tiles of the north row were the late ones. A stage took
+about 45 ps at SS and 30 at FF, most of it in the cell. The second pass
+removed a chain's cells (``delete_instance``) and built it again, after
+which the timer gave that tile pin no clock arrival (``FLW-0954``); the
+flow therefore builds each chain once.
+
+**Chains with a stage every 100 um, and delay below the split**
+(trials C and D): the model takes 57 ps a stage at SS and 35 at FF. Even
+from the tree's first branching net, in the middle of the die, the
+corner tiles' pins lie 300 to 360 um away, so the registers must come
+later: the step puts delay buffers (BUFx12) between that net and its
+loads, and the chains to the far tiles start above them.
+
+======================== ============== ============== ==============
+Figure                   Tiles off      One delay      Three delay
+                         (section 2)    stage (C)      stages (D)
+======================== ============== ============== ==============
+register mean at SS,     555.6 ps       602.6 ps       643.6 ps
+no derates
+register mean at FF      334.8 ps       365.8 ps       388.0 ps
+tiles' registers from    none on tree   -34.9 to       -39.1 to
+the mean, SS                            +65.3 ps       +3.8 ps
+tiles' registers from    none on tree   -2.9 to        -2.9 to
+the mean, FF                            +71.5 ps       +31.1 ps
+tiles beyond 46.9 ps     all            2 (4 offsets)  none
+chain buffers            none           25             25
+======================== ============== ============== ==============
+
+The model came within 41 ps of the measured offsets (tile 9 of trial D:
+estimate +2.0 ps at SS, measured -39.1 ps). At SS the tiles land on
+average 17.5 ps ahead of the mean and at FF 12.6 ps behind it; the cause
+of that split between the corners was not read. Trial D's registers, read with the
+constraints' derates after the step (the analysis of section 2):
+
+======================== ===========================================
+Figure                   Trial D
+======================== ===========================================
+registers at SS          630.6 (p5) to 729.7 ps (p95), mean 675.5
+registers at FF          341.9 (p5) to 411.7 ps (p95), mean 368.5
+crossing bus registers   753.8 ps mean, 809.5 at most (SS)
+tile clock pins at SS    263.2 to 308.2 ps
+======================== ===========================================
+
+The flow's tree step (``flow/proj_cluster/clock.tcl``,
+``flow/proj_cluster/eco.tcl``) now takes the tiles off the tree and
+builds trial D's branches with three delay stages. The crossing bus's
+registers still lie 78 ps after the register mean, which the port skew
+check reads; the SRAM taps of these trials stayed as before (up to
+30.7 ps late at FF against the 30 to 60 ps early window). Timing repair
+after the branches and a routed top with them have not been run in these
+trials.
+

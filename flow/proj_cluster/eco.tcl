@@ -1,5 +1,6 @@
 # ============================================================================
-# eco.tcl : cluster SRAM clock taps and timing repair on the built tree
+# eco.tcl : cluster SRAM clock taps, tile clock branches and timing repair
+# on the built tree
 # ============================================================================
 
 # Constraints again, now that the port budgets can count from the tree's
@@ -122,6 +123,203 @@ foreach {sram tap} $taps {
     }
     utl::info FLW 952 "$sram early by [join $offsets {, }] against $count registers, tap [get_full_name $net]"
 }
+
+# ----------------------------------------------------------------------------
+# Tile clock branches
+# ----------------------------------------------------------------------------
+
+# A tile's registers lie its insertion delay (the max_clock_tree_path arc of
+# its timing view) behind its clock pin, so the pin must see the clock that
+# much ahead of the top's registers. Only leaf nets of the tree pass near the
+# tile pins, so each tile gets a branch of its own: a chain of buffers from
+# the nearest pin of an ungated tree net to the tile pin. The net is chosen
+# so that the tile's registers land nearest the mean of the top's registers
+# at SS and FF, on arrivals without the constraints' derates, as the clock
+# skew check reads them. The buffers come from insert_buffer, which keeps
+# the timer's graph up to date (cells made with make_instance and
+# connect_pin were not timed here).
+proc insertion {view} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]
+        || $delay < 100.0 || $delay > 600.0} {
+        utl::error FLW 955 "$view has no clock tree path between 100 and 600 ps"
+    }
+    return $delay
+}
+set ::tile_insertion [dict create \
+    slow [insertion $::env(TILE_VIEWS)/proj_tile_slow.lib] \
+    fast [insertion $::env(TILE_VIEWS)/proj_tile_fast.lib]]
+set tile_limit 46.9
+
+# Delay stages below the split net (see below)
+set ::tile_split_stages 3
+unset_timing_derate
+
+# Mean of the top's registers at both corners
+proc register_mean {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master] || [string match SDF* $master]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    foreach corner $::corners {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [latency $pin $corner]}]
+        }
+        dict set mean $corner [expr {$total / [llength $pins]}]
+    }
+    return $mean
+}
+
+# Input pin of a net nearest a point, with its location and distance in um
+set ::scale [[ord::get_db_block] getDbUnitsPerMicron]
+proc nearest_pin {net x y} {
+    set best {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[string match tile_clock_* [get_full_name [$pin instance]]]} continue
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] px py
+        set far [expr {(abs($px - $x) + abs($py - $y)) / double($::scale)}]
+        if {![llength $best] || $far < [lindex $best 3]} {
+            set best [list $pin $px $py $far]
+        }
+    }
+    return $best
+}
+
+# Registers' offset from the mean through a tile pin at each corner
+proc tile_offsets {tile} {
+    set offsets {}
+    foreach corner $::corners {
+        lappend offsets [expr {[latency [get_pins $tile/clk] $corner] \
+            + [dict get $::tile_insertion $corner] - [dict get $::register_mean $corner]}]
+    }
+    return $offsets
+}
+
+set ::corners $corners
+set ::register_mean [register_mean]
+utl::info FLW 956 [format "register mean %.1f ps slow, %.1f ps fast, no derates" \
+    [dict get $::register_mean slow] [dict get $::register_mean fast]]
+
+set block [ord::get_db_block]
+set root_net [get_nets [[[$block findBTerm clk] getNet] getName]]
+set buffer_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+
+# Split: the first net of the tree with more than one load is the latest
+# point that every branch shares. Delay buffers go between it and its
+# loads, so that the top's registers, clock gates and SRAMs come later by
+# that many stages, while the chains to the far tiles start above them.
+# From the middle of the die, the corner tiles' pins lie 300 to 360 um
+# away, and even from the split net their registers came 48 to 72 ps after
+# the registers' mean with one delay stage; three put all ten tiles within
+# 39.1 ps of it (runs/top_closure.rst section 5).
+set split $root_net
+while {[llength [get_pins -of_objects $split -filter "direction == input"]] == 1} {
+    set load [get_pins -of_objects $split -filter "direction == input"]
+    set output [get_pins -of_objects [$load instance] -filter "direction == output"]
+    set split [get_nets -of_objects $output]
+}
+set split_loads [get_pins -of_objects $split -filter "direction == input"]
+set split_driver [get_pins -of_objects $split -filter "direction == output"]
+lassign [[sta::sta_to_db_inst [$split_driver instance]] getLocation] sx sy
+set delay_stages $::tile_split_stages
+for {set stage 0} {$stage < $delay_stages} {incr stage} {
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $split_loads 0]] -load_pins $split_loads \
+        -location [list [expr {$sx / double($::scale)}] [expr {$sy / double($::scale)}]] \
+        -buffer_name tile_split_$stage -net_name tile_split_${stage}_net
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set ::register_mean [register_mean]
+utl::info FLW 957 [format "%d delay stages below %s: register mean %.1f ps slow, %.1f ps fast" \
+    $delay_stages [get_full_name $split] [dict get $::register_mean slow] [dict get $::register_mean fast]]
+
+# Each branch is a chain of buffers from the nearest pin of the source net to
+# the tile pin, one every 100 um or less. Buffers 50 um apart took 45 ps a
+# stage at SS, most of it in the cell, and a single buffer driving 90 to
+# 300 um of wire was up to 200 ps later than a plain estimate. The chain's
+# delay is taken as 57 ps a stage at SS and 35 at FF, which came within
+# 41 ps of the measured offsets (runs/top_closure.rst section 5). The
+# chains are built once: removing a chain's cells and building it again
+# left the tile pin without a clock arrival in the timer, so there is no
+# second pass.
+set ::segment 100.0
+proc chain_stages {far} {
+    return [expr {max(1, int(ceil($far / $::segment)))}]
+}
+
+set branches {}
+set tree [tree_nets $root_net]
+dict for {tile net_name} $::tile_clocks {
+    set pin_box [[[$block findInst $tile] findITerm clk] getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    set best {}
+    foreach candidate $tree {
+        if {[string match tile_clock_* [get_full_name $candidate]]} continue
+        set nearest [nearest_pin $candidate $x $y]
+        if {![llength $nearest]} continue
+        lassign $nearest pin px py far
+        set stages [chain_stages $far]
+        set cost 0.0
+        set predicted {}
+        foreach corner $corners {
+            set branch [expr {$stages * [dict get {slow 57.0 fast 35.0} $corner]}]
+            set offset [expr {[latency $pin $corner] + $branch \
+                + [dict get $::tile_insertion $corner] - [dict get $::register_mean $corner]}]
+            lappend predicted $offset
+            set cost [expr {$cost + abs($offset)}]
+        }
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $candidate $px $py $far $stages $predicted]
+        }
+    }
+    lassign $best cost source px py far stages predicted
+
+    # The tile pin joins the source net, and the chain is inserted from the
+    # tile back to the source. Parasitics are estimated again first, since
+    # insert_buffer stops on a net changed since the last estimate (EST-0104).
+    connect_pin $source [get_pins $tile/clk]
+    estimate_parasitics -placement
+    set suffix [regsub -all {[^0-9]} $tile {}]
+    set load [get_pins $tile/clk]
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+        set fraction [expr {double($stage) / $stages}]
+        set location [list [expr {($px + ($x - $px) * $fraction) / double($::scale)}] \
+                           [expr {($py + ($y - $py) * $fraction) / double($::scale)}]]
+        insert_buffer -buffer_cell $buffer_cell -load_pins $load -location $location \
+            -buffer_name tile_clock_${suffix}_$stage -net_name tile_clock_${suffix}_${stage}_net
+        set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        set load [get_pins [get_full_name [$driver instance]]/A]
+    }
+    dict set branches $tile [list $source $far $stages $predicted]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set ::register_mean [register_mean]
+utl::info FLW 956 [format "register mean %.1f ps slow, %.1f ps fast with the branches" \
+    [dict get $::register_mean slow] [dict get $::register_mean fast]]
+set missed 0
+dict for {tile branch} $branches {
+    lassign $branch source far stages predicted
+    set offsets [tile_offsets $tile]
+    utl::info FLW 958 [format "%s registers at %+.1f ps slow, %+.1f ps fast from the mean (estimate %+.1f, %+.1f), %d buffers from %s %.1f um away" \
+        $tile {*}$offsets {*}$predicted $stages [get_full_name $source] $far]
+    foreach offset $offsets {
+        if {abs($offset) > $tile_limit} {
+            incr missed
+        }
+    }
+}
+if {$missed} {
+    utl::warn FLW 959 "$missed tile offsets beyond $tile_limit ps"
+}
+source $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Timing repair
