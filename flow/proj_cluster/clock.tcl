@@ -2,10 +2,6 @@
 # clock.tcl : cluster clock tree settings ahead of CTS
 # ============================================================================
 
-# The platform estimates clock wires at 51 mohm/um, while the tree is routed
-# on M4 to M7 at 12 to 20
-set_wire_rc -clock -layer M5
-
 # The tree builder would put the 32 SRAM clock pins on a macro tree of their
 # own, balanced apart from the bank registers, and it held the registers
 # back behind a chain of delay buffers to meet the tiles, whose registers lie

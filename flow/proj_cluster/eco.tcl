@@ -243,8 +243,12 @@ utl::info FLW 957 [format "%d delay stages below %s: register mean %.1f ps slow,
 # the tile pin, one every 100 um or less. Buffers 50 um apart took 45 ps a
 # stage at SS, most of it in the cell, and a single buffer driving 90 to
 # 300 um of wire was up to 200 ps later than a plain estimate. The chain's
-# delay is taken as 57 ps a stage at SS and 35 at FF, which came within
-# 41 ps of the measured offsets (runs/top_closure.rst section 5). The
+# delay is taken as 59 ps a stage at SS and 42 at FF, fitted to the trials'
+# chains. The branches' load on the tree nets makes the registers 9 to 16
+# ps later at SS and 5 to 11 at FF, which the estimate takes ahead. The tiles came out about 40 ps
+# earlier at SS than at FF against the mean, so the choice takes the worse
+# of the two corners, which centres them between (runs/top_closure.rst
+# section 5). The
 # chains are built once: removing a chain's cells and building it again
 # left the tile pin without a clock arrival in the timer, so there is no
 # second pass.
@@ -269,11 +273,11 @@ dict for {tile net_name} $::tile_clocks {
         set cost 0.0
         set predicted {}
         foreach corner $corners {
-            set branch [expr {$stages * [dict get {slow 57.0 fast 35.0} $corner]}]
-            set offset [expr {[latency $pin $corner] + $branch \
-                + [dict get $::tile_insertion $corner] - [dict get $::register_mean $corner]}]
+            set branch [expr {$stages * [dict get {slow 59.0 fast 42.0} $corner]}]
+            set offset [expr {[latency $pin $corner] + $branch + [dict get $::tile_insertion $corner] \
+                - [dict get $::register_mean $corner] - [dict get {slow 15.0 fast 8.0} $corner]}]
             lappend predicted $offset
-            set cost [expr {$cost + abs($offset)}]
+            set cost [expr {max($cost, abs($offset))}]
         }
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $candidate $px $py $far $stages $predicted]
