@@ -246,3 +246,66 @@ check reads; the SRAM taps of these trials stayed as before (up to
 after the branches and a routed top with them have not been run in these
 trials.
 
+5.1 On a New Placement
+----------------------
+
+The top was then placed anew in a scratch folder on the tile of commit
+``5fd2b62`` (core at 54%, 97.301 x 88.160 um; sources ``833fcbb``, 6
+threads), with the flow of commit ``d1e2d45``, and taken through the
+tree step and global routing. The die came out 536.544 x 385.020 um
+(206,570 um2). Global routing ended with no overflow after extra
+iterations (25 min 27 s, 17.80% of the resources used).
+
+The tree step's branches put the ten tiles between -59.2 and -9.1 ps of
+the mean at SS and between -7.3 and +25.6 ps at FF, so two missed the
+46.9 ps limit at SS. Every tile came out about 40 ps earlier at SS than
+at FF, and the branches' load made the registers 14.4 ps later at SS
+than the choice assumed. A trial of the tree step alone on the same
+placement (trial E) took the worse corner rather than the sum as the
+cost, and allowed for the registers' rise:
+
+.. code-block:: text
+
+   [INFO FLW-0956] register mean 674.4 ps slow, 403.0 ps fast with the branches
+   [INFO FLW-0958] gen_tile\[8\].u_tile registers at -16.7 ps slow, +18.5 ps fast from the mean
+                   (estimate -16.6, +14.1), 2 buffers from clknet_0_clk 155.4 um away
+   [INFO FLW-0958] gen_tile\[0\].u_tile registers at -1.9 ps slow, +38.5 ps fast from the mean
+                   (estimate -7.1, +23.9), 4 buffers from tile_split_0_net44685 375.0 um away
+
+All ten tiles then lay between -16.7 and +8.0 ps at SS and between +18.5
+and +38.5 ps at FF. The FF estimates were 0.2 to 17.6 ps low, so the flow now
+takes 59 ps a stage at SS and 42 at FF. That setting has not been run.
+
+The repair at the end of the tree step on the scratch run read as
+follows, against the tree step of record on the old placement (section 4).
+
+======================== ====================== =====================
+Figure                   Section 4 trial        New placement
+======================== ====================== =====================
+worst setup slack        -11.5 ps               -179.4 ps
+worst hold slack         -118.8 ps              -63.3 ps
+hold buffers             3,969                  15,901
+hold endpoints found     not read               9,718
+======================== ====================== =====================
+
+The project's report of that tree (``flow/report_timing.tcl``) first
+read -208.1 ps, since its sessions estimated clock wires at the
+platform's 51 mohm/um while the tree step used M5's 19. With the M5
+setting in ``flow/proj_cluster/rc.tcl``, which every session of the top
+now reads, it gave -179.5 ps, the step's figure. The same setting may
+explain why the report of record (-90.7 ps, section 4) differed from the
+step's own -12.0 ps; that tree was not reported again. The worst paths are the crossing bus's:
+
+.. code-block:: text
+
+   rank  slack ps  depth  span um  stage   start           end
+   1       -179.5      1      0.0  top     u_xbus.bus_out  xbus_out
+   2        -44.7      0      0.0  u_xbus  xbus_in         u_xbus.first
+   3        -18.0      6      0.0  u_stream_in  s_axis_tvalid  u_stream_in.mode
+
+Stage 2 of the bus (``u_xbus.bus_out``) is clocked at 830.3 ps, 122 ps
+after the register mean, and its data take 597 ps through seven placement
+buffers to the east edge. The bus's stage 1 to stage 2 path met
+(+0.6 ps). The hold buffers grew fourfold, and which paths drew them was
+not read.
+
