@@ -167,6 +167,38 @@ Stages whose logic did not change also moved between the placements, by
 up to 88 ps (``tof_s6``), because synthesis chose another mix of threshold
 voltages (4,417 SLVT cells in the tile of ``a991bd5``, 2,771 in a trial of
 the same changes before the AND-OR select). The spread is therefore the
-figure to compare. Routed figures of ``428873b`` are not yet measured, and
-two routed runs of one source have moved a stage by up to 54 ps
-(section 1).
+figure to compare. Two routed runs of one source have moved a stage by
+up to 54 ps (section 1).
+
+
+6 Third Rebalance, Routed
+-------------------------
+
+The sources of ``833fcbb`` (the tile RTL of ``428873b``) were built twice
+by ``make flow-tile`` (8 threads), first with the core at 54% (commit
+``5fd2b62``) and then at 56% (commit ``4568722``), and each routed tile
+was measured by ``make stage-slack``, which times ``6_final.odb`` with its
+SPEF at SS. The following table gives the stage slacks in ps.
+
+======== =========== ===========
+Stage    Core at 54% Core at 56%
+======== =========== ===========
+tof_s1         123.4       124.2
+tof_s2         114.8       111.6
+tof_s3         150.3       150.0
+tof_s4         129.9       130.3
+tof_s5         139.7       136.9
+tof_s6         129.1       141.4
+tof_s7         160.1       167.8
+tof_s8         127.2       126.1
+tof_s9         153.9       148.8
+tof_s10        240.7       152.3
+spread         125.8        56.2
+======== =========== ===========
+
+The tile of record, at 56%, passes with a spread of 56.2 ps against 110.
+The tile at 54% missed by 15.8 ps on ``tof_s10`` alone, whose 35
+endpoints took 88 ps more slack there than at 56% from the same sources.
+That stage's worst path was not read in either run, so the cause of the
+difference is not known, and a later routed run may move it again.
+
