@@ -5,11 +5,15 @@
 # Included ahead of the flow targets, so the default goal is left as it was
 VERIF_SAVED_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: tiles-sweep reset-xcheck bench-faults
+.PHONY: tiles-sweep workload reset-xcheck bench-faults
 
 # Workload run of the cluster bench at TILES 10 to 16, table in build/verif/tiles
 tiles-sweep:
 	scripts/tiles_sweep.sh
+
+# Workload run with bound trace probes: latency, occupancy, build/workload
+workload:
+	scripts/workload.sh
 
 # Icarus run from power-up, log in build/verif/xcheck
 reset-xcheck:
@@ -239,5 +243,28 @@ scan-shift-fault:
 	    grep -q '^SCAN CHAIN .* FAIL$$' $$log || { echo "scan-shift-fault: the simulation missed the $$fault fault"; exit 1; }; \
 	done
 	@echo "SCAN SHIFT FAULT PASS: both damaged netlists fail"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+.PHONY: views
+
+# GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode,
+# of the routed top and the tile, each read back; see build/views/MANIFEST.
+# The top's sessions take the tile's views from where
+# flow/proj_cluster/setup.tcl reads them.
+VIEWS              ?= build/views
+VIEWS_THREADS      := 2
+VIEWS_TILE_RESULTS ?= $(TILE_RESULTS)
+VIEWS_TOP_RESULTS  ?= $(TOP_RESULTS)
+VIEWS_TILE_REPORTS ?= build/flow/proj_tile/$(VARIANT)/reports/asap7/proj_tile/base
+VIEWS_TOP_REPORTS  ?= build/flow/proj_cluster/$(VARIANT)/reports/asap7/proj_cluster/base
+VIEWS_TOP_TILE      = $(PROJECT_ROOT)/build/flow/proj_tile/$(VARIANT)/results/asap7/proj_tile/base
+
+views:
+	VIEWS=$(VIEWS) THREADS=$(VIEWS_THREADS) TILE_RESULTS=$(VIEWS_TILE_RESULTS) TOP_RESULTS=$(VIEWS_TOP_RESULTS) \
+	    TILE_REPORTS=$(VIEWS_TILE_REPORTS) TOP_REPORTS=$(VIEWS_TOP_REPORTS) TOP_TILE_VIEWS=$(VIEWS_TOP_TILE) \
+	    scripts/views.sh
 
 .DEFAULT_GOAL := $(VERIF_SAVED_GOAL)
