@@ -60,6 +60,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched on the placed database"
 
+[[retimed]]
+registers = ["u_weight.tof_s4_sum[0]", "u_weight.tof_s4_sum[1]", "u_weight.tof_s4_sum[23]",
+             "u_weight.tof_s4_sum[24]", "u_weight.tof_s4_sum[26]"]
+reason    = "synthesis removes five bits of the tof_s4 carry-save sum, which the netlist does not hold, so their fan-out in tof_s5 rests on the random runs"
+
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
