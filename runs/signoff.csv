@@ -13,15 +13,15 @@ proj_cluster,synth_cells,62889
 proj_cluster,timed_endpoints,85698
 proj_cluster,wire_length_um,1.93397e+06
 proj_tile,bench_cycles_per_event,10.755
-proj_tile,cell_area_um2,4835.54
-proj_tile,core_area_um2,7812.74
-proj_tile,die_area_um2,8029.07
+proj_tile,cell_area_um2,4819.91
+proj_tile,core_area_um2,8058.13
+proj_tile,die_area_um2,8275.24
 proj_tile,excepted_endpoints,0
 proj_tile,exceptions,2
-proj_tile,hold_slack_ns,0.007752
+proj_tile,hold_slack_ns,0.005327
 proj_tile,period_ns,0.9375
-proj_tile,power_mw,5.36506
-proj_tile,setup_slack_ns,0.03969
-proj_tile,synth_cells,31152
-proj_tile,timed_endpoints,18990
-proj_tile,wire_length_um,130199
+proj_tile,power_mw,5.34184
+proj_tile,setup_slack_ns,0.035408
+proj_tile,synth_cells,30999
+proj_tile,timed_endpoints,19094
+proj_tile,wire_length_um,128011

@@ -196,3 +196,57 @@ at FF (+20.7 ps at SS), IR drop 0.182% on the worse rail, mutants 29 of 30.
 ``make check-tile`` on the rebuilt database repeats its own results:
 SLVT 13.7% (PASS), insertion 351.3 ps at SS and 201.3 ps at FF (PASS),
 utilization 62.3% (FAIL) and stage slack spread 204.6 ps (FAIL).
+
+
+8 Rebalanced Tile
+=================
+
+The tile of the rebalanced weight pipeline (sources ``833fcbb``, core at
+56%, commit ``4568722``) was built by ``make flow-tile`` on 8 threads and
+run whole with ``signoff run signoff/proj_tile.toml --record -j 4``
+(36 min). It failed two groups:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 60.731 ps (at most 60), u_request_port.req_addr[2]$_DFF_P_/CLK; 1 of 4739 pins over
+   FAIL  rtl          4 of 5 items passed
+           fail registers: 38 of 4894 registers' next states differ from the RTL: u_weight.tof_s5_rows[105], ...
+           note: 11 registers of the RTL have no partner: u_weight.tof_s4_sum[24], u_weight.tof_s4_sum[23], ...
+   SIGNOFF FAIL proj_tile (not signed off): 25 passed; failed: rtl, clocks
+
+Synthesis removes five bits of the ``tof_s4`` carry-save sum, so the 38
+``tof_s5`` registers that they feed had no proof. With those five bits
+under ``[[retimed]]`` in the sign-off configuration, ``signoff run
+signoff/proj_tile.toml --only lock,rtl -j 2`` passed (7 min 47 s). 40 of
+14,441 compare points then rest on 20,000 random cycles, and 20 of them
+never changed in those cycles, so the check tests those 20 registers only
+as far as they stay constant.
+
+One register's clock pin is 0.731 ps over the 60 ps clock slew limit at
+TT, at the end of a leaf of the tile's own tree. No repair of the routed
+tile has been made: the tile flow has no routed repair stage yet, and the
+leaf buffer's SLVT twin, which has the same footprint and needs no new
+routing, has not been tried. The pending row ``proj_tile:clocks`` holds
+it.
+
+The other figures of that run are given in the following table against the
+tile of record (section 6).
+
+===================== ================= =================
+Figure                Section 6         This run
+===================== ================= =================
+setup at SS           +39.7 ps          +35.4 ps
+hold at FF            +7.8 ps           +5.3 ps
+IR drop, worse rail   0.182%            0.148%
+die area              8,029 um2         8,275 um2
+synthesis cells       31,152            30,999
+mutants               29 of 30          29 of 30
+coverage              100% and 100%     100% and 100%
+===================== ================= =================
+
+``make check-tile`` on this tile passes all four of its checks:
+utilization 60.2% (55.5% placed), SLVT 10.4%, insertion 355.0 ps mean at
+SS and 201.8 ps at FF, stage slack spread 56.2 ps. The whole run has not
+been repeated with the retimed bits listed, so the tile is not signed off
+on these sources.
