@@ -12,88 +12,73 @@ The top level is `proj_cluster`.
 
 ## Status
 
-The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
-not. Figures come from RTL sources `522131b` (commits a082461 to 9a51fee)
-unless a row names another run. `runs/runs.rst` lists every run with its
-source hash. `TILES` is 10, the count nearest 305,000 cells among those
-that meet the throughput target (`runs/synthesis_counts.rst`).
+The design is **not signed off**. Figures come from RTL sources `833fcbb`
+(the tile's weight pipeline rebalanced at `428873b`) and the flow of
+commit `965d286` unless a row names another run; rows marked 522131b
+are from the sources before the rebalance. `runs/runs.rst` lists every run
+with its source hash. `TILES` is 10, the count nearest 305,000 cells
+among those that meet the throughput target (`runs/synthesis_counts.rst`).
 
 - Closed: specification, interface, review table, reference model, Murphi
-  models, full-size RTL of both levels, self-checking bench (7 runs),
-  mutants, coverage (lines and branches above 99% at both levels), the
-  four-state reset check, the scan shift simulation of the final tile and
-  top databases, and the designed floorplans of both levels.
-- RTL freeze: declared at sources `522131b`. A later RTL change needs a
-  reason from a report, a review or a failing test. The weight pipeline
-  was rebalanced after the routed tile missed its stage balance (sources
-  `428873b`, placed spread 57.6 ps, not yet routed;
-  `runs/tile_stage_slack.rst` section 5).
-- Tile: signed off. `signoff run signoff/proj_tile.toml --record` passed
-  all 26 groups (`runs/tile_signoff.rst` section 6): setup +39.7 ps at SS,
-  hold +7.8 ps at FF, no slew over the limit. The tile rebuilt from the
-  same sources passed again with the same figures, 27 groups with
-  `record` (section 7). Open in the project's own
-  checks: the stage slack spread (204.6 ps against 110 ps) and the routed
-  utilization (62.3% against 58% within three points).
-- Top: routed, filled and streamed to GDS (`make top-final`, flow of
-  commit 910bdb0), and its whole sign-off run has run once
-  (`runs/top_route.rst` section 7): SIGNOFF FAIL. Every group ran;
-  the misses were the cell count (58,385 against the limit of 51,000 then in force; the limit is now 120,000 and `--only size` passes), setup -99.5 ps
-  and hold -150.5 ps at SS (-99.8 ps at FF), port skew 150.9 ps and clock
-  slew 114.9 ps on the tree, 514 pins over the slew limit, and 792 DRC
-  markers of two rules (M6 width, V7 enclosure), those read all at the
-  grid's M5-to-M8 via stacks. The IR drop is in the
-  table, and it misses too. Flat timing with both levels routed misses hold at the top and
-  between the levels (-168.5 ps at SS); the clock skew check fails.
-  Detailed routing ended with no violation after 3 h 12 min on 14
-  threads, and the antenna check found none. The scan shift simulation
-  passes on both final databases.
-- Top flow after that run: the grid takes at most seven cuts a column
-  from M5 to M8 and a second set of M8 and M9 straps (rebuilt alone on the
-  same database, the drop reads 3.044% and 2.803%; `runs/top_route.rst`
-  section 9.1). `make top-eco` repairs the routed top on its extraction;
-  on this run it met slew and left setup -39.4 ps and hold -22.2 ps on the
-  resizer's estimates with 4,187 hold buffers, but its routing walked the
-  whole die and was stopped (section 8). Hold after the tree needs the
-  tree itself mended: delay cells alone took 10,107 cells to reach
-  -122.3 ps at FF (section 9.2). The top has not yet run through the new
-  grid.
-- Closure work on the routed top's databases (`runs/top_closure.rst`):
-  the new lock's limits are in (top cells 120,000, IR shares 0.5% and
-  2.5%, die-area goals), and the top's size group passes. The grid now has
-  three M8 and M9 strap sets; rebuilt on the routed top, the drop is
-  2.250% and 2.212% against 2.5%. With the tiles off the clock tree the
-  registers' tree is 242 ps shorter (582 ps mean at SS), but tapping the
-  tiles on existing tree nets failed, since only leaf nets pass near the
-  tile pins, and a first buffered tile branch was not timed through its
-  new buffers; the flow keeps the tiles on the tree. The tree step now
-  repairs slew a second time at 35% margin (599 buffers on the placed top
-  of record, no change of setup or hold on placement estimates). These
-  flow changes have not yet run through a routed top.
+  models, full-size RTL of both levels, self-checking bench (7 runs and a
+  white-box bench of 7 more), mutants, coverage, the four-state reset
+  check, the scan shift simulation of the tile and top databases of
+  522131b, the designed floorplans of both levels, the sustained-workload
+  record (`runs/workload.rst`) and the hand-off views target
+  (`make views`, tested on the routed databases of 522131b).
+- RTL freeze: declared at sources `522131b`. The weight pipeline was
+  rebalanced after the routed tile missed its stage balance
+  (`runs/tile_stage_slack.rst`); the routed tile of `833fcbb` now passes
+  that check with a spread of 56.2 ps.
+- Tile: **not signed off on the current sources**. The whole sign-off
+  run of the rebalanced tile (`runs/tile_signoff.rst` section 8) passed
+  25 groups with setup +35.4 ps at SS and hold +5.3 ps at FF, and failed
+  two: one register clock pin 0.731 ps over the 60 ps clock slew limit at
+  TT (open, no routed repair stage for the tile yet), and the RTL
+  comparison, which passes alone once five register bits that synthesis
+  removes are listed as retimed. The tile of 522131b was signed off
+  (section 6). `make check-tile` passes all four own checks (utilization
+  60.2% routed, 55.5% placed).
+- Top: the tiles now leave the clock tree, and each gets a chain of
+  buffers from the tree net that places its registers at the registers'
+  mean, with three delay buffers below the tree's first branching net
+  (`runs/top_closure.rst` section 5). On the current top after the tree
+  step, the project's clock skew check puts all ten tiles within 46.9 ps
+  at both corners (before: 6 of 10 outside on the routed top), and the
+  tree step's report reads -67.8 ps setup (crossing bus inputs only) and
+  -42.4 ps hold at SS. The SRAMs' clock windows (22 of 32 outside at SS,
+  32 of 32 at FF) and the crossing bus remain open.
+- Top of record for routing and sign-off: the run of 522131b (flow of
+  commit 910bdb0, `runs/top_route.rst` section 7), SIGNOFF FAIL on setup,
+  hold, port skew, clock slew, slew, DRC at the grid's via stacks and IR.
+  The flow's grid, tree and repair have changed since, and a routed top
+  with them has not been made: the current top has reached global
+  routing only.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, `cycles_per_event` | 12 or fewer | 10.755 at TILES = 10 | `signoff run ... --only bench` (522131b) |
+| Throughput, `cycles_per_event` | 12 or fewer | 10.755 at TILES = 10; 99.18 M events/s, latency 548.5 cycles mean | `signoff run ... --only bench`, `make workload` (833fcbb, `runs/workload.rst`) |
 | TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (769a767) |
-| Bench on RTL | every run passes | 7 of 7 | `signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants` (522131b) |
-| Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (522131b) |
-| Coverage | 90% of lines and branches | top 99.93% and 99.55%, tile 100% and 100% | same runs (522131b) |
+| Bench on RTL | every run passes | 7 of 7, and 7 of 7 white-box runs | `signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants` (833fcbb, CI dry run on 1f35f97) |
+| Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (833fcbb) |
+| Coverage | 90% of lines and branches | top 99.9% and 99.6%, tile 100% and 100% | same runs (833fcbb) |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
 | Scan shift | every chain shifts | routed tile 6 chains; final top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases (522131b, flow 910bdb0) |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
-| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (31,152 at 522131b) | `make tile-synth` |
+| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (30,999 at 833fcbb) | `make tile-synth` |
 | Top cells | 120,000 | 62,931 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside | `make top-yosys`, `signoff run signoff/proj_cluster.toml --only size` (522131b) |
-| Tile setup at SS, routed | 0 or more | +39.7 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (522131b) |
-| Tile hold at FF, routed | 0 or more | +7.8 ps | same run |
-| Tile slew | 0.32 ns | 0 pins over, worst 0.2869 ns | same run |
-| Tile DRC | no class beyond a stock block's | 0 violations | same run |
-| Tile IR drop | 0.5% (tile's share) | 0.165% VDD, 0.182% VSS | same run |
-| Tile utilization | 58% | 62.3% routed (open) | `make check-tile` (522131b) |
-| Weight pipeline stage slack | spread 110 ps or less | 204.6 ps routed (open), 57.6 ps placed at 428873b | `make stage-slack` (`runs/tile_stage_slack.rst`, 522131b and 428873b) |
-| SLVT share | 28% or less | tile 13.7% routed, top 7.0% routed | `make check-tile`, `make check-top` (522131b, flow 910bdb0) |
+| Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF FAIL on clocks and rtl (833fcbb, `runs/tile_signoff.rst` section 8) |
+| Tile hold at FF, routed | 0 or more | +5.3 ps | same run |
+| Tile slew | 0.32 ns | 0 pins over (electrical PASS); clock slew 60.731 ps at TT on one pin against 60 (open) | same run |
+| Tile DRC | no class beyond a stock block's | PASS | same run |
+| Tile IR drop | 0.5% (tile's share) | 0.131% VDD, 0.148% VSS | same run |
+| Tile utilization | 58% within three points | 60.2% routed, 55.5% placed, PASS | `make check-tile` (833fcbb) |
+| Weight pipeline stage slack | spread 110 ps or less | 56.2 ps routed, PASS | `make stage-slack` (833fcbb, `runs/tile_stage_slack.rst` section 6) |
+| SLVT share | 28% or less | tile 10.4% routed (833fcbb), top 7.0% routed (522131b) | `make check-tile`, `make check-top` (flow 910bdb0 for the top) |
+| Top clock skew after the tree step | tiles within 46.9 ps, SRAMs 30 to 60 ps early | tiles -32.6 to +15.4 ps at SS, all within at both corners; 22 of 32 SRAMs outside at SS, 32 of 32 at FF (open) | `make clock-skew-top` on 4_cts.odb, placement estimates (833fcbb, flow 965d286) |
 | Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 677.9 to 920.5 ps, 6 of 10 tiles and 28 of 32 SRAMs outside at SS (open) | `make check-top` on 6_final.odb (522131b, flow 910bdb0) |
 | Top setup at SS, routed | 0 or more | -99.5 ps (94 endpoints), outputs -69.9 ps (open) | `signoff run signoff/proj_cluster.toml --record` (`runs/top_route.rst` section 7, 522131b, flow 910bdb0) |
 | Top hold, routed | 0 or more | -150.5 ps at SS, -99.8 ps at FF (open) | same run |
@@ -123,12 +108,14 @@ Verilog, Python 3 and, for `make model`, rumur. Only SIGNOFF PASS from
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make model-check` | regenerates the ROMs and test cases and compares them with the committed files |
 | `make tiles-sweep` | the workload at TILES = 10 to 16 |
+| `make workload` | the workload at TILES = 10 with trace probes: throughput, event latency, occupancies (`runs/workload.rst`) |
 | `make reset-xcheck` | the four-state reset check in Icarus |
 | `make flow-tile`, `make flow-top` | each level through placement, with timing reports |
 | `make tile-final`, `make tile-abstract` | the tile through clock tree, routing and GDS, and its LEF and Liberty views |
 | `make top-final` | the top through clock tree, routing and GDS |
 | `make scan-shift-tile`, `make scan-shift-top` | a pattern through every scan chain of the gate netlist |
 | `make check-tile`, `make check-top`, `make flat-timing`, `make ir-split` | the project's own checks of targets that sign-off does not judge |
+| `make views` | the hand-off views of the routed top and tile in build/views, each read back |
 
 `build/` is a link to a cache folder outside the checkout; every result is
 rebuilt from committed files by make.
