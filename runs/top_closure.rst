@@ -309,3 +309,67 @@ buffers to the east edge. The bus's stage 1 to stage 2 path met
 (+0.6 ps). The hold buffers grew fourfold, and which paths drew them was
 not read.
 
+
+
+6 Top on the Rebalanced Tile, to Global Routing
+===============================================
+
+The top was built by ``make top-power-sources top-grt`` (8 threads) on
+sources ``833fcbb``, the tile of commit ``4568722`` (95.567 x 86.591 um)
+and the flow of commit ``965d286``. The die is 527.850 x 381.780 um
+(201,523 um2, goal 210,000), and the bump points written again by
+``scripts/power_sources.tcl`` are the same as before. The tree step put
+the tiles as follows.
+
+.. code-block:: text
+
+   [INFO FLW-0957] 3 delay stages below net44609: register mean 649.2 ps slow, 388.7 ps fast
+   [INFO FLW-0956] register mean 660.8 ps slow, 396.1 ps fast with the branches
+   [INFO FLW-0958] gen_tile\[9\].u_tile registers at -39.5 ps slow, +0.9 ps fast from the mean
+                   (estimate -9.4, +28.5), 3 buffers from tile_split_1_net44623 220.5 um away
+   [INFO FLW-0958] gen_tile\[6\].u_tile registers at +8.9 ps slow, +34.0 ps fast from the mean
+                   (estimate -9.3, +17.9), 1 buffers from clknet_1_0_0_clk 96.9 um away
+
+All ten tiles lay between -39.5 and +8.9 ps at SS and between +0.9 and
++34.0 ps at FF. The project's clock skew check on the tree step's
+database (``make clock-skew-top TOP_DB=.../4_cts.odb TOP_SPEF=``, placement
+estimates, no derates) read them at -32.6 to +15.4 ps at SS and -21.8 to
++12.0 ps at FF, with the routed tile's own insertion, so no tile is
+beyond 46.9 ps at either corner. It still fails on the SRAMs: 22 of 32 at
+SS and 32 of 32 at FF lie outside 30 to 60 ps ahead of their registers,
+the worst at -51.1 ps at FF (``gen_bank[0]``, clocked after them).
+
+The following table gives the top against the run of record of sources
+``522131b`` (``runs/top_route.rst``) at the same two points. The tree
+figures are the project's report (``flow/report_timing.tcl``, SS,
+placement parasitics, propagated clock), whose clock wires now match the
+tree step's; the earlier run's were read with the platform's clock wires.
+
+=========================== ==================== ====================
+Figure                      Run of 522131b       This run
+=========================== ==================== ====================
+registers at SS, no derates 677.9 to 920.5 ps    573.4 to 748.9 ps
+                            (routed)             (after the tree)
+tree step's own end         not read             -65.2 ps setup,
+                                                 -59.8 ps hold
+hold buffers of the step    12,913               1,518 (stopped at
+                                                 RSZ-0064)
+after the tree, setup       -125.0 ps            -67.8 ps (7 endpoints)
+after the tree, hold at SS  -146.9 ps            -42.4 ps (55)
+global routing, overflow    0 gcells             0 gcells, 10 extra
+                                                 iterations, 25 min 54 s
+global routing, setup       -172.0 ps            -120.9 ps (264)
+global routing, TNS         -8,203.0 ps          -7,196.0 ps
+global routing, hold at SS  -197.3 ps            -44.9 ps (272)
+=========================== ==================== ====================
+
+The worst paths at global routing are the crossing bus's inputs into
+stage 1 (-120.9 ps) and its stage 1 to stage 2 (-77.7 ps over 177 um),
+a ratio pair's grant into its entries (-67.9 ps over 243 um), the tiles'
+return ports from the image banks' word lanes (-66.9 ps over 258 um) and
+the unload stream from ``m_axis_tready`` (-43.1 ps). Detailed routing
+was not started: setup is 121 ps short at global routing, and the
+crossing bus needs its budget or its stages placed again before a routed
+run can close. The hold repair of the tree step stopped with 8,941
+endpoints found and 1,518 buffers inserted; which paths it left was not
+read.
