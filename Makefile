@@ -296,6 +296,34 @@ top-images: top-place
 flow-top: top-report top-check
 
 # ----------------------------------------------------------------------------
+# Whole build and sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS, the routed top's repair included, then sign-off of
+# both levels and every own check. Stages restart from the first whose
+# inputs' content changed. The tile is signed off first, since the top's
+# levels group reads its verdict. A failing check does not stop the ones
+# after it, and the target fails if any of them failed.
+SIGNOFF_JOBS := 4
+SIGNOFF_TOP  := TOP_RESULTS=$(ECO_RESULTS) TOP_RUN=build/signoff/proj_cluster
+
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory flow-tile tile-final tile-abstract top-power-sources top-eco || exit 1; \
+	status=0; \
+	signoff run signoff/proj_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_tile || status=1; \
+	signoff run signoff/proj_cluster.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_cluster \
+	    -D top_results=$(ECO_RESULTS) || status=1; \
+	for target in check-tile scan-shift-tile reset-xcheck model-check; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	for target in check-top flat-timing ir-split scan-shift-top; do \
+	    $(MAKE) --no-print-directory $$target $(SIGNOFF_TOP) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "SIGNOFF ALL PASS"; else echo "SIGNOFF ALL FAIL: see the lines above"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Cell counts
 # ----------------------------------------------------------------------------
 

@@ -104,6 +104,7 @@ Verilog, Python 3 and, for `make model`, rumur. Only SIGNOFF PASS from
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test: lock, design, bench, coverage and mutant checks, tile flow to global placement, early sign-off of both levels, floorplan check |
+| `make signoff` | every level to GDS with the routed top's repair, sign-off of both levels and every own check; not yet run end to end, so its wall time is not known |
 | `make sim` | every run of the cluster bench in Verilator |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make model-check` | regenerates the ROMs and test cases and compares them with the committed files |
