@@ -117,7 +117,7 @@ functional clock by 159.5 ps across the bank band.
 
 The grid has M1 and M2 rails, M5 straps in the cell areas and over the
 SRAMs, and an M8 and M9 mesh joined to M5 by via stacks, with no straps on
-M6 or M7. M9 straps lie under the bumps, VDD at x = 30 + 50 i and VSS 25 um
+M6 or M7. M9 straps lie under the bumps, VDD at x = 29.2 + 50 i and VSS 25 um
 east of it, and M8 straps follow the same pattern north. Two more sets of
 straps on both layers, a third and two thirds of the 50 um pitch on, give
 each rail a strap every 16.7 um, with the rails alternating every 8.3 um,

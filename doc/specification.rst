@@ -469,7 +469,7 @@ return.
 6.1 Top
 -------
 
-The top is a rectangle of about 520 x 380 um at ten tiles, long from west to
+The top is a rectangle of about 528 x 382 um at ten tiles, long from west to
 east, laid out in five bands from north to south as in the following table.
 
 ================ ============ ==========================================================

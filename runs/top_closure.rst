@@ -331,7 +331,9 @@ the tiles as follows.
                    (estimate -9.3, +17.9), 1 buffers from clknet_1_0_0_clk 96.9 um away
 
 All ten tiles lay between -39.5 and +8.9 ps at SS and between +0.9 and
-+34.0 ps at FF. The project's clock skew check on the tree step's
++34.0 ps at FF. The registers' insertion read 573.4 to 748.9 ps at SS
+(mean 650.1) and 347.6 to 489.7 ps at FF (mean 403.0). The project's
+clock skew check on the tree step's
 database (``make clock-skew-top TOP_DB=.../4_cts.odb TOP_SPEF=``, placement
 estimates, no derates) read them at -32.6 to +15.4 ps at SS and -21.8 to
 +12.0 ps at FF, with the routed tile's own insertion, so no tile is

@@ -30,9 +30,9 @@ proc strap_centres {net layer} {
         }
     }
 
-    # Keep the straps under the bumps. The grid has a second set of straps
-    # 12.5 um on from the bump set, as many as the first, so the bump set is
-    # named by its phase on the pitch (bump_phase): VDD bumps at
+    # Keep the straps under the bumps. The grid has two more sets of straps
+    # a third and two thirds of the pitch on from the bump set, so the bump
+    # set is named by its phase on the pitch (bump_phase): VDD bumps at
     # (29.2 + 50 i, 24.74 + 50 j) um and VSS bumps 25 um east and north of
     # them, the centres of the first strap set of flow/proj_cluster/pdn.tcl.
     set phase [dict get $::bump_phase $net $layer]

@@ -126,6 +126,7 @@ rebuilt from committed files by make.
 | Document | Content |
 |---|---|
 | `doc/specification.rst` | the design: units, arithmetic, floorplan, clocking, power |
+| `doc/integration.rst` | datasheet for placing the cluster in a chip: outline, pins, clock, reset, scan, power, budgets, views, limits |
 | `doc/interface.rst` | ports, packets, ordering, registers and reset |
 | `doc/design_review.rst` | review findings with their fixes and covering runs |
 | `doc/protocol_models.rst` | the Murphi models and their counterexamples |
