@@ -134,14 +134,18 @@ tile-route: tile-grt
 	    $(call stamp,proj_tile,grt) $(TILE_CONFIG))
 
 # Final database, netlist, parasitics and GDS, then routed timing at both
-# corners, each in a session of its own
+# corners, each in a session of its own. Clock buffers that leave a
+# register over the TT clock slew target get their SLVT twin first.
 tile-final: tile-route
 	@$(call stage,proj_tile,final,$(call results,proj_tile)/6_final.gds,\
-	    $(call orfs,proj_tile,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
+	    $(call orfs,proj_tile,do-6_1_fill do-6_1_fill.sdc) && \
+	    DATABASE=$(call results,proj_tile)/6_1_fill.odb $(OPENROAD) flow/proj_tile/clock_slew.tcl && \
+	    $(call orfs,proj_tile,do-6_final.sdc do-6_report do-gds) && \
 	    for corner in slow fast; do \
 	        $(call report,proj_tile,$(call results,proj_tile)/6_final.odb,final_timing_$$corner.rpt,$$corner,$(call results,proj_tile)/6_final.spef) || exit 1; \
 	    done,\
-	    $(call stamp,proj_tile,route) $(TILE_CONFIG) flow/report_timing.tcl constraints/proj_tile.func.sdc)
+	    $(call stamp,proj_tile,route) $(TILE_CONFIG) flow/proj_tile/clock_slew.tcl flow/report_timing.tcl \
+	    constraints/proj_tile.func.sdc)
 
 # The top's views of the routed tile: LEF, and Liberty with the tile's
 # insertion delay at each corner
