@@ -139,7 +139,10 @@ tile-route: tile-grt
 tile-final: tile-route
 	@$(call stage,proj_tile,final,$(call results,proj_tile)/6_final.gds,\
 	    $(call orfs,proj_tile,do-6_1_fill do-6_1_fill.sdc) && \
-	    DATABASE=$(call results,proj_tile)/6_1_fill.odb $(OPENROAD) flow/proj_tile/clock_slew.tcl && \
+	    for step in find swap; do \
+	        STEP=$$step DATABASE=$(call results,proj_tile)/6_1_fill.odb LIST=$(call results,proj_tile)/clock_slew.txt \
+	        $(OPENROAD) flow/proj_tile/clock_slew.tcl || exit 1; \
+	    done && \
 	    $(call orfs,proj_tile,do-6_final.sdc do-6_report do-gds) && \
 	    for corner in slow fast; do \
 	        $(call report,proj_tile,$(call results,proj_tile)/6_final.odb,final_timing_$$corner.rpt,$$corner,$(call results,proj_tile)/6_final.spef) || exit 1; \
