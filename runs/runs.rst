@@ -53,7 +53,7 @@ top, 10 tiles routed, GDS   rtl 522131b -99.5  -5,245.1   -150 n/a      792 128,
 proj_tile     placement     rtl a991bd5 +65.0  0.0        n/a  0.193    n/a 4,577 (59%)   ``tile_stage_slack.rst``
 proj_tile     placement     rtl 428873b +74.4  0.0        n/a  0.194    n/a 4,557 (58%)   ``tile_stage_slack.rst``
 top, 10 tiles clock tree    rtl 522131b -11.5  n/a        -119 n/a      n/a see record    ``top_closure.rst``
-proj_tile     routed, GDS   rtl 833fcbb +35.4  0.0        +5.3 n/a      0   4,820 (60%)   ``tile_signoff.rst``
+proj_tile     routed, GDS   rtl 833fcbb +35.4  0.0        +6.3 n/a      0   4,820 (60%)   ``tile_signoff.rst``
 top, 10 tiles clock tree    rtl 833fcbb -67.8  -218.2     -42  n/a      n/a see record    ``top_closure.rst``
 top, 10 tiles global route  rtl 833fcbb -120.9 -7,196.0   -45  0 gc     n/a see record    ``top_closure.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
@@ -62,8 +62,9 @@ The row of ``522131b`` after the two tile placements is a trial of the
 tree step on the placed top of record with the step's second slew repair;
 its slack and hold are the step's own end report (``report_worst_slack``,
 both corners), not the project's report of the other clock-tree rows. The
-last three rows are the rebalanced tile's sign-off run (its slack and
-hold are sign-off's, which failed on clock slew and the RTL comparison)
+last three rows are the rebalanced tile's last sign-off run, after the
+clock slew swap (its slack and hold are sign-off's; the run failed only
+on a pending row that it had made obsolete)
 and the top on that tile, read as the earlier clock-tree and global-route
 rows, with the clock wires estimated on M5 in the report. The trials of the grid and of the tree
 without the tiles, which give no row of this kind, are in

@@ -18,9 +18,9 @@ proj_tile,core_area_um2,8058.13
 proj_tile,die_area_um2,8275.24
 proj_tile,excepted_endpoints,0
 proj_tile,exceptions,2
-proj_tile,hold_slack_ns,0.005327
+proj_tile,hold_slack_ns,0.006265
 proj_tile,period_ns,0.9375
-proj_tile,power_mw,5.34184
+proj_tile,power_mw,5.34282
 proj_tile,setup_slack_ns,0.035408
 proj_tile,synth_cells,30999
 proj_tile,timed_endpoints,19094

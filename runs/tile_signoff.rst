@@ -250,3 +250,41 @@ utilization 60.2% (55.5% placed), SLVT 10.4%, insertion 355.0 ps mean at
 SS and 201.8 ps at FF, stage slack spread 56.2 ps. The whole run has not
 been repeated with the retimed bits listed, so the tile is not signed off
 on these sources.
+
+8.1 Clock Slew Swap
+-------------------
+
+The tile's final stage now runs ``flow/proj_tile/clock_slew.tcl`` on the
+filled database: one session extracts it and lists the clock buffers that
+leave a register clock pin over 57 ps at TT, and a second reads the
+database afresh and swaps them for their SLVT twins, which have the same
+footprint. A first version did both in one session and wrote the database
+after ``extract_parasitics``, which dropped the wires' patches. Sign-off
+caught it (``signoff run ... --record -j 8``, stopped once read):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 45.477 um, ...
+   FAIL  routing      5 of 11 items passed
+           fail rules/Min_Area/M2: 7706 in .../routing/violations.txt: ...
+
+With the two sessions (commit ``e8c9e36``), the stage swapped
+``clkbuf_2_0_0_clk_regs`` (BUFx12, LVT to SLVT), and the whole run
+``signoff run signoff/proj_tile.toml --record -j 8`` (about 27 min) gave:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   FAIL  clocks       10 of 11 items passed
+           fail pending/*: nothing fails under the pending row proj_tile:clocks: remove the row
+   SIGNOFF FAIL proj_tile (not signed off): 26 passed; failed: clocks
+
+Clock slew is 58.887 ps at TT, setup +35.4 ps at SS, hold +6.3 ps at FF
+(+15.2 ps at SS), IR drop 0.148%. The only failure is the pending row,
+which has since been removed. ``signoff run signoff/proj_tile.toml --only
+lock,clocks -j 4`` then passed (``PASS  clocks  10 of 10 items passed``,
+9 min 30 s). The whole run has not been repeated without the row, so
+the tile's ``report.json`` still reads FAIL, and the top's ``levels``
+group, which reads it, would fail until it is.

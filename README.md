@@ -30,15 +30,15 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   rebalanced after the routed tile missed its stage balance
   (`runs/tile_stage_slack.rst`); the routed tile of `833fcbb` now passes
   that check with a spread of 56.2 ps.
-- Tile: **not signed off on the current sources**. The whole sign-off
-  run of the rebalanced tile (`runs/tile_signoff.rst` section 8) passed
-  25 groups with setup +35.4 ps at SS and hold +5.3 ps at FF, and failed
-  two: one register clock pin 0.731 ps over the 60 ps clock slew limit at
-  TT (open, no routed repair stage for the tile yet), and the RTL
-  comparison, which passes alone once five register bits that synthesis
-  removes are listed as retimed. The tile of 522131b was signed off
-  (section 6). `make check-tile` passes all four own checks (utilization
-  60.2% routed, 55.5% placed).
+- Tile: **not yet signed off on the current sources**. The last whole
+  sign-off run of the rebalanced tile (`runs/tile_signoff.rst` section
+  8.1, flow of commit e8c9e36) passed 26 groups with setup +35.4 ps at
+  SS, hold +6.3 ps at FF and clock slew 58.887 ps at TT, and failed only
+  on its pending row for clock slew, which the tile's final stage had
+  fixed (a clock buffer swapped for its SLVT twin) and which has since
+  been removed. The whole run without that row is still to be made. The
+  tile of 522131b was signed off (section 6). `make check-tile` passes
+  all four own checks (utilization 60.2% routed, 55.5% placed).
 - Top: the tiles now leave the clock tree, and each gets a chain of
   buffers from the tree net that places its registers at the registers'
   mean, with three delay buffers below the tree's first branching net
@@ -70,11 +70,11 @@ that gave each figure.
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (30,999 at 833fcbb) | `make tile-synth` |
 | Top cells | 120,000 | 62,931 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside | `make top-yosys`, `signoff run signoff/proj_cluster.toml --only size` (522131b) |
-| Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF FAIL on clocks and rtl (833fcbb, `runs/tile_signoff.rst` section 8) |
-| Tile hold at FF, routed | 0 or more | +5.3 ps | same run |
-| Tile slew | 0.32 ns | 0 pins over (electrical PASS); clock slew 60.731 ps at TT on one pin against 60 (open) | same run |
+| Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, 26 groups pass, clocks fails on its pending row only (833fcbb, flow e8c9e36, `runs/tile_signoff.rst` section 8.1) |
+| Tile hold at FF, routed | 0 or more | +6.3 ps | same run |
+| Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS); clock slew 58.887 ps at TT | same run |
 | Tile DRC | no class beyond a stock block's | PASS | same run |
-| Tile IR drop | 0.5% (tile's share) | 0.131% VDD, 0.148% VSS | same run |
+| Tile IR drop | 0.5% (tile's share) | 0.148% on the worse rail | same run |
 | Tile utilization | 58% within three points | 60.2% routed, 55.5% placed, PASS | `make check-tile` (833fcbb) |
 | Weight pipeline stage slack | spread 110 ps or less | 56.2 ps routed, PASS | `make stage-slack` (833fcbb, `runs/tile_stage_slack.rst` section 6) |
 | SLVT share | 28% or less | tile 10.4% routed (833fcbb), top 7.0% routed (522131b) | `make check-tile`, `make check-top` (flow 910bdb0 for the top) |
