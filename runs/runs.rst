@@ -62,9 +62,8 @@ The row of ``522131b`` after the two tile placements is a trial of the
 tree step on the placed top of record with the step's second slew repair;
 its slack and hold are the step's own end report (``report_worst_slack``,
 both corners), not the project's report of the other clock-tree rows. The
-last three rows are the rebalanced tile's last sign-off run, after the
-clock slew swap (its slack and hold are sign-off's; the run failed only
-on a pending row that it had made obsolete)
+last three rows are the rebalanced tile's sign-off run after the clock
+slew swap (SIGNOFF PASS; its slack and hold are sign-off's)
 and the top on that tile, read as the earlier clock-tree and global-route
 rows, with the clock wires estimated on M5 in the report. The trials of the grid and of the tree
 without the tiles, which give no row of this kind, are in

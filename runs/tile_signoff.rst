@@ -288,3 +288,16 @@ lock,clocks -j 4`` then passed (``PASS  clocks  10 of 10 items passed``,
 9 min 30 s). The whole run has not been repeated without the row, so
 the tile's ``report.json`` still reads FAIL, and the top's ``levels``
 group, which reads it, would fail until it is.
+
+8.2 Signed-off Rebalanced Tile
+------------------------------
+
+The whole run was repeated on the same database without the removed row
+(``signoff run signoff/proj_tile.toml --record -j 8``, about 25 min):
+
+.. code-block:: text
+
+   SIGNOFF PASS proj_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile of sources ``833fcbb`` and the flow of commit ``e8c9e36`` is
+therefore signed off, with the figures of section 8.1.

@@ -12,7 +12,8 @@ The top level is `proj_cluster`.
 
 ## Status
 
-The design is **not signed off**. Figures come from RTL sources `833fcbb`
+The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
+not. Figures come from RTL sources `833fcbb`
 (the tile's weight pipeline rebalanced at `428873b`) and the flow of
 commit `965d286` unless a row names another run; rows marked 522131b
 are from the sources before the rebalance. `runs/runs.rst` lists every run
@@ -30,15 +31,15 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   rebalanced after the routed tile missed its stage balance
   (`runs/tile_stage_slack.rst`); the routed tile of `833fcbb` now passes
   that check with a spread of 56.2 ps.
-- Tile: **not yet signed off on the current sources**. The last whole
-  sign-off run of the rebalanced tile (`runs/tile_signoff.rst` section
-  8.1, flow of commit e8c9e36) passed 26 groups with setup +35.4 ps at
-  SS, hold +6.3 ps at FF and clock slew 58.887 ps at TT, and failed only
-  on its pending row for clock slew, which the tile's final stage had
-  fixed (a clock buffer swapped for its SLVT twin) and which has since
-  been removed. The whole run without that row is still to be made. The
-  tile of 522131b was signed off (section 6). `make check-tile` passes
-  all four own checks (utilization 60.2% routed, 55.5% placed).
+- Tile: **signed off** on the current sources. `signoff run
+  signoff/proj_tile.toml --record` gave SIGNOFF PASS with 27 groups
+  (`runs/tile_signoff.rst` section 8.2, flow of commit e8c9e36): setup
+  +35.4 ps at SS, hold +6.3 ps at FF, clock slew 58.887 ps at TT after
+  the final stage swapped one clock buffer for its SLVT twin. Five
+  register bits that synthesis removes are listed as retimed, so 40 of
+  14,441 points of the RTL comparison rest on random cycles.
+  `make check-tile` passes all four own checks (utilization 60.2% routed,
+  55.5% placed).
 - Top: the tiles now leave the clock tree, and each gets a chain of
   buffers from the tree net that places its registers at the registers'
   mean, with three delay buffers below the tree's first branching net
@@ -70,7 +71,7 @@ that gave each figure.
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (30,999 at 833fcbb) | `make tile-synth` |
 | Top cells | 120,000 | 62,931 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside | `make top-yosys`, `signoff run signoff/proj_cluster.toml --only size` (522131b) |
-| Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, 26 groups pass, clocks fails on its pending row only (833fcbb, flow e8c9e36, `runs/tile_signoff.rst` section 8.1) |
+| Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (833fcbb, flow e8c9e36, `runs/tile_signoff.rst` section 8.2) |
 | Tile hold at FF, routed | 0 or more | +6.3 ps | same run |
 | Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS); clock slew 58.887 ps at TT | same run |
 | Tile DRC | no class beyond a stock block's | PASS | same run |
