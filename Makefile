@@ -211,7 +211,7 @@ top-gplace: top-floorplan
 	    for mode in func shift; do \
 	        LEVEL=proj_cluster MODE=$$mode DATABASE=$(call results,proj_cluster)/3_3_place_gp.odb $(OPENROAD) flow/check_flow.tcl || exit 1; \
 	    done,\
-	    $(call stamp,proj_cluster,floorplan) $(TOP_CONFIG) flow/proj_cluster/place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
+	    $(call stamp,proj_cluster,floorplan) $(TOP_CONFIG) flow/proj_cluster/stages.tcl flow/proj_cluster/place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl \
 	    flow/check_flow.tcl flow/proj_cluster/setup.tcl \
 	    constraints/proj_cluster.func.sdc constraints/proj_cluster.shift.sdc)
 
@@ -242,7 +242,7 @@ top-cts: top-place
 	@$(call stage,proj_cluster,cts,$(call results,proj_cluster)/4_cts.odb,\
 	    $(call orfs,proj_cluster,do-4_1_cts do-4_cts) && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/4_cts.odb,cts_timing.rpt,slow,placement),\
-	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/clock_sinks.tcl \
+	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/proj_cluster/balance.tcl flow/clock_sinks.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc constraints/proj_cluster.func.sdc flow/report_timing.tcl)
 
 top-grt: top-cts

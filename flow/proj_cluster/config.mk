@@ -82,6 +82,7 @@ export PLACE_DENSITY         = 0.60
 # padding in the legaliser stopped the tree step's own legalisation, which
 # runs at the stock reach (DPL-0036 on clock and repair buffers).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PRE_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 
 # Repair buffers on wires that cross a tile row land over a tile, up to 43 um

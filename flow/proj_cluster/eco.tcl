@@ -1,6 +1,6 @@
 # ============================================================================
-# eco.tcl : cluster SRAM clock taps, tile clock branches and timing repair
-# on the built tree
+# eco.tcl : cluster SRAM clock taps, tile clock branches, branch balance
+# and timing repair on the built tree
 # ============================================================================
 
 # Constraints again, now that the port budgets can count from the tree's
@@ -323,6 +323,12 @@ dict for {tile branch} $branches {
 if {$missed} {
     utl::warn FLW 959 "$missed tile offsets beyond $tile_limit ps"
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches and leaves
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/proj_cluster/balance.tcl
 source $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------

@@ -1,45 +1,18 @@
 # ============================================================================
-# place.tcl : cluster crossing-bus stages, then scan chains and supplies
+# place.tcl : crossing-bus stages released, then scan chains and supplies
 # ============================================================================
 
-# Stage 1 goes at a third of the width and stage 2 at two thirds, both in the
-# north strip above the north tiles, so that the bus stays off the bank band.
-# Each stage is laid out by bit in rows of 48, 2.7 um apart to leave the
-# strip's other wires room between them, and the detailed placer makes them
-# legal. Fences for the two stages made the global placer diverge
-# (GPL-0304), so the stages are moved after it instead.
-
-set block [ord::get_db_block]
-set scale [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set top   [expr {[$die yMax] / double($scale)}]
-set width [expr {[$die dx] / double($scale)}]
-
-set north_edge 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "proj_tile"} {
-        set north_edge [expr {max($north_edge, [[$inst getBBox] yMax] / double($scale))}]
+# stages.tcl held the stages FIRM through global placement. The detailed
+# placer makes them legal, so they go back to PLACED.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_xbus.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        incr released
     }
 }
-
-foreach {pattern centre} [list {u_xbus.first*} [expr {$width / 3.0}] {u_xbus.bus_out*} [expr {2.0 * $width / 3.0}]] {
-    set stage {}
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-            regexp {\[(\d+)\\?\]} [$inst getName] -> bit
-            lappend stage [list $bit $inst]
-        }
-    }
-    if {[llength $stage] != 288} {
-        utl::error FLW 940 "crossing bus stage $pattern has [llength $stage] registers, not 288"
-    }
-    foreach entry [lsort -integer -index 0 $stage] {
-        lassign $entry bit inst
-        set x [expr {$centre - 30.0 + ($bit % 48) * 1.25}]
-        set y [expr {$north_edge + 3.0 + ($bit / 48) * 2.7}]
-        $inst setLocation [expr {round($x * $scale)}] [expr {round($y * $scale)}]
-        $inst setPlacementStatus PLACED
-    }
+if {$released != 576} {
+    utl::error FLW 941 "$released crossing bus registers released, not 576"
 }
 
 source $::env(PROJECT_ROOT)/flow/post_global_place.tcl

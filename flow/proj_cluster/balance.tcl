@@ -1,0 +1,266 @@
+# ============================================================================
+# balance.tcl : gated branches and leaf buffers moved to the registers' mean
+# ============================================================================
+
+# Sourced by eco.tcl after the tile branches, with its procedures and the
+# register mean at hand. The tree builder balances a gated branch against
+# the free registers only coarsely: on the top of sources 833fcbb the
+# registers of the 308 clock gates lay from 71 ps before to 50 ps after the
+# mean at SS, 1,416 registers of 31 gates beyond 46.9 ps, among them the
+# unload stream's port registers, and the crossing bus stages at the far end
+# of the tree came 48 to 124 ps after it. Gates are moved first, outer gates
+# ahead of inner ones, since a gate's move carries the gates below it:
+#   early  delay buffers go ahead of the gate's clock pin, one for each
+#          gate_stage of the offset
+#   late   beyond gate_raise, the gate's clock pin moves up to the net
+#          that feeds its tree buffer, which takes that buffer's delay
+#          (35 to 45 ps at SS) off the branch
+# The crossing bus stages' leaves then move up the tree, never above a
+# clock gate.
+set gate_margin 15.0
+set gate_raise  25.0
+set gate_stage  {slow 26.0 fast 17.0}
+
+# Registers clocked from a net through buffers only
+proc gated_registers {net} {
+    set found {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_property [$load instance] ref_name]
+        if {[string match BUF* $cell]} {
+            set output [get_pins -of_objects [$load instance] -filter "direction == output"]
+            set next [get_nets -quiet -of_objects $output]
+            if {$next ne "" && $next ne "NULL"} {
+                lappend found {*}[gated_registers $next]
+            }
+        } elseif {[string match DFF* $cell] || [string match SDF* $cell]} {
+            lappend found $load
+        }
+    }
+    return $found
+}
+
+# Clock gates above a gate's clock pin, through buffers
+proc gate_depth {inst} {
+    set depth 0
+    set pin [get_pins [get_full_name $inst]/CLK]
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} break
+        set cell [get_property [$driver instance] ref_name]
+        if {[string match ICG* $cell]} {
+            incr depth
+            set pin [get_pins [get_full_name [$driver instance]]/CLK]
+        } elseif {[string match BUF* $cell]} {
+            set pin [get_pins [get_full_name [$driver instance]]/A]
+        } else {
+            break
+        }
+    }
+    return $depth
+}
+
+set gates {}
+foreach inst [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $inst ref_name]]} {
+        dict lappend gates [gate_depth $inst] $inst
+    }
+}
+
+# Offsets of one depth are read before any gate of it moves. insert_buffer
+# stops once connect_pin has changed a net since the last estimate
+# (EST-0104), so each depth inserts its delay buffers first and moves its
+# late gates after them.
+proc gate_offset {inst} {
+    set output [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/GCLK]]
+    if {$output eq ""} {
+        return {}
+    }
+    set registers [gated_registers $output]
+    if {![llength $registers]} {
+        return {}
+    }
+    set offsets {}
+    foreach corner $::corners {
+        set total 0.0
+        foreach pin $registers {
+            set total [expr {$total + [latency $pin $corner]}]
+        }
+        lappend offsets [expr {$total / [llength $registers] - [dict get $::register_mean $corner]}]
+    }
+    return [list [llength $registers] {*}$offsets]
+}
+
+set delayed 0
+set raised 0
+set gate_index 0
+foreach depth [lsort -integer [dict keys $gates]] {
+    set moves {}
+    foreach inst [dict get $gates $depth] {
+        set reading [gate_offset $inst]
+        if {[llength $reading]} {
+            lappend moves [list $inst [lindex $reading 1]]
+        }
+    }
+    foreach move $moves {
+        lassign $move inst slow
+        if {$slow >= -$gate_margin} continue
+        set count [expr {int(round(-$slow / [dict get $gate_stage slow]))}]
+        lassign [[sta::sta_to_db_inst $inst] getLocation] gx gy
+        set load [get_pins [get_full_name $inst]/CLK]
+        for {set stage 0} {$stage < $count} {incr stage} {
+            insert_buffer -buffer_cell $buffer_cell -load_pins $load \
+                -location [list [expr {$gx / double($::scale)}] [expr {$gy / double($::scale)}]] \
+                -buffer_name gate_delay_${gate_index}_$stage -net_name gate_delay_${gate_index}_${stage}_net
+            set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+            set load [get_pins [get_full_name [$driver instance]]/A]
+        }
+        incr delayed
+        incr gate_index
+    }
+    foreach move $moves {
+        lassign $move inst slow
+        if {$slow <= $gate_raise} continue
+        set clock_pin [get_pins [get_full_name $inst]/CLK]
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        if {![string match BUF* [get_property [$driver instance] ref_name]]} continue
+        set feed [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
+        disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
+        connect_pin $feed $clock_pin
+        incr raised
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+set ::register_mean [register_mean]
+utl::info FLW 963 [format "%d gated branches delayed, %d moved up a level; register mean %.1f ps slow, %.1f ps fast" \
+    $delayed $raised [dict get $::register_mean slow] [dict get $::register_mean fast]]
+
+# Gates left beyond the margin
+set beyond 0
+foreach depth [dict keys $gates] {
+    foreach inst [dict get $gates $depth] {
+        set reading [gate_offset $inst]
+        if {![llength $reading]} continue
+        lassign $reading count slow fast
+        if {abs($slow) > 46.9 || abs($fast) > 46.9} {
+            incr beyond
+            utl::info FLW 964 [format "%s: %d registers at %+.1f ps slow, %+.1f ps fast from the mean" \
+                [get_full_name $inst] $count $slow $fast]
+        }
+    }
+}
+utl::info FLW 965 "$beyond gated branches beyond 46.9 ps of the mean"
+
+# ----------------------------------------------------------------------------
+# Crossing bus leaves
+# ----------------------------------------------------------------------------
+
+# Leaf buffers with the registers they clock, tile and SRAM pins aside
+proc leaf_groups {} {
+    set groups {}
+    foreach inst [get_cells -hierarchical *] {
+        set cell [get_property $inst ref_name]
+        if {![string match DFF* $cell] && ![string match SDF* $cell]} continue
+        set pin [get_pins [get_full_name $inst]/CLK]
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} continue
+        dict lappend groups [get_full_name [$driver instance]] $pin
+    }
+    return $groups
+}
+
+proc leaf_offset {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [latency $pin slow]}]
+    }
+    return [expr {$total / [llength $pins] - [dict get $::register_mean slow]}]
+}
+
+# The stage registers lie at the far end of the tree. Each leaf that clocks
+# only stage registers and lies beyond leaf_raise moves up a level at a
+# time, at most twice. Leaves moved across the whole tree in a trial made
+# the mean drift and put some leaves 200 ps late behind long wires, so only
+# these leaves move, and a move that leaves a leaf further from the mean
+# is taken back.
+set leaf_raise 25.0
+set crossing_leaves {}
+dict for {leaf pins} [leaf_groups] {
+    set stage_pins 0
+    foreach pin $pins {
+        if {[string match u_xbus.* [get_full_name [$pin instance]]]} {
+            incr stage_pins
+        }
+    }
+    if {$stage_pins == [llength $pins]} {
+        dict set crossing_leaves $leaf $pins
+    }
+}
+set raised 0
+set restored 0
+for {set level 0} {$level < 2} {incr level} {
+    set moved {}
+    dict for {leaf pins} $crossing_leaves {
+        set before [leaf_offset $pins]
+        if {$before <= $leaf_raise} continue
+        set input [get_pins $leaf/A]
+        set net [get_nets -of_objects $input]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} continue
+        set feed [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
+        disconnect_pin $net $input
+        connect_pin $feed $input
+        lappend moved [list $leaf $net $feed $before]
+    }
+    if {![llength $moved]} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set taken_back 0
+    foreach move $moved {
+        lassign $move leaf net feed before
+        set after [leaf_offset [dict get $crossing_leaves $leaf]]
+        if {abs($after) > abs($before)} {
+            set input [get_pins $leaf/A]
+            disconnect_pin $feed $input
+            connect_pin $net $input
+            incr taken_back
+        } else {
+            incr raised
+        }
+    }
+    incr restored $taken_back
+    if {$taken_back} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+}
+set ::register_mean [register_mean]
+utl::info FLW 966 [format "%d crossing bus leaves, %d moves up kept, %d taken back; register mean %.1f ps slow, %.1f ps fast" \
+    [dict size $crossing_leaves] $raised $restored [dict get $::register_mean slow] [dict get $::register_mean fast]]
+
+# Registers beyond the port skew limit
+foreach corner $::corners {
+    set values {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_property [$pin instance] ref_name]
+        if {![string match DFF* $cell] && ![string match SDF* $cell]} continue
+        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
+    }
+    set values [lsort -real $values]
+    set beyond 0
+    foreach value $values {
+        if {abs($value) > 46.9} {
+            incr beyond
+        }
+    }
+    utl::info FLW 967 [format "%s: registers %+.1f to %+.1f ps from the mean, %d of %d beyond 46.9 ps" \
+        $corner [lindex $values 0] [lindex $values end] $beyond [llength $values]]
+}
+foreach corner $::corners {
+    set values {}
+    foreach pin [get_pins -hierarchical {u_xbus.*/CLK}] {
+        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
+    }
+    set values [lsort -real $values]
+    utl::info FLW 968 [format "%s: crossing bus stages %+.1f to %+.1f ps from the mean" $corner [lindex $values 0] [lindex $values end]]
+}
