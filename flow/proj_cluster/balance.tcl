@@ -1,9 +1,9 @@
 # ============================================================================
-# balance.tcl : gated branches and leaf buffers moved to the registers' mean
+# balance.tcl : gated clock branches moved to the registers' mean
 # ============================================================================
 
-# Sourced by eco.tcl after the tile branches, with its procedures and the
-# register mean at hand. The tree builder balances a gated branch against
+# Sourced by eco.tcl after the tile and crossing bus branches, with its
+# procedures and the register mean at hand. The tree builder balances a gated branch against
 # the free registers only coarsely: on the top of sources 833fcbb the
 # registers of the 308 clock gates lay from 71 ps before to 50 ps after the
 # mean at SS, 1,416 registers of 31 gates beyond 46.9 ps, among them the
@@ -15,8 +15,6 @@
 #   late   beyond gate_raise, the gate's clock pin moves up to the net
 #          that feeds its tree buffer, which takes that buffer's delay
 #          (35 to 45 ps at SS) off the branch
-# The crossing bus stages' leaves then move up the tree, never above a
-# clock gate.
 set gate_margin 15.0
 set gate_raise  25.0
 set gate_stage  {slow 26.0 fast 17.0}
@@ -132,7 +130,7 @@ foreach depth [lsort -integer [dict keys $gates]] {
     sta::worst_slack_cmd max
 }
 set ::register_mean [register_mean]
-utl::info FLW 963 [format "%d gated branches delayed, %d moved up a level; register mean %.1f ps slow, %.1f ps fast" \
+utl::info FLW 973 [format "%d gated branches delayed, %d moved up a level; register mean %.1f ps slow, %.1f ps fast" \
     $delayed $raised [dict get $::register_mean slow] [dict get $::register_mean fast]]
 
 # Gates left beyond the margin
@@ -144,99 +142,12 @@ foreach depth [dict keys $gates] {
         lassign $reading count slow fast
         if {abs($slow) > 46.9 || abs($fast) > 46.9} {
             incr beyond
-            utl::info FLW 964 [format "%s: %d registers at %+.1f ps slow, %+.1f ps fast from the mean" \
+            utl::info FLW 974 [format "%s: %d registers at %+.1f ps slow, %+.1f ps fast from the mean" \
                 [get_full_name $inst] $count $slow $fast]
         }
     }
 }
-utl::info FLW 965 "$beyond gated branches beyond 46.9 ps of the mean"
-
-# ----------------------------------------------------------------------------
-# Crossing bus leaves
-# ----------------------------------------------------------------------------
-
-# Leaf buffers with the registers they clock, tile and SRAM pins aside
-proc leaf_groups {} {
-    set groups {}
-    foreach inst [get_cells -hierarchical *] {
-        set cell [get_property $inst ref_name]
-        if {![string match DFF* $cell] && ![string match SDF* $cell]} continue
-        set pin [get_pins [get_full_name $inst]/CLK]
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} continue
-        dict lappend groups [get_full_name [$driver instance]] $pin
-    }
-    return $groups
-}
-
-proc leaf_offset {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [latency $pin slow]}]
-    }
-    return [expr {$total / [llength $pins] - [dict get $::register_mean slow]}]
-}
-
-# The stage registers lie at the far end of the tree. Each leaf that clocks
-# only stage registers and lies beyond leaf_raise moves up a level at a
-# time, at most twice. Leaves moved across the whole tree in a trial made
-# the mean drift and put some leaves 200 ps late behind long wires, so only
-# these leaves move, and a move that leaves a leaf further from the mean
-# is taken back.
-set leaf_raise 25.0
-set crossing_leaves {}
-dict for {leaf pins} [leaf_groups] {
-    set stage_pins 0
-    foreach pin $pins {
-        if {[string match u_xbus.* [get_full_name [$pin instance]]]} {
-            incr stage_pins
-        }
-    }
-    if {$stage_pins == [llength $pins]} {
-        dict set crossing_leaves $leaf $pins
-    }
-}
-set raised 0
-set restored 0
-for {set level 0} {$level < 2} {incr level} {
-    set moved {}
-    dict for {leaf pins} $crossing_leaves {
-        set before [leaf_offset $pins]
-        if {$before <= $leaf_raise} continue
-        set input [get_pins $leaf/A]
-        set net [get_nets -of_objects $input]
-        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-        if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} continue
-        set feed [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
-        disconnect_pin $net $input
-        connect_pin $feed $input
-        lappend moved [list $leaf $net $feed $before]
-    }
-    if {![llength $moved]} break
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set taken_back 0
-    foreach move $moved {
-        lassign $move leaf net feed before
-        set after [leaf_offset [dict get $crossing_leaves $leaf]]
-        if {abs($after) > abs($before)} {
-            set input [get_pins $leaf/A]
-            disconnect_pin $feed $input
-            connect_pin $net $input
-            incr taken_back
-        } else {
-            incr raised
-        }
-    }
-    incr restored $taken_back
-    if {$taken_back} {
-        estimate_parasitics -placement
-        sta::worst_slack_cmd max
-    }
-}
-set ::register_mean [register_mean]
-utl::info FLW 966 [format "%d crossing bus leaves, %d moves up kept, %d taken back; register mean %.1f ps slow, %.1f ps fast" \
-    [dict size $crossing_leaves] $raised $restored [dict get $::register_mean slow] [dict get $::register_mean fast]]
+utl::info FLW 975 "$beyond gated branches beyond 46.9 ps of the mean"
 
 # Registers beyond the port skew limit
 foreach corner $::corners {
@@ -253,14 +164,6 @@ foreach corner $::corners {
             incr beyond
         }
     }
-    utl::info FLW 967 [format "%s: registers %+.1f to %+.1f ps from the mean, %d of %d beyond 46.9 ps" \
+    utl::info FLW 976 [format "%s: registers %+.1f to %+.1f ps from the mean, %d of %d beyond 46.9 ps" \
         $corner [lindex $values 0] [lindex $values end] $beyond [llength $values]]
-}
-foreach corner $::corners {
-    set values {}
-    foreach pin [get_pins -hierarchical {u_xbus.*/CLK}] {
-        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
-    }
-    set values [lsort -real $values]
-    utl::info FLW 968 [format "%s: crossing bus stages %+.1f to %+.1f ps from the mean" $corner [lindex $values 0] [lindex $values end]]
 }

@@ -1,6 +1,6 @@
 # ============================================================================
-# eco.tcl : cluster SRAM clock taps, tile clock branches, branch balance
-# and timing repair on the built tree
+# eco.tcl : cluster clock branches of tiles, crossing bus, gates and
+# SRAMs, and timing repair on the built tree
 # ============================================================================
 
 # Constraints again, now that the port budgets can count from the tree's
@@ -11,16 +11,8 @@ mend_clock_sinks
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock taps
+# Clock tree procedures
 # ----------------------------------------------------------------------------
-
-# Each SRAM is clocked 30 to 60 ps ahead of the bank registers that drive
-# its inputs, so that they launch after its edge and cover its 50 ps input
-# hold, and its read path gains the same time. The tap is the net of the
-# bank's gated tree, from the gate's output down to the last level above
-# the leaf buffers, whose arrival lies nearest that window at both corners.
-set ::early_low  30.0
-set ::early_high 60.0
 
 # Latency in ps of a pin's rising edge, on timing brought up to date by the
 # caller. With both corners loaded, the late arrival is the slow corner's and
@@ -50,80 +42,15 @@ proc tree_nets {net} {
     return $found
 }
 
-# Distance of an offset from the window
-proc outside {offset} {
-    return [expr {max(0.0, $::early_low - $offset, $offset - $::early_high)}]
+# Input pin of the buffer that insert_buffer put ahead of a load, whose
+# name carries a number that the tool appends
+proc inserted_input {load} {
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    return [get_pins [get_full_name [$driver instance]]/A]
 }
 
 set corners {slow fast}
 sta::worst_slack_cmd max
-dict for {sram net_name} $::sram_clocks {
-    set clock_pin [get_pins $sram/clk]
-    set root      [get_nets $net_name]
-    set candidates [tree_nets $root]
-
-    # Bank registers that launch the SRAM's inputs, among the sinks of its tree
-    set sinks {}
-    foreach candidate $candidates {
-        foreach load [get_pins -of_objects $candidate -filter "direction == input"] {
-            dict set sinks [get_full_name $load] 1
-        }
-    }
-    set inputs {}
-    foreach pin [get_pins $sram/* -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne "clk"} {
-            lappend inputs $pin
-        }
-    }
-    set launch {}
-    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-            if {[dict exists $sinks [get_full_name $pin]]} {
-                lappend launch $pin
-            }
-        }
-    }
-    if {![llength $launch]} {
-        utl::error FLW 951 "no register of $net_name launches the inputs of $sram"
-    }
-    foreach corner $corners {
-        set total 0.0
-        foreach pin $launch {
-            set total [expr {$total + [latency $pin $corner]}]
-        }
-        dict set registers $corner [expr {$total / [llength $launch]}]
-    }
-
-    # Tap with the least distance from the window over both corners
-    set best {}
-    foreach candidate $candidates {
-        set driver [get_pins -of_objects $candidate -filter "direction == output"]
-        if {[llength $driver] != 1} continue
-        set cost 0.0
-        foreach corner $corners {
-            set offset [expr {[dict get $registers $corner] - [latency $driver $corner]}]
-            set cost [expr {$cost + [outside $offset] + 0.01 * abs($offset - 45.0)}]
-        }
-        if {![llength $best] || $cost < [lindex $best 0]} {
-            set best [list $cost $candidate]
-        }
-    }
-    connect_pin [lindex $best 1] $clock_pin
-    dict set taps $sram [list [lindex $best 1] $registers [llength $launch]]
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# Offsets as built
-foreach {sram tap} $taps {
-    lassign $tap net registers count
-    set offsets {}
-    foreach corner $corners {
-        lappend offsets [format "%s %.1f ps" $corner [expr {[dict get $registers $corner] - [latency [get_pins $sram/clk] $corner]}]]
-    }
-    utl::info FLW 952 "$sram early by [join $offsets {, }] against $count registers, tap [get_full_name $net]"
-}
-
 # ----------------------------------------------------------------------------
 # Tile clock branches
 # ----------------------------------------------------------------------------
@@ -325,10 +252,12 @@ if {$missed} {
 }
 
 # ----------------------------------------------------------------------------
-# Gated branches and leaves
+# Crossing bus stages, gated branches and SRAMs
 # ----------------------------------------------------------------------------
 
+source $::env(PROJECT_ROOT)/flow/proj_cluster/crossing_clock.tcl
 source $::env(PROJECT_ROOT)/flow/proj_cluster/balance.tcl
+source $::env(PROJECT_ROOT)/flow/proj_cluster/sram_clock.tcl
 source $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
