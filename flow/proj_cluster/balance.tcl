@@ -14,9 +14,12 @@
 #          gate_stage of the offset
 #   late   beyond gate_raise, the gate's clock pin moves up to the net
 #          that feeds its tree buffer, which takes that buffer's delay
-#          (35 to 45 ps at SS) off the branch
+#          (35 to 45 ps at SS) off the branch, if the gate's enable has
+#          gate_enable_margin of setup slack to give
 set gate_margin 15.0
 set gate_raise  25.0
+set gate_enable_margin 60.0
+set kept_for_enable 0
 set gate_stage  {slow 26.0 fast 17.0}
 
 # Registers clocked from a net through buffers only
@@ -121,6 +124,14 @@ foreach depth [lsort -integer [dict keys $gates]] {
         set clock_pin [get_pins [get_full_name $inst]/CLK]
         set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
         if {![string match BUF* [get_property [$driver instance] ref_name]]} continue
+
+        # The gate's enable loses the tree buffer's delay, so a gate whose
+        # enable lacks that much slack stays where it is
+        set enable_slack [get_property [get_pins [get_full_name $inst]/ENA] slack_max]
+        if {![string is double -strict $enable_slack] || $enable_slack < $gate_enable_margin} {
+            incr kept_for_enable
+            continue
+        }
         set feed [get_nets -of_objects [get_pins [get_full_name [$driver instance]]/A]]
         disconnect_pin [get_nets -of_objects $clock_pin] $clock_pin
         connect_pin $feed $clock_pin
@@ -130,8 +141,8 @@ foreach depth [lsort -integer [dict keys $gates]] {
     sta::worst_slack_cmd max
 }
 set ::register_mean [register_mean]
-utl::info FLW 973 [format "%d gated branches delayed, %d moved up a level; register mean %.1f ps slow, %.1f ps fast" \
-    $delayed $raised [dict get $::register_mean slow] [dict get $::register_mean fast]]
+utl::info FLW 973 [format "%d gated branches delayed, %d moved up a level, %d kept for their enable's slack; register mean %.1f ps slow, %.1f ps fast" \
+    $delayed $raised $kept_for_enable [dict get $::register_mean slow] [dict get $::register_mean fast]]
 
 # Gates left beyond the margin
 set beyond 0
@@ -166,4 +177,12 @@ foreach corner $::corners {
     }
     utl::info FLW 976 [format "%s: registers %+.1f to %+.1f ps from the mean, %d of %d beyond 46.9 ps" \
         $corner [lindex $values 0] [lindex $values end] $beyond [llength $values]]
+}
+foreach corner $::corners {
+    set values {}
+    foreach pin [get_pins -hierarchical {u_xbus.first*/CLK u_xbus.bus_out*/CLK}] {
+        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
+    }
+    set values [lsort -real $values]
+    utl::info FLW 977 [format "%s: crossing bus stages %+.1f to %+.1f ps from the mean" $corner [lindex $values 0] [lindex $values end]]
 }

@@ -256,8 +256,8 @@ if {$missed} {
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/proj_cluster/crossing_clock.tcl
-source $::env(PROJECT_ROOT)/flow/proj_cluster/balance.tcl
 source $::env(PROJECT_ROOT)/flow/proj_cluster/sram_clock.tcl
+source $::env(PROJECT_ROOT)/flow/proj_cluster/balance.tcl
 source $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------

@@ -2,15 +2,18 @@
 # sram_clock.tcl : SRAM clock pins on their banks' gated nets
 # ============================================================================
 
-# Sourced by eco.tcl after the gated branches are balanced. Each SRAM is
-# clocked 30 to 60 ps ahead of the bank registers that drive its inputs,
-# so that they launch after its edge and cover its 50 ps input hold, and
-# its read path gains the same time. A tree net's wire to the SRAM's clock
-# pin took 20 to 130 ps for 21 to 142 um (runs/top_closure.rst section 7),
-# so the pin joins the gate's output net through a buffer of its own beside
-# the pin. Delay buffers then go ahead of that buffer, a few at a time,
-# until the SRAM lies nearest the window at both corners. A delay buffer
-# takes about 26 ps at SS and 17 at FF.
+# Sourced by eco.tcl after the crossing bus spine and ahead of the gated
+# branches' balance, which then moves each SRAM with its gate. Each SRAM is
+# clocked 30 to 60 ps ahead of the mean of the registers that launch its
+# inputs, so that they launch after its edge and cover its 50 ps input
+# hold, and its read path gains the same time. A tree net's wire to the
+# SRAM's clock pin took 20 to 130 ps for 21 to 142 um (runs/top_closure.rst
+# section 7), so the pin joins its gate's output net through a buffer of
+# its own beside the gate, which keeps the wire off the gate cell, and a
+# second buffer beside the pin where the two lie more than 50 um apart.
+# Delay buffers then go ahead of the first, a few at a time, until the SRAM
+# lies nearest the window at both corners. A delay buffer takes about 26 ps
+# at SS and 17 at FF.
 set early_low  30.0
 set early_high 60.0
 set sram_stage {slow 26.0 fast 17.0}
@@ -22,17 +25,10 @@ proc window_cost {offset} {
 set ::early_low  $early_low
 set ::early_high $early_high
 
-# Bank registers that launch each SRAM's inputs, among the sinks of its
-# gated tree
+# Registers that launch each SRAM's inputs, through any clock gate and on
+# the free clock too, as the project's clock skew check counts them
 set sram_registers {}
 dict for {sram net_name} $::sram_clocks {
-    set root [get_nets $net_name]
-    set sinks {}
-    foreach candidate [tree_nets $root] {
-        foreach load [get_pins -of_objects $candidate -filter "direction == input"] {
-            dict set sinks [get_full_name $load] 1
-        }
-    }
     set inputs {}
     foreach pin [get_pins $sram/* -filter "direction == input"] {
         if {[get_property $pin lib_pin_name] ne "clk"} {
@@ -41,14 +37,13 @@ dict for {sram net_name} $::sram_clocks {
     }
     set launch {}
     foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-            if {[dict exists $sinks [get_full_name $pin]]} {
-                lappend launch $pin
-            }
+        set ref [get_property $cell ref_name]
+        if {[string match DFF* $ref] || [string match SDF* $ref]} {
+            lappend launch [get_pins [get_full_name $cell]/CLK]
         }
     }
     if {![llength $launch]} {
-        utl::error FLW 951 "no register of $net_name launches the inputs of $sram"
+        utl::error FLW 951 "no register launches the inputs of $sram"
     }
     dict set sram_registers $sram $launch
 }
@@ -57,14 +52,27 @@ dict for {sram net_name} $::sram_clocks {
 }
 estimate_parasitics -placement
 
-# The SRAM's own buffer, 2 um west of its clock pin, on the pins' edge
+# The SRAM's own buffer beside its gate, and a second one 2 um west of the
+# clock pin, on the pins' edge, for a far SRAM
 set sram_inputs {}
 dict for {sram net_name} $::sram_clocks {
+    set clock_pin [get_pins $sram/clk]
+    set gate [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+    lassign [[sta::sta_to_db_inst [$gate instance]] getLocation] gx gy
     set box [[[sta::sta_to_db_inst [get_cells $sram]] findITerm clk] getBBox]
-    set location [list [expr {[$box xMin] / double($::scale) - 2.0}] [expr {[$box yCenter] / double($::scale)}]]
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $sram/clk] -location $location \
+    set pin_x [expr {[$box xMin] / double($::scale) - 2.0}]
+    set pin_y [expr {[$box yCenter] / double($::scale)}]
+    set far [expr {abs($gx / double($::scale) - $pin_x) + abs($gy / double($::scale) - $pin_y)}]
+    set load $clock_pin
+    if {$far > 50.0} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins $load -location [list $pin_x $pin_y] \
+            -buffer_name sram_clock -net_name sram_clock_net
+        set load [inserted_input $load]
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $load \
+        -location [list [expr {$gx / double($::scale)}] [expr {$gy / double($::scale)}]] \
         -buffer_name sram_clock -net_name sram_clock_net
-    dict set sram_inputs $sram [inserted_input [get_pins $sram/clk]]
+    dict set sram_inputs $sram [inserted_input $load]
 }
 
 proc sram_offsets {sram launch} {
