@@ -56,6 +56,8 @@ top, 10 tiles clock tree    rtl 522131b -11.5  n/a        -119 n/a      n/a see 
 proj_tile     routed, GDS   rtl 833fcbb +35.4  0.0        +6.3 n/a      0   4,820 (60%)   ``tile_signoff.rst``
 top, 10 tiles clock tree    rtl 833fcbb -67.8  -218.2     -42  n/a      n/a see record    ``top_closure.rst``
 top, 10 tiles global route  rtl 833fcbb -120.9 -7,196.0   -45  0 gc     n/a see record    ``top_closure.rst``
+top, 10 tiles clock tree    rtl 833fcbb -34.4  -372.4     -27  n/a      n/a see record    ``top_closure.rst``
+top, 10 tiles global route  rtl 833fcbb -92.0  -1,903.3   -52  0 gc     n/a see record    ``top_closure.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 
 The row of ``522131b`` after the two tile placements is a trial of the
@@ -65,6 +67,9 @@ both corners), not the project's report of the other clock-tree rows. The
 last three rows are the rebalanced tile's sign-off run after the clock
 slew swap (SIGNOFF PASS; its slack and hold are sign-off's)
 and the top on that tile, read as the earlier clock-tree and global-route
-rows, with the clock wires estimated on M5 in the report. The trials of the grid and of the tree
+rows, with the clock wires estimated on M5 in the report. The two rows
+after them are the top on the signed-off tile with the crossing bus
+stages placed ahead of global placement and the gated branches balanced
+(flow of commit ``88e31de``). The trials of the grid and of the tree
 without the tiles, which give no row of this kind, are in
 ``top_closure.rst``.

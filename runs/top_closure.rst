@@ -375,3 +375,126 @@ crossing bus needs its budget or its stages placed again before a routed
 run can close. The hold repair of the tree step stopped with 8,941
 endpoints found and 1,518 buffers inserted; which paths it left was not
 read.
+
+7 Crossing Bus Stages and Gated Branches
+----------------------------------------
+
+This run rebuilt the top from sources ``833fcbb`` on the signed-off tile
+(the views after the clock slew swap, runs/tile_signoff.rst section 8.2)
+with the flow of commit ``88e31de``. It reads the global route of
+section 6 first. There, the crossing bus's input path into stage 1 carried
+seven hold buffers (BUFx2 on the long wire, 85 to 115 ps each), and its
+stage 1 to stage 2 path took 925 ps for 177 um, out and back along the
+north strip.
+
+.. code-block:: text
+
+   -120.9   slack (VIOLATED)   xbus_in[88] -> u_xbus.first[88]   hold59529, hold47143 ... hold47145 (BUFx2)
+    -77.7   slack (VIOLATED)   u_xbus.first[82] -> u_xbus.bus_out[82]   place38352..38356 (BUFx3), _83310_ (INVx2)
+
+The stage registers were moved by ``place.tcl`` after global placement,
+so the inverter behind each stage 1 register (SDFH has only QN) stayed
+where the placer had put it with the registers elsewhere. The tree reached
+the stages 48 to 124 ps after the registers' mean at SS (39 to 99 ps at
+FF), since the north strip is the far end of the tree from the clock
+port, so the input ports, which count from the mean, needed hold buffers.
+
+7.1 Stages Placed ahead of Global Placement
+-------------------------------------------
+
+``flow/proj_cluster/stages.tcl`` now places the stages in the
+``PRE_GLOBAL_PLACE_TCL`` hook and holds them FIRM, and ``place.tcl``
+releases them to the detailed placer. On the placed top (the project's
+report, ideal clock) the worst path is ``m_axis_tready`` into the unload
+registers (-67.5 ps), the crossing bus output +-2.4 ps and its input
++91.9 ps; stage 1 to stage 2 is no longer among the ten worst groups.
+
+7.2 Trials of the Stages' Clock
+-------------------------------
+
+Two forms were tried on the tree step's database and not kept.
+
+- Crossing-bus rows on chains of their own, as for the tiles: each row of
+  48 registers got a leaf buffer fed by a chain from the tree net that
+  the tiles' chain model put nearest 15 ps ahead of the mean. On the
+  database of section 6 the rows came 25 to 40 ps later than the model;
+  with that load term added, on the new placement the rows lay from
+  -54.3 to +27.9 ps at SS and -7.0 to +55.1 ps at FF, since each row took a
+  different source net. The step then inserted 15,475 hold buffers.
+- Every leaf buffer of the tree moved by its offset (delay buffers ahead of
+  early leaves, late leaves up a level), three passes: the delays drew the
+  mean from 670.3 to 685.0 ps at SS, and leaves moved up behind long wires
+  came up to 205 ps late.
+
+7.3 Gated Branches Balanced
+---------------------------
+
+``flow/proj_cluster/balance.tcl`` runs after the tile branches. Every
+clock gate whose registers lie more than 15 ps from the mean gets delay
+buffers ahead of its clock pin (early) or moves up to the net that feeds
+its tree buffer (later than 25 ps), outer gates first. The crossing bus
+stages' leaf buffers then move up the tree, at most two levels, and a move
+that leaves a leaf further from the mean is taken back. On the database of
+section 6 the gates' registers lay from -71.4 to +49.6 ps of the mean at
+SS, 1,416 registers of 31 gates beyond 46.9 ps. In this run's tree step:
+
+.. code-block:: text
+
+   [INFO FLW-0963] 73 gated branches delayed, 23 moved up a level; register mean 661.4 ps slow, 399.7 ps fast
+   [INFO FLW-0965] 0 gated branches beyond 46.9 ps of the mean
+   [INFO FLW-0966] 55 crossing bus leaves, 18 moves up kept, 22 taken back; register mean 661.9 ps slow, 400.0 ps fast
+   [INFO FLW-0967] slow: registers -44.7 to +112.8 ps from the mean, 628 of 18223 beyond 46.9 ps
+   [INFO FLW-0968] slow: crossing bus stages -26.7 to +108.3 ps from the mean
+   [INFO FLW-0968] fast: crossing bus stages -2.9 to +84.8 ps from the mean
+
+The message number 963 is also used by ``flow/clock_sinks.tcl``; it is
+left until the tree step runs again. The hold repair then found 9,135
+endpoints and stopped at its buffer limit with 15,526 hold buffers
+(``RSZ-0064``), against 1,518 of 8,941 in section 6; the worst hold after
+it was -51.3 ps by the step's own report. Most of these buffers lie on
+scan inputs (SI) of flops in the tiles' ingress queue entries, the image
+banks' words and the ratio entries and lanes, where the chain stitched by
+location joins flops of different branches. The project's clock skew check
+on this database (placement estimates, no derates) reads:
+
+=================================== ====================== ======================
+Figure                              SS                     FF
+=================================== ====================== ======================
+registers' insertion                608.1 to 764.6 ps      377.8 to 497.2 ps
+                                    (mean 651.7)           (mean 407.8)
+tiles off the registers' mean       -47.8 to +15.0 ps      -32.1 to +4.5 ps
+                                    (1 of 10 beyond 46.9)  (0 of 10)
+SRAMs outside 30 to 60 ps ahead     24 of 32               31 of 32
+=================================== ====================== ======================
+
+7.4 Global Routing
+------------------
+
+Global routing ended with no overflow in 19 min 37 s on 8 threads (usage
+M2 24.5%, M3 21.3%, M4 21.7%, M5 11.0%, M6 24.1%, M7 3.3%; 94,406 nets).
+The project's reports compare as follows with section 6.
+
+=========================== ==================== ====================
+Figure                      Section 6            This run
+=========================== ==================== ====================
+after the tree, setup       -67.8 ps             -34.4 ps (18)
+after the tree, hold at SS  -42.4 ps (55)        -27.4 ps (12)
+hold buffers of the step    1,518                15,526
+global routing, setup       -120.9 ps (264)      -92.0 ps (107)
+global routing, TNS         -7,196.0 ps          -1,903.3 ps
+global routing, hold at SS  -44.9 ps (272)       -52.4 ps (74)
+=========================== ==================== ====================
+
+At global routing the worst groups are the tiles' return ports from the
+image banks' word lanes (-92.0 ps over 206 um), the crossing bus inputs
+(-61.6 ps) and the unload stream from ``m_axis_tready`` (-51.2 ps). The
+ratio pairs' grant path of section 6 (-67.9 ps) now meets. The return
+port's launch register is clocked at 809.7 ps and its capture at 618.0 ps
+(with derates): the bank's word lanes hang at the far end of the bank's
+gated tree (a 97.5 ps branch buffer and a repair buffer with a 127.6 ps
+slew at the register), and the gate's delay buffer, set from the mean of
+all the bank's registers, made them later still. Balancing by the mean of
+a gate's registers leaves such spreads inside the branch.
+
+Detailed routing started from this global route at 02:51 on 14 threads
+(``make top-route``).
