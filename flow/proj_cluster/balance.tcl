@@ -2,8 +2,9 @@
 # balance.tcl : gated clock branches moved to the registers' mean
 # ============================================================================
 
-# Sourced by eco.tcl after the tile and crossing bus branches, with its
-# procedures and the register mean at hand. The tree builder balances a gated branch against
+# Sourced by eco.tcl right after the tree is built, ahead of the split
+# net's delay stages and the branches of the tiles, the crossing bus and
+# the SRAMs, which are then aimed at the mean that the balance leaves. The tree builder balances a gated branch against
 # the free registers only coarsely: on the top of sources 833fcbb the
 # registers of the 308 clock gates lay from 71 ps before to 50 ps after the
 # mean at SS, 1,416 registers of 31 gates beyond 46.9 ps, among them the
@@ -160,29 +161,3 @@ foreach depth [dict keys $gates] {
 }
 utl::info FLW 975 "$beyond gated branches beyond 46.9 ps of the mean"
 
-# Registers beyond the port skew limit
-foreach corner $::corners {
-    set values {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        set cell [get_property [$pin instance] ref_name]
-        if {![string match DFF* $cell] && ![string match SDF* $cell]} continue
-        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
-    }
-    set values [lsort -real $values]
-    set beyond 0
-    foreach value $values {
-        if {abs($value) > 46.9} {
-            incr beyond
-        }
-    }
-    utl::info FLW 976 [format "%s: registers %+.1f to %+.1f ps from the mean, %d of %d beyond 46.9 ps" \
-        $corner [lindex $values 0] [lindex $values end] $beyond [llength $values]]
-}
-foreach corner $::corners {
-    set values {}
-    foreach pin [get_pins -hierarchical {u_xbus.first*/CLK u_xbus.bus_out*/CLK}] {
-        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
-    }
-    set values [lsort -real $values]
-    utl::info FLW 977 [format "%s: crossing bus stages %+.1f to %+.1f ps from the mean" $corner [lindex $values 0] [lindex $values end]]
-}

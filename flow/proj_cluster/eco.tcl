@@ -1,6 +1,6 @@
 # ============================================================================
-# eco.tcl : cluster clock branches of tiles, crossing bus, gates and
-# SRAMs, and timing repair on the built tree
+# eco.tcl : cluster gate balance, clock branches of tiles, crossing bus
+# and SRAMs, and timing repair on the built tree
 # ============================================================================
 
 # Constraints again, now that the port budgets can count from the tree's
@@ -84,14 +84,17 @@ set tile_limit 46.9
 set ::tile_split_stages 3
 unset_timing_derate
 
-# Mean of the top's registers at both corners
+# Mean of the top's registers at both corners. The crossing bus stages are
+# off the tree until their spine is built, and their open clock pins read
+# as 0 ps, which drew the mean 20 ps early in a trial, so only registers
+# with a clock net count.
 proc register_mean {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match DFF* $master] || [string match SDF* $master]} {
-            lappend pins [get_pins [$inst getName]/CLK]
-        }
+        if {![string match DFF* $master] && ![string match SDF* $master]} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+        lappend pins [get_pins [$inst getName]/CLK]
     }
     foreach corner $::corners {
         set total 0.0
@@ -136,6 +139,11 @@ utl::info FLW 956 [format "register mean %.1f ps slow, %.1f ps fast, no derates"
 set block [ord::get_db_block]
 set root_net [get_nets [[[$block findBTerm clk] getNet] getName]]
 set buffer_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+
+# Gated branches to the mean first, since delays ahead of early gates draw
+# the mean later: balanced after the branches, the gates moved the mean by
+# 36 ps at SS and left two tiles 88 ps ahead of it in a trial
+source $::env(PROJECT_ROOT)/flow/proj_cluster/balance.tcl
 
 # Split: the first net of the tree with more than one load is the latest
 # point that every branch shares. Delay buffers go between it and its
@@ -252,12 +260,38 @@ if {$missed} {
 }
 
 # ----------------------------------------------------------------------------
-# Crossing bus stages, gated branches and SRAMs
+# Crossing bus stages and SRAMs
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/proj_cluster/crossing_clock.tcl
 source $::env(PROJECT_ROOT)/flow/proj_cluster/sram_clock.tcl
-source $::env(PROJECT_ROOT)/flow/proj_cluster/balance.tcl
+
+# Registers beyond the port skew limit
+foreach corner $::corners {
+    set values {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_property [$pin instance] ref_name]
+        if {![string match DFF* $cell] && ![string match SDF* $cell]} continue
+        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
+    }
+    set values [lsort -real $values]
+    set beyond 0
+    foreach value $values {
+        if {abs($value) > 46.9} {
+            incr beyond
+        }
+    }
+    utl::info FLW 976 [format "%s: registers %+.1f to %+.1f ps from the mean, %d of %d beyond 46.9 ps" \
+        $corner [lindex $values 0] [lindex $values end] $beyond [llength $values]]
+}
+foreach corner $::corners {
+    set values {}
+    foreach pin [get_pins -hierarchical {u_xbus.first*/CLK u_xbus.bus_out*/CLK}] {
+        lappend values [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
+    }
+    set values [lsort -real $values]
+    utl::info FLW 977 [format "%s: crossing bus stages %+.1f to %+.1f ps from the mean" $corner [lindex $values 0] [lindex $values end]]
+}
 source $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
