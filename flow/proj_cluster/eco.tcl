@@ -243,6 +243,38 @@ sta::worst_slack_cmd max
 set ::register_mean [register_mean]
 utl::info FLW 956 [format "register mean %.1f ps slow, %.1f ps fast with the branches" \
     [dict get $::register_mean slow] [dict get $::register_mean fast]]
+# The chain model misses by up to 30 ps, and chains from the split net's
+# delay stages came out early (tiles 5 and 9 at -57.6 and -59.0 ps at SS
+# in a trial), so delay buffers then go ahead of an early tile's pin, as
+# many as bring it nearest the mean at the worse corner. A delay buffer
+# takes about 26 ps at SS and 17 at FF.
+set trims 0
+dict for {tile branch} $branches {
+    lassign [tile_offsets $tile] slow fast
+    set best {0 0.0}
+    for {set count 0} {$count <= 3} {incr count} {
+        set cost [expr {max(abs($slow + 26.0 * $count), abs($fast + 17.0 * $count))}]
+        if {$count == 0 || $cost < [lindex $best 1]} {
+            set best [list $count $cost]
+        }
+    }
+    set load [get_pins $tile/clk]
+    set box [[[sta::sta_to_db_inst [get_cells $tile]] findITerm clk] getBBox]
+    for {set stage 0} {$stage < [lindex $best 0]} {incr stage} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins $load \
+            -location [list [expr {[$box xCenter] / double($::scale)}] [expr {[$box yCenter] / double($::scale)}]] \
+            -buffer_name tile_delay -net_name tile_delay_net
+        set load [inserted_input $load]
+        incr trims
+    }
+}
+if {$trims} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set ::register_mean [register_mean]
+}
+utl::info FLW 984 "$trims delay buffers ahead of early tile pins"
+
 set missed 0
 dict for {tile branch} $branches {
     lassign $branch source far stages predicted
