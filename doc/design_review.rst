@@ -125,3 +125,53 @@ The repair step's second slew repair (35% margin) was reviewed with it: it
 acts on signal nets only and can add buffers in the crossbar strips, which
 the next global route must show. It was tried apart from the taps
 (``runs/top_closure.rst`` section 4).
+
+3 Review of the Stage Spine, Gate Balance and SRAM Buffers
+==========================================================
+
+After the top of ``runs/top_closure.rst`` section 7, the tree step was
+changed again: the crossing-bus stages leave the tree and hang on a spine
+of their own from the split net, every clock gate whose registers lie more
+than 15 ps from the mean is moved (delay buffers ahead of early gates, late
+gates up a level), and each SRAM joins its bank's gated net through a
+buffer of its own with delay buffers ahead of it. The change was reviewed
+once before its first run in the flow, against the requirements, the
+specification and the run records, with the scripts of the change and the
+databases of the run of section 7. Findings 24, 26 and 27 were fixed in
+the scripts before the trial of section 8 of that record. The findings are
+listed in the following table.
+
+=== ===================================================== ======== =============================================== ==========================================
+No. Failing case                                          Severity Fix                                             Cover
+=== ===================================================== ======== =============================================== ==========================================
+24  The SRAM's buffer beside its pin leaves the ICGx1     high     The SRAM's buffer stands beside the gate, with  The tree step's ``FLW-0976`` and
+    gate driving 18 to 109 um of wire (6 to 22 fF), 28             a second one beside the pin where the two lie   ``FLW-0977`` lines, now printed after the
+    to 128 ps slower at SS, and every register behind             more than 50 um apart; the SRAM step runs       SRAM step; ``make clock-skew-top``
+    the bank gates with it; bank 1's return-port path             ahead of the balance, and the registers and
+    would fall from -92 to about -214 ps.                         stages are reported after both.
+25  No count of delay buffers puts image banks 4 to 11    medium   Open. Cell delay scales by about 0.62 from SS   ``make clock-skew-top`` at FF; hold at FF in
+    inside 30 to 60 ps at both corners: FF needs SS                to FF, so the window holds at both corners      sign-off
+    between 48 and 60 ps, a band narrower than the                only between 48 and 60 ps at SS; finer steps
+    26 ps step of one delay buffer.                               or a window for each corner, derived from the
+                                                                   50 ps input hold, are the candidates.
+26  The flow aimed each SRAM at the registers of its      medium   The SRAM step takes every register in the       ``FLW-0952`` lines against
+    gated tree only (10), while the check averages                 SRAM's fan-in, through gates and on the free    ``make clock-skew-top``
+    every register in its fan-in (74 or 138), so the              clock, as the check does.
+    two disagree.
+27  A late gate moved up a level takes the tree           medium   A gate moves up only with at least 60 ps of     Gate enable endpoints in the global-route
+    buffer's delay from its enable's setup slack; two             setup slack on its enable; the step counts the  report
+    bank gate enables were already at -9.3 and                     gates kept for it.
+    -2.3 ps at global routing.
+28  The records behind the change were missing: the       low      ``runs/top_closure.rst`` section 8, this        None (documents)
+    scripts cited a section not yet written, and                   table, and the clock tree section of the
+    neither the physical notes nor the specification              physical notes and the specification.
+    described the spine or the SRAM buffers.
+=== ===================================================== ======== =============================================== ==========================================
+
+The review found no fault in the stages' input path with the spine (about
+308 ps left for a path of about 110 ps once the hold buffers go), between
+the stages (one spine, 9 ps of spread) or in the row leaves' slew (about
+45 ps at TT), and no register or SRAM loses its gate. It did not check
+shift-mode hold where chains cross between the spine and the tree, where
+the spine's buffers land, the balance at FF, derates away from the port
+paths or clock slew at TT after the change.

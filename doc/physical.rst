@@ -154,6 +154,37 @@ on the first run of record, with thousands of hold buffers, detailed
 routing's first pass walked the whole die (``runs/top_route.rst``
 section 8).
 
+3.3 Top Clock Tree
+------------------
+
+The tree builder serves the top's registers and clock gates only. The
+tiles, the SRAMs and the two crossing-bus stages leave the clock net
+before it runs (``flow/proj_cluster/clock.tcl``), and the tree step's
+hook (``flow/proj_cluster/eco.tcl``) joins them afterwards in this order.
+
+1. Three delay buffers go below the tree's first branching net (the split
+   net), so that the registers come later while branches that start above
+   them can reach the far tiles in time.
+2. Each tile pin gets a chain of buffers, one every 100 um, from the tree
+   net that places the tile's registers (its pin plus the insertion delay
+   of its timing view) nearest the registers' mean at SS and FF.
+3. The crossing-bus stages get a spine of their own
+   (``crossing_clock.tcl``). Each row of 48 registers has a leaf buffer,
+   the twelve leaves hang on one net midway between the stages, and a
+   spine of buffers joins that net to the split net. Delay buffers at the
+   spine's start then bring the rows to about 10 ps before the mean. On
+   the tree they came 48 to 124 ps after it, at the far end of the tree.
+4. Each clock gate whose registers lie more than 15 ps from the mean is
+   moved, outer gates first (``balance.tcl``): delay buffers go ahead of
+   an early gate, and a gate more than 25 ps late moves up one level.
+5. Each SRAM joins its bank's gated net through a buffer beside its clock
+   pin, with delay buffers ahead of that buffer, so that it is clocked 30
+   to 60 ps before the registers that launch its inputs where the gated
+   tree's depth allows (``sram_clock.tcl``). Joined to a tree net
+   directly, the pin's wire took 20 to 130 ps.
+
+The timing repair of the tree step follows, on both corners.
+
 4 Scan
 ======
 

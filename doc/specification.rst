@@ -515,8 +515,11 @@ bank band. The tile routes on M1 to M5.
 ``clk`` enters at the middle of the south edge. The top's tree reaches the
 tile clock pins, the 32 SRAM clock pins and the top's registers. The
 tile's own insertion delay is taken from its timing view, so that tile and
-top registers are balanced. The SRAM clock pins hang on the register tree,
-each 30 to 60 ps earlier than its bank registers. Bank registers launch the
+top registers are balanced. Each SRAM clock pin hangs on its bank's gated
+clock through a buffer of its own, 30 to 60 ps earlier than its bank
+registers. The crossing-bus stages are port registers at the far end of
+the die from the clock port, so they are clocked from a spine of their own
+that places them within 46.9 ps of the registers' mean. Bank registers launch the
 SRAM inputs after the SRAM's own edge, which covers its 50 ps input hold
 without buffers, and the early edge gives the SRAM's 218 ps read path more
 of the cycle.

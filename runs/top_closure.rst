@@ -498,3 +498,109 @@ a gate's registers leaves such spreads inside the branch.
 
 Detailed routing started from this global route at 02:51 on 14 threads
 (``make top-route``).
+
+8 Stage Spine and SRAM Buffers
+------------------------------
+
+The stages' clock of section 7 is replaced by a spine of their own
+(``flow/proj_cluster/crossing_clock.tcl``), and the SRAM taps by a buffer
+of each SRAM's own on its bank's gated net (``sram_clock.tcl``); the
+change was reviewed before its first run in the flow
+(``doc/design_review.rst`` section 3). Each form was first tried alone on
+the tree step's database of section 7 (scratch sessions, one thread).
+
+- Spine: the stage registers were taken off their leaves and joined
+  through 12 row leaves, a net midway between the stages and a spine of 3
+  buffers over 246.7 um to the split net. Three rounds of delay buffers at
+  the spine's start (10, 3 and 1) left every stage register at -32.9 to
+  -23.8 ps from the mean at SS and -4.5 to +3.5 ps at FF, against -26.7 to
+  +108.3 ps with the leaf moves of section 7.
+- SRAM buffers, first form (a buffer beside the SRAM's pin, timed against
+  the registers of its gated tree): 42 delay buffers, 25 of 64 SRAM and
+  corner pairs outside 30 to 60 ps. The review then showed that this form
+  leaves the clock gate driving the wire (finding 24) and counts other
+  registers than the check (finding 26), and both were changed.
+
+8.1 Tree Step in the Flow
+-------------------------
+
+The whole tree step of the changed flow ran on the placed top of section 7
+(``make`` target ``do-4_1_cts`` in a scratch folder, 2 threads, beside
+detailed routing). With the gates balanced after the branches, as first
+written, it read:
+
+.. code-block:: text
+
+   [INFO FLW-0956] register mean 546.0 ps slow, 329.6 ps fast, no derates
+   [INFO FLW-0981] crossing bus spine of 3 buffers over 250.9 um and 13 delay buffers: stages at -32.3 ps slow, -1.9 ps fast from the mean
+   [INFO FLW-0983] 16 SRAM delay buffers; 40 SRAM and corner pairs outside 30.0 to 60.0 ps
+   [INFO FLW-0973] 43 gated branches delayed, 48 moved up a level, 0 kept for their enable's slack; register mean 662.0 ps slow, 397.3 ps fast
+   [INFO FLW-0976] slow: registers -44.9 to +73.0 ps from the mean, 315 of 18223 beyond 46.9 ps
+   [INFO FLW-0977] slow: crossing bus stages -44.9 to -35.8 ps from the mean
+
+Two faults show. The first mean (546.0 ps) read the stages' 576 open clock
+pins as 0 ps, about 20 ps early, so the tiles were aimed early (two at -52
+ps). The gates' delays then drew the mean 36 ps later, after the tiles,
+the spine and the SRAMs had been aimed at it, which left two image SRAMs
+(banks 8 and 9) later than their registers. The mean now counts only
+connected registers, and the balance runs right after the tree.
+
+With the balance first and the mean counting connected registers only,
+the next trial read:
+
+.. code-block:: text
+
+   [INFO FLW-0956] register mean 563.8 ps slow, 340.3 ps fast, no derates
+   [INFO FLW-0973] 56 gated branches delayed, 43 moved up a level, 0 kept for their enable's slack; register mean 570.4 ps slow, 344.4 ps fast
+   [INFO FLW-0958] gen_tile\[9\].u_tile registers at -59.0 ps slow, -9.4 ps fast from the mean (estimate -28.6, +17.9), 3 buffers from tile_split_0_net40147 227.2 um away
+   [WARNING FLW-0959] 2 tile offsets beyond 46.9 ps
+   [INFO FLW-0981] crossing bus spine of 3 buffers over 250.9 um and 14 delay buffers: stages at -20.8 ps slow, +4.8 ps fast from the mean
+   [INFO FLW-0983] 20 SRAM delay buffers; 46 SRAM and corner pairs outside 30.0 to 60.0 ps
+   [INFO FLW-0976] slow: registers -35.1 to +75.6 ps from the mean, 360 of 18223 beyond 46.9 ps
+   [INFO FLW-0977] slow: crossing bus stages -26.6 to -17.5 ps from the mean
+   [INFO FLW-0977] fast: crossing bus stages -0.4 to +7.6 ps from the mean
+
+The balance now moves the mean by 6.6 ps only, and the stages lie well
+inside 46.9 ps at both corners. Tiles 5 and 9, on three-buffer chains from
+the split net's first delay stage, came about 30 ps earlier than the chain
+model (-57.6 and -59.0 ps at SS), as in section 7 (-53.6 and -55.9 ps), so
+each early tile now gets delay buffers ahead of its pin once its chain is
+timed. The SRAMs remain outside the window at FF as finding 25 expects:
+the ratio SRAMs lie 52 to 75 ps early at SS and 15 to 34 ps at FF. The
+first trial's hold repair (gates balanced last) inserted 11,247 hold
+buffers and stopped at its limit, with +9.7 ps setup and -35.5 ps hold by
+the step's own report; the second was stopped before its repair, for the
+next form.
+
+With delay buffers ahead of early tile pins (6 buffers), the third trial
+put every tile between -22.9 and +6.0 ps of the mean at SS and between
++2.0 and +28.2 ps at FF, with the stages and SRAMs as before, and the tree
+step's repair ended clean for the first time on this top:
+
+.. code-block:: text
+
+   [INFO FLW-0984] 6 delay buffers ahead of early tile pins
+   [INFO FLW-0958] gen_tile\[9\].u_tile registers at -16.8 ps slow, +9.3 ps fast from the mean (estimate -28.6, +17.9), 3 buffers from tile_split_0_net40147 227.2 um away
+   [INFO FLW-0976] slow: registers -35.1 to +75.6 ps from the mean, 360 of 18223 beyond 46.9 ps
+   [INFO RSZ-0046] Found 7458 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10984 hold buffers.
+   worst slack max 0.6
+   worst slack min 0.2
+
+The step's own report is at both corners on placement parasitics. Which
+of the 360 registers beyond 46.9 ps at SS lie on port paths was not read.
+The hold buffers, about one for every seven cells, still go mostly to the
+scan inputs of flops whose chain neighbours sit in other branches; the
+chains are stitched by location before the tree exists.
+
+=========================== ==================== ====================
+Figure                      Section 7            Third trial
+=========================== ==================== ====================
+stages from the mean, SS    -26.7 to +108.3 ps   -26.6 to -17.5 ps
+stages from the mean, FF    -2.9 to +84.8 ps     -0.4 to +7.6 ps
+tiles from the mean, SS     -55.9 to +7.5 ps     -22.9 to +6.0 ps
+tiles from the mean, FF     -7.3 to +28.1 ps     +2.0 to +28.2 ps
+gated branches beyond 46.9  0                    0
+hold buffers of the step    15,526 (at limit)    10,984 (repair done)
+step's end, setup and hold  -36.2, -51.3 ps      +0.6, +0.2 ps
+=========================== ==================== ====================

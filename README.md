@@ -15,7 +15,7 @@ The top level is `proj_cluster`.
 The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
 not. Figures come from RTL sources `833fcbb`
 (the tile's weight pipeline rebalanced at `428873b`) and the flow of
-commit `965d286` unless a row names another run; rows marked 522131b
+commit `88e31de` unless a row names another run; rows marked 522131b
 are from the sources before the rebalance. `runs/runs.rst` lists every run
 with its source hash. `TILES` is 10, the count nearest 305,000 cells
 among those that meet the throughput target (`runs/synthesis_counts.rst`).
@@ -40,15 +40,21 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   14,441 points of the RTL comparison rest on random cycles.
   `make check-tile` passes all four own checks (utilization 60.2% routed,
   55.5% placed).
-- Top: the tiles now leave the clock tree, and each gets a chain of
-  buffers from the tree net that places its registers at the registers'
-  mean, with three delay buffers below the tree's first branching net
-  (`runs/top_closure.rst` section 5). On the current top after the tree
-  step, the project's clock skew check puts all ten tiles within 46.9 ps
-  at both corners (before: 6 of 10 outside on the routed top), and the
-  tree step's report reads -67.8 ps setup (crossing bus inputs only) and
-  -42.4 ps hold at SS. The SRAMs' clock windows (22 of 32 outside at SS,
-  32 of 32 at FF) and the crossing bus remain open.
+- Top: the tiles, the SRAMs and the crossing-bus stages leave the clock
+  tree, and the tree step gives each its own branch: chains of buffers to
+  the tile pins, a spine for the stages, and a buffer of its own for each
+  SRAM on its bank's gated net; clock gates are first moved to the
+  registers' mean (`doc/physical.rst` section 3.3, reviewed in
+  `doc/design_review.rst` section 3). On the flow of commit 88e31de (gates
+  balanced, stages placed ahead of global placement) the top reached
+  global routing with no overflow, -92.0 ps setup and -52.4 ps hold at SS,
+  against -120.9 and -44.9 ps before (`runs/top_closure.rst` section 7).
+  The spine and SRAM buffers came after that run and have run in the flow
+  only as trials of the tree step (section 8): stages -26.6 to -17.5 ps
+  from the mean at SS (were up to +108.3). The SRAM windows (46 SRAM and
+  corner pairs outside at the last trial), the tree step's 11,000 to
+  15,500 hold buffers and the tiles' return ports (-92.0 ps at global
+  routing) remain open.
 - Top of record for routing and sign-off: the run of 522131b (flow of
   commit 910bdb0, `runs/top_route.rst` section 7), SIGNOFF FAIL on setup,
   hold, port skew, clock slew, slew, DRC at the grid's via stacks and IR.
@@ -79,7 +85,7 @@ that gave each figure.
 | Tile utilization | 58% within three points | 60.2% routed, 55.5% placed, PASS | `make check-tile` (833fcbb) |
 | Weight pipeline stage slack | spread 110 ps or less | 56.2 ps routed, PASS | `make stage-slack` (833fcbb, `runs/tile_stage_slack.rst` section 6) |
 | SLVT share | 28% or less | tile 10.4% routed (833fcbb), top 7.0% routed (522131b) | `make check-tile`, `make check-top` (flow 910bdb0 for the top) |
-| Top clock skew after the tree step | tiles within 46.9 ps, SRAMs 30 to 60 ps early | tiles -32.6 to +15.4 ps at SS, all within at both corners; 22 of 32 SRAMs outside at SS, 32 of 32 at FF (open) | `make clock-skew-top` on 4_cts.odb, placement estimates (833fcbb, flow 965d286) |
+| Top clock skew after the tree step | tiles within 46.9 ps, SRAMs 30 to 60 ps early | tiles -47.8 to +15.0 ps at SS (1 of 10 beyond), -32.1 to +4.5 ps at FF; 24 of 32 SRAMs outside at SS, 31 of 32 at FF (open) | `make clock-skew-top` on 4_cts.odb, placement estimates (833fcbb, flow 88e31de) |
 | Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 677.9 to 920.5 ps, 6 of 10 tiles and 28 of 32 SRAMs outside at SS (open) | `make check-top` on 6_final.odb (522131b, flow 910bdb0) |
 | Top setup at SS, routed | 0 or more | -99.5 ps (94 endpoints), outputs -69.9 ps (open) | `signoff run signoff/proj_cluster.toml --record` (`runs/top_route.rst` section 7, 522131b, flow 910bdb0) |
 | Top hold, routed | 0 or more | -150.5 ps at SS, -99.8 ps at FF (open) | same run |
