@@ -58,6 +58,8 @@ top, 10 tiles clock tree    rtl 833fcbb -67.8  -218.2     -42  n/a      n/a see 
 top, 10 tiles global route  rtl 833fcbb -120.9 -7,196.0   -45  0 gc     n/a see record    ``top_closure.rst``
 top, 10 tiles clock tree    rtl 833fcbb -34.4  -372.4     -27  n/a      n/a see record    ``top_closure.rst``
 top, 10 tiles global route  rtl 833fcbb -92.0  -1,903.3   -52  0 gc     n/a see record    ``top_closure.rst``
+top, 10 tiles clock tree    rtl 833fcbb -4.8   -55.4      +11  n/a      n/a see record    ``top_closure.rst``
+top, 10 tiles global route  rtl 833fcbb -39.9  -386.1     -40  0 gc     n/a see record    ``top_closure.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 
 The row of ``522131b`` after the two tile placements is a trial of the
@@ -70,6 +72,7 @@ and the top on that tile, read as the earlier clock-tree and global-route
 rows, with the clock wires estimated on M5 in the report. The two rows
 after them are the top on the signed-off tile with the crossing bus
 stages placed ahead of global placement and the gated branches balanced
-(flow of commit ``88e31de``). The trials of the grid and of the tree
+(flow of commit ``88e31de``), and the last two the same top on the flow
+of commit ``609314d`` (stage spine, SRAM buffers, gates balanced first). The trials of the grid and of the tree
 without the tiles, which give no row of this kind, are in
 ``top_closure.rst``.

@@ -604,3 +604,51 @@ gated branches beyond 46.9  0                    0
 hold buffers of the step    15,526 (at limit)    10,984 (repair done)
 step's end, setup and hold  -36.2, -51.3 ps      +0.6, +0.2 ps
 =========================== ==================== ====================
+
+8.2 Global Routing of the Third Trial
+-------------------------------------
+
+The third trial's database went on through global routing in its scratch
+folder (3 threads, 33 min 54 s, no overflow, usage M2 24.2%, M3 21.3%, M4
+22.2%, M5 11.2%, M6 24.0%, M7 3.2%). The project's reports (SS,
+propagated clock) compare with the run of section 7 as follows.
+
+=========================== ==================== ====================
+Figure                      Section 7            Third trial
+=========================== ==================== ====================
+after the tree, setup       -34.4 ps (18)        -4.8 ps (20)
+after the tree, hold at SS  -27.4 ps (12)        +11.2 ps (0)
+global routing, setup       -92.0 ps (107)       -39.9 ps (54)
+global routing, TNS         -1,903.3 ps          -386.1 ps
+global routing, hold at SS  -52.4 ps (74)        -39.7 ps (118)
+=========================== ==================== ====================
+
+The worst groups at global routing are now the unload stream from
+``m_axis_tready`` (-39.9 ps), the tiles' return ports (-30.2 ps over
+359 um) and the read queues' offer (-21.6 ps); the crossing bus inputs
+are at -15.7 ps. The trial ran at 3 threads, so the flow's own run at 8
+threads repeats it rather than reusing it.
+
+8.3 Detailed Routing of Section 7, Stopped
+------------------------------------------
+
+Detailed routing of section 7's global route ran from 02:51 on 14 threads
+beside the trials: its first pass ended with 35,010 violations after
+59 min 47 s, its second with 5,592 after 1 h 8 min (against 35,776 and
+6,017 on the run of record). It was stopped halfway through its third
+pass (4,173 violations at 50%), since its tree is the one that section 8
+replaces, so that the flow's own tree step and global routing could run
+in the session's remaining time. No DRC, IR or timing figure of a routed
+top with the new grid exists yet.
+
+8.4 The Flow's Own Run
+----------------------
+
+``make top-grt`` on the flow of commit ``609314d`` (8 threads) then ran
+the tree step and global routing in the build folder. Its tree step's log
+lines equal the third trial's, and its global-route database is the same
+(``5_1_grt.odb`` with the same checksum prefix, ``7fd68bf4731e57db6882``),
+so the reports of section 8.2 are this run's: -4.8 ps setup and +11.2 ps
+hold after the tree, and at global routing no overflow (18 min 32 s),
+-39.9 ps setup (54 endpoints, TNS -386.1 ps) and -39.7 ps hold at SS.
+Detailed routing starts from this database in the next run.

@@ -15,7 +15,7 @@ The top level is `proj_cluster`.
 The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
 not. Figures come from RTL sources `833fcbb`
 (the tile's weight pipeline rebalanced at `428873b`) and the flow of
-commit `88e31de` unless a row names another run; rows marked 522131b
+commit `609314d` unless a row names another run; rows marked 522131b
 are from the sources before the rebalance. `runs/runs.rst` lists every run
 with its source hash. `TILES` is 10, the count nearest 305,000 cells
 among those that meet the throughput target (`runs/synthesis_counts.rst`).
@@ -45,16 +45,16 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   the tile pins, a spine for the stages, and a buffer of its own for each
   SRAM on its bank's gated net; clock gates are first moved to the
   registers' mean (`doc/physical.rst` section 3.3, reviewed in
-  `doc/design_review.rst` section 3). On the flow of commit 88e31de (gates
-  balanced, stages placed ahead of global placement) the top reached
-  global routing with no overflow, -92.0 ps setup and -52.4 ps hold at SS,
-  against -120.9 and -44.9 ps before (`runs/top_closure.rst` section 7).
-  The spine and SRAM buffers came after that run and have run in the flow
-  only as trials of the tree step (section 8): stages -26.6 to -17.5 ps
-  from the mean at SS (were up to +108.3). The SRAM windows (46 SRAM and
-  corner pairs outside at the last trial), the tree step's 11,000 to
-  15,500 hold buffers and the tiles' return ports (-92.0 ps at global
-  routing) remain open.
+  `doc/design_review.rst` section 3). On the current flow the tree step
+  puts the stages at -26.6 to -17.5 ps from the registers' mean at SS (were
+  up to +108.3 ps) and every tile within -22.9 to +28.2 ps, and its repair
+  ends clean; the project's report reads -4.8 ps setup and +11.2 ps hold at
+  SS after the tree, and global routing ends with no overflow at -39.9 ps
+  setup and -39.7 ps hold at SS (were -92.0 and -52.4 ps; flow of commit
+  609314d, `runs/top_closure.rst` sections 8.1 to 8.4). The SRAM windows (46 SRAM and corner pairs
+  outside), the tree step's 10,984 hold buffers (mostly on scan inputs)
+  and the paths from `m_axis_tready` and into the return ports remain
+  open. The top with this flow has not been routed yet.
 - Top of record for routing and sign-off: the run of 522131b (flow of
   commit 910bdb0, `runs/top_route.rst` section 7), SIGNOFF FAIL on setup,
   hold, port skew, clock slew, slew, DRC at the grid's via stacks and IR.
