@@ -141,6 +141,16 @@ registers' leaf, a tile drop of 1.25% on VDD against a top drop of 1.9%
 (``tests/cases/ir_split``), a missing report, and a tile SPEF with every
 second net removed.
 
+The per-unit slack table (``scripts/unit_slack.tcl``) is a report without a
+limit, so ``make check-faults`` plants nothing for it. It was run by hand on
+bad inputs, with these results: a missing SPEF and a missing database each
+stopped it before loading; a copy of the routed tile with the 37 ``tof_s6``
+registers renamed gave ``FAIL unit_slack: tile_weight tof_s6:
+u_weight.tof_s6_* matches no register, and 4 more``; and a copy with those
+registers' D pins disconnected gave ``FAIL unit_slack: tile_weight tof_s6 has
+no timed data input among its 37 registers``. The copies were written
+outside the repository.
+
 5 Not Run
 =========
 

@@ -33,7 +33,7 @@ bench-faults:
 # estimates instead, and any database, netlist or SPEF can be given by name.
 
 .PHONY: check-tile check-top floorplan-tile floorplan-top slvt-tile slvt-top
-.PHONY: clock-skew-tile clock-skew-top stage-slack flat-timing ir-split check-faults
+.PHONY: clock-skew-tile clock-skew-top stage-slack unit-slack-tile unit-slack-top flat-timing ir-split check-faults
 
 CHECKS        := build/checks
 CHECK_THREADS := 4
@@ -123,6 +123,23 @@ stage-slack:
 	@$(CHECK) stage_slack $(CHECKS)/proj_tile/stage_slack.log \
 	    env DATABASE=$(TILE_DB) SPEF=$(TILE_SPEF) TABLE=$(STAGE_TABLE) \
 	    $(CHECK_ROUTE) scripts/stage_slack.tcl
+
+# UNIT_TILE_TABLE=runs/unit_slack_tile.rst renews the committed table. A
+# database without a SPEF is timed on estimates, and UNIT_ESTIMATE picks
+# placement or global_routing.
+UNIT_TILE_TABLE ?= $(CHECKS)/proj_tile/unit_slack.rst
+UNIT_TOP_TABLE  ?= $(CHECKS)/proj_cluster/unit_slack.rst
+UNIT_ESTIMATE   ?= placement
+
+unit-slack-tile:
+	@$(CHECK) unit_slack $(CHECKS)/proj_tile/unit_slack.log \
+	    env LEVEL=proj_tile DATABASE=$(TILE_DB) SPEF=$(TILE_SPEF) ESTIMATE=$(UNIT_ESTIMATE) \
+	    TABLE=$(UNIT_TILE_TABLE) $(CHECK_ROUTE) scripts/unit_slack.tcl
+
+unit-slack-top:
+	@$(CHECK) unit_slack $(CHECKS)/proj_cluster/unit_slack.log \
+	    env LEVEL=proj_cluster DATABASE=$(TOP_DB) SPEF=$(TOP_SPEF) ESTIMATE=$(UNIT_ESTIMATE) \
+	    TABLE=$(UNIT_TOP_TABLE) $(CHECK_ROUTE) scripts/unit_slack.tcl
 
 # Netlists and estimated parasitics of the placed levels
 $(CHECKS)/placed/proj_tile.v: $(TILE_RESULTS)/3_place.odb scripts/views.tcl
