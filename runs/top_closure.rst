@@ -652,3 +652,258 @@ so the reports of section 8.2 are this run's: -4.8 ps setup and +11.2 ps
 hold after the tree, and at global routing no overflow (18 min 32 s),
 -39.9 ps setup (54 endpoints, TNS -386.1 ps) and -39.7 ps hold at SS.
 Detailed routing starts from this database in the next run.
+
+9 SRAM Inputs at Global Routing
+===============================
+
+The SRAM windows of specification section 7.1 are measured against the
+mean of the registers that launch each SRAM's inputs, while the SRAM's
+50 ps input hold is met or missed by the earliest of them. A script in a
+scratch folder (one thread, 1.5 minutes a corner) read the worst hold and
+setup slack at every SRAM pin of the global-route database of section 8.4
+under the sign-off SDC, with propagated clocks and global-route
+parasitics. Its figures, worst over each group of SRAMs:
+
+=================== ================= ================= ================
+Figure              Image SRAMs, SS   Image SRAMs, FF   Ratio SRAMs, FF
+=================== ================= ================= ================
+hold at the inputs  -1.1 ps (bank 9)  -59.4 ps (bank 9) +8.2 ps
+SRAMs below zero    1 of 16           6 of 16           0 of 16
+setup at the inputs +131.4 ps         +446.4 ps         +641.7 ps
+setup from outputs  +635.8 ps         +635.1 ps         +545.6 ps
+=================== ================= ================= ================
+
+The ratio SRAMs' worst setup at their inputs is +410.2 ps at SS. The
+worst hold path of bank 9 at FF starts at ``u_load.data[120]``, one of the
+load engine's registers, which serve all sixteen image banks from the free
+clock at 391.5 ps, and ends at the SRAM's write data with its clock at
+507.5 ps; 46 of that SRAM's input pins miss hold. The bank's gated branch,
+delayed ahead of its gate to meet its own registers' mean, is 116 ps later
+than the load engine's leaf there.
+
+Two things follow. The upper edge of the window (60 ps) binds nothing at
+this size: every SRAM input keeps more than 130 ps of setup at SS, so an
+SRAM could be clocked tens of picoseconds earlier still. The lower edge is
+not a property of the mean: hold binds at FF, on the earliest launcher,
+and the shared load engine is that launcher for the image SRAMs. A tree
+step that sets each SRAM's delay from its worst hold slack at FF and its
+worst setup slack at SS, rather than from the mean, is the next change to
+``sram_clock.tcl`` (finding 25 of the design review). Until then the
+routed repair mends these pins with hold cells.
+
+10 Routed Top on the Current Flow
+=================================
+
+``make top-final`` took the global route of section 8.4 through detailed
+routing (14 threads), fill, the final report and GDS. Detailed routing
+ended with no violation after 3 h 8 min 59 s (pin access 3 min 46 s), and
+the route stage took 3 h 15 min 39 s, against 3 h 18 min on the run of
+record. Its passes:
+
+===== ========== ================
+Pass  Violations Time
+===== ========== ================
+0     36,700     53 min 59 s
+1     5,847      1 h 3 min 42 s
+2     3,984      33 min 52 s
+3     184        22 min 10 s
+4     17         6 min 21 s
+5     9          1 min 45 s
+6     8          1 min 14 s
+7     8          57 s
+8     0          4 min 48 s
+===== ========== ================
+
+Signal wire is 1,760,464 um, of which M6 carries 28.0% and M7 5.0% (3.2%
+on the run of record), with 1,031,942 vias. The final database holds
+345,081 instances (238,726 of them fill) and 130,464 um2 of cells and
+macros without fill on the die of 201,523 um2. The picture is
+``runs/proj_cluster_routed.png``.
+
+10.1 Timing
+-----------
+
+The project's final report (``6_final.spef``, propagated clock) and the
+run of record compare as follows.
+
+=========================== ==================== ====================
+Figure                      Run of record        This run
+=========================== ==================== ====================
+setup, SS                   -99.5 ps (94)        -69.8 ps (13)
+setup TNS, SS               -5,245.1 ps          -295.7 ps
+hold, SS                    -150.5 ps (1,052)    -26.9 ps (80)
+hold, FF                    -99.8 ps (2,316)     -47.9 ps (994)
+output setup, SS            -69.9 ps (112)       +80.3 ps
+=========================== ==================== ====================
+
+The worst setup group is the read queues' offer (-69.8 ps). Its start,
+``gen_tile[8].u_ingress.u_read_queue.late_valid``, is an SDFHx1 whose QN
+drives 13.4 fF over 159 um with a slew of 176.6 ps, and the launch
+register is clocked 112 ps after the capture register. At global routing
+the same group read -21.6 ps. The tiles' return ports follow at -46.6 ps,
+then two clock-gate enables (-21.8 ps from ``u_control.state`` into the
+image banks' gates, -15.6 ps from the clear engine into the ratio gates).
+The crossing bus input and the ``m_axis_tready`` paths now meet timing
+(+8.0 ps and +20.1 ps).
+
+A script in a scratch folder grouped the 994 hold misses at FF by start
+and end register. Most lie inside the ingress: its port registers
+(``u_ingress.data``, ``address``, ``bank``) into the read and update queue
+entries (274, 118, 96, 42 and 34 paths), and the tiles' outputs into those
+port registers (68, 32 and 13). The load engine's write data into the
+image SRAMs gives 79 (section 9). The tiles' registers lie 19.7 to 41.9 ps
+ahead of the top's mean at FF (below).
+
+10.2 Clocks
+-----------
+
+``make check-top`` (4 threads) passes ``floorplan`` (utilization 16.6% of
+the free area, every rule held) and ``slvt_share`` (7.2% SLVT, 6,283 of
+87,298 cells), and fails ``clock_skew`` at both corners:
+
+=========================== ==================== ====================
+Figure                      SS                   FF
+=========================== ==================== ====================
+register insertion          584.7 to 713.4 ps    373.2 to 453.7 ps
+register mean               652.5 ps             407.6 ps
+skew                        128.7 ps             80.5 ps
+tiles from the mean         -51.0 to -15.4 ps    -41.9 to -19.7 ps
+tiles beyond 46.9 ps        2 of 10              0 of 10
+SRAMs outside 30 to 60 ps   26 of 32             31 of 32
+=========================== ==================== ====================
+
+The run of record had a skew of 242.6 ps at SS and 6 of 10 tiles beyond
+the limit. Every tile now lies early at both corners, by 15 to 51 ps; at
+the tree step they lay -22.9 to +6.0 ps at SS and +2.0 to +28.2 ps at FF
+(section 8.1). The image SRAMs lie -38.2 to +28.6 ps ahead at SS, short of
+the window, and the ratio SRAMs 47.8 to 67.3 ps, some past it.
+
+10.3 Sign-off Run
+-----------------
+
+``signoff run signoff/proj_cluster.toml --record -j 13`` ran every group on
+this run's final database (1 h 18 min, sources ``833fcbb``, flow of commit
+``3aceb74``). Its verdict was SIGNOFF FAIL with 24 groups passed. The two
+failed groups, ``ir`` and ``drc``, failed only on their own pending rows,
+since nothing under them fails any more, and both rows are removed. The
+open groups and their figures:
+
+=============== ================================ ================================
+Group           Run of record                    This run
+=============== ================================ ================================
+slack           setup -99.5 ps SS; hold -150.5   setup -69.8 ps SS (13
+                ps SS, -115.6 ps TT, -99.8 ps    endpoints); hold -26.9 ps SS
+                FF (2,316)                       (80), -28.9 ps TT (253), -47.9
+                                                 ps FF (994); output setup met
+clocks          port skew 150.9 ps (274 of 876); port skew 68.0 ps (698 of 877,
+                clock slew 114.9 ps TT (112      the crossing bus's stage 2 at
+                pins)                            585.1 ps against a mean of
+                                                 653.1); clock slew 114.7 ps TT
+                                                 (210 pins)
+electrical      514 slew pins at SS, worst       448 slew pins at SS (79 TT, 63
+                0.516 ns                         FF), worst 0.538 ns
+drc             634 M6.W.2, 158 V7.M7.EN.1       none judged (150,377 markers in
+                                                 the 16 rules that stock blocks
+                                                 break, 414 of 2,067 windows)
+ir              4.373% VDD, 4.557% VSS           2.309% VDD, 1.81% VSS
+=============== ================================ ================================
+
+The grid's via stacks of at most seven cuts (``runs/top_route.rst``
+section 9.1) and the three strap sets of section 3 now pass DRC and IR
+drop on a routed top. ``lvs`` and ``routing`` pass. The power is
+207.264 mW (216.178 mW on the run of record) from the bench's
+``workload`` run, of which 171.6 mW is macros: the tiles at 5.343 mW each
+from their own run, and the SRAMs on their typical-only views, so the
+figure is an estimate. The slack figures equal the project's final report
+(section 10.1).
+
+``make scan-shift-top`` on this run's final database and the routed tile
+passed through all 80 chains (20 of the top, 60 of the tiles).
+
+10.4 Trial of the Routed Repair
+-------------------------------
+
+``flow/proj_cluster/eco_route.tcl`` ran on this run's final database and
+extraction with ``ROUTE=0`` in a scratch folder (4 threads, beside the
+sign-off run), so that it stopped after repair and legalisation. The
+figures are the resizer's own, with the extraction for unchanged nets and
+estimates for new ones:
+
+=============================== ==========================================
+Step                            Result
+=============================== ==========================================
+as routed                       setup -69.8 ps, hold -47.9 ps; 13 setup
+                                and 997 hold endpoints below zero
+slew repair, 20% margin         896 slew violations: 653 buffers in 805
+                                nets, 114 cells resized
+setup repair, 10 ps margin      16 endpoints: 16 cells resized (14 to a
+                                faster flavour); ``RSZ-0075`` on the
+                                driver ``u_read_queue.late_valid`` of
+                                tile 8's ingress
+hold repair, 12 ps margin       3,503 endpoints: 1,785 hold buffers
+after repair and legalisation   setup +11.2 ps, hold +12.0 ps, no endpoint
+                                below zero
+cells and nets                  2,567 cells new, resized or moved; 5,103
+                                nets to route again
+=============================== ==========================================
+
+The run of record's trial needed 4,187 hold buffers and 5,778 changed
+cells. The repair still touches nets over the whole die, so its detailed
+route costs about an hour. It was not run with routing in this session,
+since the sign-off run below held the cores until the session's end.
+
+10.5 Causes and Next Changes
+----------------------------
+
+Each remaining miss has a cause that can be read from this run, and each
+of the following changes is justified by it.
+
+* The crossing bus stages lie 68 ps ahead of the mean at SS after routing
+  (port skew, section 10.3), against -26.6 to -17.5 ps at the tree step.
+  The spine's wire was estimated on M5 in the tree step. Two delay buffers
+  at the spine's root (about 26 ps each at SS, 17 at FF) would bring the
+  stages to about -16 ps at SS.
+* Every tile lies 15 to 51 ps ahead of the mean at both corners. One delay
+  buffer more at the root of each tile's chain would move them to about
+  -25 to +11 ps at SS and -25 to -3 ps at FF, which also relieves the 113
+  hold misses from the tiles' outputs into the ingress at FF.
+* Clock slew at TT (210 pins, worst 114.7 ps on the ratio pairs' leaf
+  nets) comes from leaf nets that the tree step's estimates passed. The
+  tile's final stage already swaps clock buffers over 57 ps at TT for a
+  faster twin; the top's leaf nets over the limit need to be split.
+* The 448 slew pins at SS are long nets behind small placement buffers
+  (a BUFx2 driving 135 um across the bank band at 0.54 ns; a BUFx5 behind
+  ``unload_select`` fanning out to 37 pins). The tree step's slew repair
+  at 35% margin read placement estimates, so a slew repair on global-route
+  parasitics, without the flow's hold repair that
+  ``SKIP_INCREMENTAL_REPAIR`` leaves out, is the fix before routing.
+
+The first three are clock edits of a few cells each and belong in the
+routed repair (``eco_route.tcl``) ahead of its timing repair, where they
+also lower the hold buffers that it needs. The fourth changes the global
+route stage and reruns detailed routing.
+
+10.6 Own Checks across the Levels
+---------------------------------
+
+``make flat-timing`` (8 threads, 8 to 9 minutes a corner) timed the routed
+top with the ten tiles as their routed netlists, each with its own SPEF,
+and ``make ir-split`` added the two levels' drops from their sign-off
+runs. Their figures:
+
+=============================== ==================== ====================
+Figure                          SS                   FF
+=============================== ==================== ====================
+setup, the top's paths          -69.8 ps (15)        +109.5 ps
+hold, the top's paths           -73.9 ps (69)        -65.7 ps (1,126)
+hold between the levels         -68.2 ps (238)       -57.5 ps (311)
+setup, hold inside the tiles    +35.4, +22.7 ps      +435.6, +6.0 ps
+=============================== ==================== ====================
+
+The worst hold paths between the levels run from the tiles' request port
+registers into the ingress port registers, as the tiles are clocked 15
+to 51 ps ahead of the top's mean (section 10.2). The tile's own hold at FF
+reads +6.0 ps flat against +6.3 ps alone. ``make ir-split`` passes: 2.440%
+on VDD (tile 0.131%, top 2.309%) and 1.954% on VSS (0.148% and 1.805%)
+against 3%, so its pending row is removed. The run of record had 4.539%
+and 4.739%.
