@@ -22,25 +22,25 @@ packets and transfer rules are given in the Siddon Projector Cluster:
 Interface Specification, and the structure in the Siddon Projector
 Cluster: Design Specification.
 
-The cluster is not signed off. A routed and signed-off top does not exist
-yet, so no figure of one can be given, and every figure below names the
-build and run that gave it. The builds are listed in the following table
-and are named by their first column in the rest of this document.
+The cluster is not signed off. The tile is signed off, but the routed top
+failed its sign-off run, and every figure below names the build and run
+that gave it. The builds are listed in the following table and are named
+by their first column in the rest of this document.
 
-====================== ========== ========== =============================== ===================================
+====================== ========== ========== =============================== =====================================
 Build                  Sources    Flow       Stage reached and outcome       Record
-====================== ========== ========== =============================== ===================================
-current tile           833fcbb    4568722    routed, GDS, sign-off FAIL      ``runs/tile_signoff.rst`` section 8
-                                             on clock slew and the RTL
-                                             comparison
-current top            833fcbb    965d286    global routing                  ``runs/top_closure.rst`` section 6
-routed top of record   522131b    910bdb0    routed, GDS, sign-off FAIL      ``runs/top_route.rst`` section 7
-signed-off tile        522131b    see record routed, SIGNOFF PASS            ``runs/tile_signoff.rst`` section 6
-====================== ========== ========== =============================== ===================================
+====================== ========== ========== =============================== =====================================
+tile of record         833fcbb    e8c9e36    routed, GDS, SIGNOFF PASS       ``runs/tile_signoff.rst`` section 8.2
+top of record          833fcbb    3aceb74    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 10
+                                             with 24 groups passed
+earlier routed top     522131b    910bdb0    routed, GDS, sign-off FAIL      ``runs/top_route.rst`` section 7
+earlier tile           522131b    see record routed, SIGNOFF PASS            ``runs/tile_signoff.rst`` section 6
+====================== ========== ========== =============================== =====================================
 
-The current top is built on the current tile. The routed top of record was
-built on the signed-off tile, whose outline is smaller, so its outline and
-pin positions differ from those given here.
+The top of record is built on the tile of record. The earlier routed top
+was built on the earlier tile, whose outline is smaller, so its outline and
+pin positions differ from those given here. Its figures are quoted only
+where the top of record has not been measured.
 
 2 Outline and Floorplan
 =======================
@@ -54,14 +54,12 @@ checked in R0 only. Its sizes are listed in the following table.
 ============================ ========================== =============================================
 Item                         Value                      Source
 ============================ ========================== =============================================
-die, current top             527.850 x 381.780 um,      ``runs/top_closure.rst`` section 6
-                             201,523 um2
+die, top of record           527.850 x 381.780 um,      ``runs/top_closure.rst`` section 10,
+                             201,523 um2                sign-off run
 die-area goal                210,000 um2 at most        ``signoff/proj_cluster.limits.toml``
-core, current top            the die less 0.54 um at    ``flow/proj_cluster/floorplan.tcl``
+core, top of record          the die less 0.54 um at    ``flow/proj_cluster/floorplan.tcl``
                              the north and south edges
-die, routed top of record    520.722 x 379.080 um,      ``runs/top_route.rst`` section 1,
-                             197,395 um2                ``runs/signoff.csv``
-current tile                 95.567 x 86.591 um,        ``runs/tile_signoff.rst`` section 8
+tile of record               95.567 x 86.591 um,        ``runs/tile_signoff.rst`` section 8
                              8,275 um2
 ============================ ========================== =============================================
 
@@ -91,10 +89,10 @@ south strip     14.04       stream ports, dispatcher, clock and reset entry
 
 The cluster has 1,002 signal ports and the supply ports ``VDD`` and
 ``VSS``. Every pin lies on the die boundary. The positions in the
-following table are those placed by the floorplan of the current top
+following table are those placed by the floorplan of the top of record
 (``flow/proj_cluster/floorplan.tcl``), measured from the die's south-west
-corner in R0. The abstract LEF of a routed current top, which would
-carry the final shapes, does not exist yet.
+corner in R0. The abstract LEF of the top of record, which would carry the
+final shapes, has not been written (section 10).
 
 ========================= ===== ===== ================================================
 Ports                     Edge  Layer Position (um)
@@ -127,8 +125,10 @@ at the same y meet bit for bit.
 
 The cluster routes signals on M1 to M7 and carries its power mesh on M8
 and M9. The tiles route on M1 to M5, so only M6 and M7 pass over them, and
-over the tiles only M6 runs from west to east (``runs/top_route.rst``
-section 1). The abstract LEF is written with every occupied layer blocked
+over the tiles only M6 runs from west to east, as first routed in the
+earlier routed top (``runs/top_route.rst`` section 1). In the top of
+record M6 carries 28.0% of the signal wire and M7 5.0%
+(``runs/top_closure.rst`` section 10). The abstract LEF is written with every occupied layer blocked
 whole, so the chip routes no signal over the cluster.
 
 4 Crossing Bus
@@ -151,18 +151,18 @@ and between stage 2 and the east pins, the wires run either along the
 north strip or over the north tiles on M6, with M7 to reach the strip.
 The platform's M6 tracks lie 0.064 um apart, so the row's height holds
 about 1,350 of them, and the bus takes 288 wherever it crosses a tile.
-The north row's event and configuration words cross the same tiles on M6
-(``runs/top_route.rst`` section 1). No route guide fixes the bus's
-tracks, and which ones the router takes in the current top is not known,
-since that top has not been routed.
+In the earlier routed top the north row's event and configuration words
+crossed the same tiles on M6 (``runs/top_route.rst`` section 1). No route guide fixes the bus's
+tracks, and which ones the router took in the top of record was not
+recorded.
 
-Both ports have a budget of 470 ps (section 9). The bus's paths are open.
-The current top at global routing misses setup by 120.9 ps from
-``xbus_in`` into stage 1 and by 77.7 ps from stage 1 to stage 2 over
-177 um (``runs/top_closure.rst`` section 6). In the routed top of record
-stage 1 to stage 2 missed by 99.5 ps and stage 2 to ``xbus_out`` by
-69.9 ps, with stage 2 clocked at 921 ps against a register mean of 770 ps
-(``runs/top_route.rst`` section 7.1).
+Both ports have a budget of 470 ps (section 9). In the top of record the
+path from ``xbus_in`` meets setup at SS with +8.0 ps, and every output
+meets it with +80.3 ps (``runs/top_closure.rst`` section 10.1). The path
+from stage 1 to stage 2 has +545.1 ps (``runs/unit_slack_top.rst``). The bus's clocking is
+open. Its stages are clocked at 585.1 ps at SS against a mean of 653.1 ps,
+so they fail the port skew limit of 46.9 ps (sign-off run,
+``runs/top_closure.rst`` section 10.3).
 
 5 Clock
 =======
@@ -177,33 +177,38 @@ and clock gates. Each tile is taken off that tree and fed by its own chain
 of buffers from the tree net that places its registers nearest the top's
 register mean. Three delay stages below the tree's first branching net
 hold the top's registers back so that the chains to the far tiles can
-start above them (``runs/top_closure.rst`` sections 5 and 6). The SRAM
-clock pins are tapped from the register tree, aimed 30 to 60 ps ahead of
-the registers that launch their inputs.
+start above them (``runs/top_closure.rst`` sections 5 and 6). The
+crossing bus stages have a spine of their own, and each SRAM has a buffer
+of its own on its bank's gated net, aimed 30 to 60 ps ahead of the
+registers that launch its inputs (``runs/top_closure.rst`` section 8).
 
 5.2 Insertion Delay
 -------------------
 
 The clock arrival at the registers, measured from the ``clk`` port without
-derates, is listed in the following table. The figures of the current top
-are estimates from the clock tree step on placement parasitics.
+derates, is listed in the following table. The figures of the top of
+record are taken on its final database with its routed extraction.
 
 ============================ ================= ========== ===========================================
 Build and corner             Registers (ps)    Mean (ps)  Source
 ============================ ================= ========== ===========================================
-current top at SS            573.4 to 748.9    650.1      after the tree step (estimate),
-                                                          ``runs/top_closure.rst`` section 6
-current top at FF            347.6 to 489.7    403.0      the same run (estimate)
-routed top of record at SS   677.9 to 920.5    769.5      ``make check-top``, ``runs/top_route.rst``
-                                                          section 7.2
-routed top of record at FF   416.5 to 614.4    not read   the same run
-current tile at SS           not read          355.0      the tile's own tree, ``make check-tile``,
-                                                          ``runs/tile_signoff.rst`` section 8
-current tile at FF           not read          201.8      the same run
+top of record at SS          584.7 to 713.4    652.5      ``make check-top`` on ``6_final.odb``,
+                                                          ``runs/top_closure.rst`` section 10.2
+top of record at FF          373.2 to 453.7    407.6      the same run
+top of record at SS          not read          653.1      clock arrival of the sign-off run,
+                                                          ``runs/top_closure.rst`` section 10.3
+top of record at TT          not read          496.2      the same run
+top of record at FF          not read          408.0      the same run
+tile of record at SS         330.5 to 372.8    354.9      the tile's own tree, ``make check-tile``
+                                                          on the tile of record
+tile of record at FF         185.5 to 228.0    201.8      the same run
 ============================ ================= ========== ===========================================
 
-No insertion delay has been measured at TT. The routed insertion of the
-current top is not known. The Liberty views carry a level's insertion in
+The sign-off run gives the cluster a clock latency of 0.653 ns at SS. Its
+arrival is that of the register it takes as nearest the mean, so it
+differs slightly from the mean of ``make check-top``. The register skew of
+the top of record is 128.7 ps at SS and 80.5 ps at FF. At TT only the
+sign-off run's arrival has been measured. The Liberty views carry a level's insertion in
 the minimum and maximum clock tree path arcs of ``clk``, as the current
 tile's views do.
 
@@ -220,15 +225,17 @@ The chip must provide the following at ``clk``:
 * a clock edge at the chip's registers that face the cluster's ports at
   the time of the cluster's mean register arrival. The port budgets of
   section 9 count from that mean, so the chip must reach ``clk`` earlier
-  by the cluster's insertion delay.
+  by the cluster's insertion delay, 0.653 ns at SS in the sign-off run of
+  the top of record (section 5.2).
 
-The cluster's own clock figures are open. On the current top after the
-tree, every tile lies within 46.9 ps of the register mean at both
-corners, but 22 of 32 SRAMs at SS and 32 of 32 at FF lie outside their
-window of 30 to 60 ps ahead of their registers (``runs/top_closure.rst``
-section 6). The routed top of record missed the port register skew limit
-of 46.9 ps with 150.9 ps at SS and the 60 ps clock slew limit with
-114.9 ps at TT (``runs/top_route.rst`` section 7.1).
+The cluster's own clock figures are open. In the top of record every tile
+lies early, by 15.4 to 51.0 ps at SS and 19.7 to 41.9 ps at FF, so 2 of 10
+tiles lie beyond 46.9 ps at SS. 26 of 32 SRAMs at SS and 31 of 32 at FF
+lie outside their window of 30 to 60 ps ahead of their registers
+(``make check-top``, ``runs/top_closure.rst`` section 10.2). Its sign-off
+run missed the port register skew limit of 46.9 ps with 68.0 ps at SS on
+698 of 877 port registers, and the 60 ps clock slew limit with 114.7 ps
+at TT on 210 register clock pins (``runs/top_closure.rst`` section 10.3).
 
 6 Reset
 =======
@@ -280,18 +287,20 @@ shift clock          10 ns (100 MHz), port budgets of 3 ns (section 9)
 polarity             each flip-flop inverts, so a chain of odd length returns its pattern inverted
 length, tile chains  786 or 787 flip-flops (placed tile, Siddon Projector Cluster: Verification,
                      section 5.2)
-length, top chains   911 or 912 flip-flops, 18,223 in all (routed top of record,
-                     ``runs/top_route.rst`` section 7.2)
+length, top chains   911 or 912 flip-flops, 18,223 in all (earlier routed top,
+                     ``runs/top_route.rst`` section 7.2), not recorded for the
+                     top of record
 limit                1,000 flip-flops a chain
 ==================== ============================================================================
 
-The scan shift simulation passed on every chain of the final databases of
-the tile and top of 522131b, the latter the routed top of record
-(``make scan-shift-tile``, ``make scan-shift-top``, README). The chain lengths of the current tile and top
-have not been recorded. In the routed top of record the worst hold paths
-of the run, -150.5 ps at SS and -99.8 ps at FF, were shift paths between
-neighbours of a chain on different leaves of the tree
-(``runs/top_route.rst`` section 7.1), so shift-mode hold is open.
+The scan shift simulation passed through all 80 chains of the final
+databases of the top of record and the tile of record, 20 of the top and
+60 of the tiles (``make scan-shift-top``, ``runs/top_closure.rst``
+section 10.3). The top of record holds 18,223 registers (sign-off run),
+as the earlier routed top did, but the lengths of its chains have not
+been recorded. Its sign-off run misses hold in shift mode by the same
+figures as in functional mode, -26.9 ps at SS and -47.9 ps at FF, so
+shift-mode hold is open.
 
 8 Power
 =======
@@ -304,7 +313,9 @@ rails, M5 straps in the cell areas and over the SRAMs, and an M8 and M9
 mesh joined to M5 by via stacks, with no straps on M6 or M7. Each layer of
 the mesh carries three sets of 1.6 um straps, a third of the 50 um pitch
 apart, so each rail has a strap every 16.7 um (``flow/proj_cluster/pdn.tcl``,
-``runs/top_closure.rst`` section 3). The tiles' supply pins are their M5
+``runs/top_closure.rst`` section 3). This grid passes DRC and IR drop in
+the sign-off run of the top of record (``runs/top_closure.rst``
+section 10.3). The tiles' supply pins are their M5
 straps on a 4.32 um pitch, reached from M8 by via stacks.
 
 The flow places one M8 pin for each of ``VDD`` and ``VSS`` on the east
@@ -319,7 +330,7 @@ The bump points are written by ``scripts/power_sources.tcl`` from the
 floorplan database into ``signoff/proj_cluster.power.toml``. The script
 keeps the full-length M9 and M8 straps of each rail that lie on that
 rail's 50 um bump pitch and takes every crossing of them as one feed
-point on M9. The points were written again for the current top and came
+point on M9. The points were written again for the top of 833fcbb and came
 out the same (``runs/top_closure.rst`` section 6). They are listed in the
 following table, in um from the die's south-west corner.
 
@@ -345,34 +356,29 @@ measured drops are listed in the following table.
 ================================= ====== ================= ==============================================
 Level and build                   Share  Drop, VDD and VSS Source
 ================================= ====== ================= ==============================================
-current tile                      0.5%   0.131%, 0.148%    sign-off run, ``runs/tile_signoff.rst``
-                                                           section 8
-routed top of record, its grid    2.5%   4.373%, 4.557%    sign-off ``ir``, ``runs/top_route.rst``
-                                                           section 7.1 (FAIL)
-routed top of record, new grid    2.5%   2.250%, 2.212%    sign-off ``ir`` on the current grid rebuilt
-                                                           alone (estimate), ``runs/top_closure.rst``
-                                                           section 3
-tile and top together, new grid   3%     2.416%, 2.394%    ``make ir-split`` with the signed-off tile
-                                                           (estimate), ``runs/top_closure.rst``
-                                                           section 3
+tile of record                    0.5%   0.148% on the     sign-off run, ``runs/tile_signoff.rst``
+                                         worse rail        sections 8.1 and 8.2 (PASS)
+top of record                     2.5%   2.309%, 1.81%     sign-off ``ir``, ``runs/top_closure.rst``
+                                                           section 10.3 (PASS)
+tile and top together             3%     2.440%, 1.954%    ``make ir-split`` on the two sign-off runs,
+                                                           ``runs/top_closure.rst`` section 10.6 (PASS)
 ================================= ====== ================= ==============================================
 
-The rebuilt grid kept the signal wires of the routed top of record, which
-static drop does not read. The drop of the current top is not known.
 Current density and dynamic drop are not checked.
 
 8.4 Power
 ---------
 
-The only power figure of the cluster is 216.178 mW, from the power check
-of the sign-off run of the routed top of record (``runs/signoff.csv``,
-``runs/top_route.rst`` section 7.1). It is an estimate. Sign-off takes the
-activity of the testbench's ``workload`` run on the final netlist, at its
-default corner, the typical one. The SRAMs count at the assumed 2 mW per
-``fakeram_256x64`` and 3.5 mW per ``fakeram_256x128``, 88 mW in all, and
-each tile at the power of its own sign-off run. The current tile's run
-gives 5.342 mW (``runs/signoff.csv``). No power figure of the current top
-exists.
+The power of the cluster is 207.264 mW, from the power check of the
+sign-off run of the top of record (``runs/top_closure.rst`` section 10.3,
+``runs/workload.rst`` section 6). Sign-off takes the activity of the
+testbench's ``workload`` run, 10,170.3 ns with 400 events and one UNLOAD,
+on the final netlist at its default corner, the typical one. The macros
+take 171.6 mW of it. Each tile counts at 5.343 mW, the power of its own
+sign-off run, and the SRAMs count at what their typical-only Liberty views
+state. The figure is therefore an estimate. The activity comes from a
+simulation without cell delays, so glitch power is left out, and the
+window holds the UNLOAD as well as the events.
 
 9 Port Budgets and Constraints
 ==============================
@@ -453,8 +459,8 @@ The following points hold for these views:
   pins.
 
 The target was tested on the routed databases of 522131b (README). The
-current top has no final database, so no set of views of the current
-sources exists.
+databases of record of 833fcbb are final, but their views were not built
+in this run, so no set of views of the current sources exists.
 
 11 Limits of What Was Checked
 =============================
@@ -462,49 +468,43 @@ sources exists.
 11.1 Open Items
 ---------------
 
-The cluster is not signed off at either level on the current sources. The
-open items of ``signoff/pending`` are listed in the following table with
-their best figures. All but the last are of the routed top of record.
+The cluster is not signed off, since the top of record failed its sign-off
+run. The open items of ``signoff/pending`` are listed in the following
+table with their current figures. The first four are of the top of record
+and the last two of the earlier routed top.
 
 ============================ ==================================================================
-Key                          Open item and best figure
+Key                          Open item and current figure
 ============================ ==================================================================
-``proj_cluster:slack``       setup -99.5 ps at SS (crossing bus), outputs -69.9 ps, hold
-                             -150.5 ps at SS and -99.8 ps at FF
-``proj_cluster:ir``          4.373% and 4.557% against 2.5%, and 2.250% and 2.212% with the
-                             current grid rebuilt on the same database
-``proj_cluster:drc``         634 M6.W.2 and 158 V7.M7.EN.1 markers at the grid's via stacks,
-                             whose change has not yet been routed and signed off
-``proj_cluster:clocks``      port skew 150.9 ps against 46.9 ps, clock slew 114.9 ps at TT
-                             against 60 ps
-``proj_cluster:electrical``  514 pins over the 0.32 ns slew limit at SS, worst 0.516 ns
-``clock_skew``               6 of 10 tiles and 28 of 32 SRAMs outside their windows at SS
-``flat_timing``              both levels together, setup -147.0 ps and hold -168.5 ps at SS,
-                             hold -129.6 ps at FF
-``ir_split``                 4.539% and 4.739% against 3%, and 2.416% and 2.394% with the
-                             current grid
-``proj_tile:clocks``         current tile, clock slew 60.731 ps at TT against 60 ps on one of
-                             4,739 register clock pins
+``proj_cluster:slack``       setup -69.8 ps at SS on 13 endpoints, hold -26.9 ps at SS,
+                             -28.9 ps at TT and -47.9 ps at FF on 994 endpoints
+                             (``runs/top_closure.rst`` section 10.3)
+``proj_cluster:clocks``      port skew 68.0 ps at SS against 46.9 ps, clock slew 114.7 ps at
+                             TT against 60 ps on 210 pins (the same run)
+``proj_cluster:electrical``  448 pins over the 0.32 ns slew limit at SS, worst 0.538 ns
+                             (the same run)
+``clock_skew``               2 of 10 tiles beyond 46.9 ps at SS, 26 of 32 SRAMs at SS and
+                             31 of 32 at FF outside their window (``make check-top``,
+                             ``runs/top_closure.rst`` section 10.2)
+``flat_timing``              both levels together, setup -69.8 ps and hold -73.9 ps at SS,
+                             hold -65.7 ps at FF, -57.5 ps between the levels
+                             (``runs/top_closure.rst`` section 10.6)
 ============================ ==================================================================
 
-The current tile's sign-off run also failed the RTL comparison, which
-passes alone with five removed register bits of ``tof_s4`` listed as
-retimed. That whole run has not been repeated, so the current tile is not
-signed off (``runs/tile_signoff.rst`` section 8). Its setup slack was
-+35.4 ps at SS and its hold slack +5.3 ps at FF. The current top has not
-been routed. At global routing it misses setup by 120.9 ps and hold by
-44.9 ps at SS, and its SRAM clock windows and crossing bus remain open
-(``runs/top_closure.rst`` section 6, README).
+The tile of record is signed off, with setup slack of +35.4 ps at SS and
+hold slack of +6.3 ps at FF (``runs/tile_signoff.rst`` sections 8.1 and
+8.2). The routed repair of the top was tried on the top of record without
+its route and reached +11.2 ps setup and +12.0 ps hold with 1,785 hold
+buffers, but the repaired top has not been routed or signed off
+(``runs/top_closure.rst`` section 10.4).
 
 11.2 Estimates and What Was Not Run
 -----------------------------------
 
 The SRAMs have a typical timing view only. The same view serves SS and
 FF with a 10% derate, so every path through an SRAM rests on an estimate.
-The insertion delays of the current top rest on placement parasitics,
-its drop on a grid rebuilt on an older database, and the power on an
-older netlist with assumed SRAM power. The following were not run on the
-current sources: detailed routing and sign-off of the top, flat timing of
-both levels, the scan shift simulation, the IR split and the power check.
-No insertion delay was measured at TT, and no dynamic drop or current
-density was checked.
+The power of the top of record rests on the SRAMs' typical-only views and
+on activity without cell delays. The following were not run on the
+current sources: the routed repair with its route and the hand-off views. At TT only the sign-off
+run's clock arrival was measured, and no dynamic drop or current density
+was checked.

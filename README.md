@@ -8,14 +8,14 @@ subset held in 16 image SRAMs, form the event's ratio, and trace it back
 into 16 ratio SRAMs; the host unloads the ratio image on a second stream.
 The top level is `proj_cluster`.
 
-![placed cluster top with ten tiles and 32 SRAMs](runs/proj_cluster_placed.png)
+![routed cluster top with ten tiles and 32 SRAMs](runs/proj_cluster_routed.png)
 
 ## Status
 
 The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
 not. Figures come from RTL sources `833fcbb`
 (the tile's weight pipeline rebalanced at `428873b`) and the flow of
-commit `609314d` unless a row names another run; rows marked 522131b
+commit `3aceb74` unless a row names another run; rows marked 522131b
 are from the sources before the rebalance. `runs/runs.rst` lists every run
 with its source hash. `TILES` is 10, the count nearest 305,000 cells
 among those that meet the throughput target (`runs/synthesis_counts.rst`).
@@ -23,8 +23,8 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
 - Closed: specification, interface, review table, reference model, Murphi
   models, full-size RTL of both levels, self-checking bench (7 runs and a
   white-box bench of 7 more), mutants, coverage, the four-state reset
-  check, the scan shift simulation of the tile and top databases of
-  522131b, the designed floorplans of both levels, the sustained-workload
+  check, the scan shift simulation of the routed tile and top databases
+  of 833fcbb, the designed floorplans of both levels, the sustained-workload
   record (`runs/workload.rst`) and the hand-off views target
   (`make views`, tested on the routed databases of 522131b).
 - RTL freeze: declared at sources `522131b`. The weight pipeline was
@@ -45,22 +45,32 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   the tile pins, a spine for the stages, and a buffer of its own for each
   SRAM on its bank's gated net; clock gates are first moved to the
   registers' mean (`doc/physical.rst` section 3.3, reviewed in
-  `doc/design_review.rst` section 3). On the current flow the tree step
-  puts the stages at -26.6 to -17.5 ps from the registers' mean at SS (were
-  up to +108.3 ps) and every tile within -22.9 to +28.2 ps, and its repair
-  ends clean; the project's report reads -4.8 ps setup and +11.2 ps hold at
-  SS after the tree, and global routing ends with no overflow at -39.9 ps
-  setup and -39.7 ps hold at SS (were -92.0 and -52.4 ps; flow of commit
-  609314d, `runs/top_closure.rst` sections 8.1 to 8.4). The SRAM windows (46 SRAM and corner pairs
-  outside), the tree step's 10,984 hold buffers (mostly on scan inputs)
-  and the paths from `m_axis_tready` and into the return ports remain
-  open. The top with this flow has not been routed yet.
-- Top of record for routing and sign-off: the run of 522131b (flow of
-  commit 910bdb0, `runs/top_route.rst` section 7), SIGNOFF FAIL on setup,
-  hold, port skew, clock slew, slew, DRC at the grid's via stacks and IR.
-  The flow's grid, tree and repair have changed since, and a routed top
-  with them has not been made: the current top has reached global
-  routing only.
+  `doc/design_review.rst` section 3).
+- Top of record: routed on the current flow (`make top-final`, detailed
+  routing with no violation in 3 h 9 min) and signed off in one whole run
+  (`runs/top_closure.rst` section 10): SIGNOFF FAIL with 24 groups passed,
+  where `ir` and `drc` failed only on their obsolete pending rows (both
+  removed) and `slack`, `clocks` and `electrical` stay open. The new grid
+  passes DRC and IR drop (2.309%). Setup is -69.8 ps at SS (13 endpoints,
+  the read queues' offer), hold -26.9 ps at SS and -47.9 ps at FF (994
+  endpoints), port skew 68.0 ps (the crossing bus's stages early), clock
+  slew 114.7 ps at TT on 210 pins, and 448 slew pins at SS. The run of
+  522131b had -99.5 ps setup, -150.5 ps hold, 150.9 ps port skew, DRC
+  markers at the grid's via stacks and 4.4% IR drop. Of the own checks on
+  this top, `floorplan`, `slvt_share`, `ir_split` (2.440%) and the scan
+  shift pass, while `clock_skew` (tiles 15 to 51 ps early, SRAM windows)
+  and `flat_timing` (hold -73.9 ps at SS, -65.7 ps at FF) fail
+  (`runs/top_closure.rst` sections 10.2 and 10.6).
+- Routed repair (`make top-eco`): tried without its route on this top, it
+  reaches +11.2 ps setup and +12.0 ps hold with 653 slew and 1,785 hold
+  buffers (section 10.4), but it touches nets over the whole die. The
+  causes of the remaining misses and the clock edits that should precede
+  the repair are in section 10.5. The repaired top has not been routed
+  or signed off.
+- Not yet done for release 1.0: `make signoff` end to end (its wall time
+  is unknown; the top's detailed routing alone takes over three hours),
+  the hand-off views on the current databases, and the covering runs of
+  the review table on a release build. No commit is tagged.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -73,10 +83,10 @@ that gave each figure.
 | Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (833fcbb) |
 | Coverage | 90% of lines and branches | top 99.9% and 99.6%, tile 100% and 100% | same runs (833fcbb) |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
-| Scan shift | every chain shifts | routed tile 6 chains; final top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases (522131b, flow 910bdb0) |
+| Scan shift | every chain shifts | routed tile 6 chains; routed top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases (833fcbb, flow 3aceb74) |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (30,999 at 833fcbb) | `make tile-synth` |
-| Top cells | 120,000 | 62,931 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside | `make top-yosys`, `signoff run signoff/proj_cluster.toml --only size` (522131b) |
+| Top cells | 120,000 | 62,889 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside, PASS | the sign-off run above (833fcbb) |
 | Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (833fcbb, flow e8c9e36, `runs/tile_signoff.rst` section 8.2) |
 | Tile hold at FF, routed | 0 or more | +6.3 ps | same run |
 | Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS); clock slew 58.887 ps at TT | same run |
@@ -84,17 +94,18 @@ that gave each figure.
 | Tile IR drop | 0.5% (tile's share) | 0.148% on the worse rail | same run |
 | Tile utilization | 58% within three points | 60.2% routed, 55.5% placed, PASS | `make check-tile` (833fcbb) |
 | Weight pipeline stage slack | spread 110 ps or less | 56.2 ps routed, PASS | `make stage-slack` (833fcbb, `runs/tile_stage_slack.rst` section 6) |
-| SLVT share | 28% or less | tile 10.4% routed (833fcbb), top 7.0% routed (522131b) | `make check-tile`, `make check-top` (flow 910bdb0 for the top) |
-| Top clock skew after the tree step | tiles within 46.9 ps, SRAMs 30 to 60 ps early | tiles -47.8 to +15.0 ps at SS (1 of 10 beyond), -32.1 to +4.5 ps at FF; 24 of 32 SRAMs outside at SS, 31 of 32 at FF (open) | `make clock-skew-top` on 4_cts.odb, placement estimates (833fcbb, flow 88e31de) |
-| Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 677.9 to 920.5 ps, 6 of 10 tiles and 28 of 32 SRAMs outside at SS (open) | `make check-top` on 6_final.odb (522131b, flow 910bdb0) |
-| Top setup at SS, routed | 0 or more | -99.5 ps (94 endpoints), outputs -69.9 ps (open) | `signoff run signoff/proj_cluster.toml --record` (`runs/top_route.rst` section 7, 522131b, flow 910bdb0) |
-| Top hold, routed | 0 or more | -150.5 ps at SS, -99.8 ps at FF (open) | same run |
-| Top slew | 0.32 ns | 514 pins over at SS, worst 0.516 ns (open) | same run |
-| Top DRC | no class beyond a stock block's | 634 M6.W.2, 158 V7.M7.EN.1 (open) | same run |
-| Flat timing, both levels routed | 0 or more | setup -147.0 ps, hold -168.5 ps at SS; hold -129.6 ps at FF (open) | `make flat-timing` (522131b, flow 910bdb0) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations, 0 antenna violations, GDS written; SIGNOFF FAIL (open) | `make top-final`, then the sign-off run above |
-| Top IR drop | 2.5% (top's share) | 4.373% VDD, 4.557% VSS at the end SRAMs on the routed top of record (open); 2.250% and 2.212% with the flow's current grid rebuilt on that database | `signoff run signoff/proj_cluster.toml --only ir` (522131b, flow 910bdb0; the rebuild: `runs/top_closure.rst` section 3) |
-| Tile and top IR drop | 3% | 4.539%, 4.739% on the routed top of record (open); 2.416%, 2.394% with the current grid, PASS | `make ir-split` on the runs above |
+| Setup slack by unit and stage | table, no limit | tile worst +35.4 ps (axis setup); top worst -69.8 ps (read queues' offer) | `make unit-slack-tile`, `make unit-slack-top` on the routed databases (833fcbb, `runs/unit_slack_tile.rst`, `runs/unit_slack_top.rst`) |
+| SLVT share | 28% or less | tile 10.4% routed, top 7.2% routed | `make check-tile`, `make check-top` (833fcbb) |
+| Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 584.7 to 713.4 ps (skew 128.7 ps) at SS; tiles -51.0 to -15.4 ps at SS (2 of 10 beyond), -41.9 to -19.7 ps at FF; 26 of 32 SRAMs outside at SS, 31 of 32 at FF (open) | `make check-top` on 6_final.odb (833fcbb, `runs/top_closure.rst` section 10.2) |
+| Top setup at SS, routed | 0 or more | -69.8 ps (13 endpoints), outputs +80.3 ps (open) | `signoff run signoff/proj_cluster.toml --record` (`runs/top_closure.rst` section 10.3, 833fcbb) |
+| Top hold, routed | 0 or more | -26.9 ps at SS, -47.9 ps at FF (994 endpoints) (open) | same run |
+| Top slew | 0.32 ns | 448 pins over at SS, worst 0.538 ns (open) | same run |
+| Top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew 68.0 ps, clock slew 114.7 ps on 210 pins (open) | same run |
+| Top DRC | no class beyond a stock block's | PASS (414 of 2,067 windows) | same run |
+| Flat timing, both levels routed | 0 or more | setup -69.8 ps, hold -73.9 ps at SS; hold -65.7 ps at FF, -57.5 ps between the levels (open) | `make flat-timing` (833fcbb, `runs/top_closure.rst` section 10.6) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations in 3 h 9 min, GDS written; SIGNOFF FAIL, 24 groups passed (open) | `make top-final`, then the sign-off run above |
+| Top IR drop | 2.5% (top's share) | 2.309% VDD, 1.81% VSS, PASS | the sign-off run above |
+| Tile and top IR drop | 3% | 2.440% VDD, 1.954% VSS, PASS | `make ir-split` on the two sign-off runs above |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
 tile where it stands, at the cluster's ports.
