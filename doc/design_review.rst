@@ -175,3 +175,15 @@ the stages (one spine, 9 ps of spread) or in the row leaves' slew (about
 shift-mode hold where chains cross between the spine and the tree, where
 the spine's buffers land, the balance at FF, derates away from the port
 paths or clock slew at TT after the change.
+
+The routed top of sources ``833fcbb`` adds two facts to finding 25
+(``runs/top_closure.rst`` sections 9 and 10). Every SRAM input keeps more
+than 130 ps of setup at SS, so the window's upper edge binds nothing, and
+the image SRAMs' hold at FF is missed against the load engine's registers,
+which launch into all sixteen image banks from the free clock, not against
+the mean of the launchers that the window is measured from. The run also
+showed where the change's unchecked items stand after routing: the
+crossing bus stages came out 68 ps ahead of the mean at SS and every tile
+15 to 51 ps ahead, against the tree step's own estimates of -26.6 to
+-17.5 ps and -22.9 to +6.0 ps, and 210 register clock pins exceed 60 ps
+of slew at TT.
