@@ -267,6 +267,9 @@ top-final: top-route
 	    constraints/proj_cluster.func.sdc)
 
 # Repair of the routed top on its extraction (flow/proj_cluster/eco_route.tcl):
+# first the clock edits of flow/proj_cluster/clock_trim.tcl (delay buffers on
+# the crossing bus spine and the tile pins, and the clock nets that
+# flow/proj_cluster/clock_slew.tcl lists over the TT slew target), then
 # slew, setup and hold at both corners, the new and resized cells legalised
 # around the locked rest, their nets routed again. Its database is the fill
 # step's output of the flow variant eco, whose final report and GDS the
@@ -278,6 +281,9 @@ top-eco: top-final
 	@$(call stage,proj_cluster,eco,$(ECO_RESULTS)/6_final.gds,\
 	    mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
 	    DATABASE=$(call results,proj_cluster)/6_final.odb SPEF=$(call results,proj_cluster)/6_final.spef \
+	    LIST=$(ECO_REPORTS)/clock_slew.list $(OPENROAD) flow/proj_cluster/clock_slew.tcl && \
+	    DATABASE=$(call results,proj_cluster)/6_final.odb SPEF=$(call results,proj_cluster)/6_final.spef \
+	    CLOCK_SLEW_LIST=$(ECO_REPORTS)/clock_slew.list \
 	    OUTPUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS=$(ECO_REPORTS) SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 \
 	    openroad -no_splash -threads $(ROUTE_CORES) -exit flow/proj_cluster/eco_route.tcl && \
 	    cp $(call results,proj_cluster)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
@@ -286,7 +292,8 @@ top-eco: top-final
 	        LEVEL=proj_cluster DATABASE=$(ECO_RESULTS)/6_final.odb REPORTS=$(ECO_REPORTS) REPORT=final_timing_$$corner.rpt \
 	        CORNER=$$corner PARASITICS=$(ECO_RESULTS)/6_final.spef CLOCK_TREE=1 $(OPENROAD) flow/report_timing.tcl || exit 1; \
 	    done,\
-	    $(call stamp,proj_cluster,final) flow/proj_cluster/eco_route.tcl flow/proj_cluster/grt.tcl flow/proj_cluster/flow.sdc \
+	    $(call stamp,proj_cluster,final) flow/proj_cluster/eco_route.tcl flow/proj_cluster/clock_trim.tcl \
+	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl flow/proj_cluster/flow.sdc \
 	    constraints/proj_cluster.func.sdc flow/report_timing.tcl,$(ROUTE_CORES))
 
 # Sign-off's feed points from the top's grid, one at each bump

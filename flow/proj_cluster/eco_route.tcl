@@ -9,7 +9,9 @@
 # THREADS gives the router's threads.
 #
 # Both corners are loaded: the slow one for slew and setup, the fast one
-# for hold. Cells that the repair leaves alone are locked while the new and
+# for hold. The clock edits of clock_trim.tcl (CLOCK_SLEW_LIST names the
+# clock nets over the TT slew target) come first, so that the repair
+# starts from the trimmed tree. Cells that the repair leaves alone are locked while the new and
 # resized ones are legalised, and only nets whose pins changed or moved are
 # routed again.
 
@@ -81,6 +83,9 @@ remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $root/flow/proj_cluster/grt.tcl
 global_route -start_incremental
+
+source $root/flow/proj_cluster/clock_trim.tcl
+report_state "clock edits"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose

@@ -1,0 +1,304 @@
+# ============================================================================
+# clock_trim.tcl : clock edits of the routed top ahead of its repair
+# ============================================================================
+
+# Sourced by eco_route.tcl with the slow and fast corners loaded and the
+# routed extraction read, before its timing repair. The routed top of
+# sources 833fcbb (runs/top_closure.rst sections 10.2 and 10.5) read after
+# routing:
+# - the crossing bus stages 68 ps ahead of the registers' mean at SS (port
+#   skew; the spine's wire had been estimated on M5 in the tree step);
+# - every tile 15 to 51 ps ahead of the mean at SS and 20 to 42 ps at FF,
+#   which also makes the tiles' outputs into the ingress miss hold at FF;
+# - 210 clock pins over 60 ps of slew at TT, on leaf nets whose loads lie
+#   far apart or far from their buffer, and on single buffers that drive an
+#   SRAM or a tile pin from 50 to 220 um away.
+# Delay buffers go ahead of the crossing bus spine and of each tile pin, and
+# each clock net that clock_slew.tcl listed at TT (CLOCK_SLEW_LIST) is
+# mended by the shape of its loads. The new cells are legalised, and their
+# nets routed, with the repair's.
+#
+# latency, register_mean and insertion are the tree step's own (eco.tcl),
+# repeated here since eco.tcl's content keys the tree stage; they move to
+# one file at the tree step's next change.
+
+set trim_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
+set ::corners {slow fast}
+set ::scale [[ord::get_db_block] getDbUnitsPerMicron]
+
+# Latency in ps of a pin's rising edge. With both corners loaded, the late
+# arrival is the slow corner's and the early one the fast corner's.
+proc latency {pin corner} {
+    set property [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]
+    set time [get_property $pin $property]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+        utl::error FLW 954 "[get_full_name $pin] has no clock arrival"
+    }
+    return $time
+}
+
+# Mean of the top's registers with a clock net, at both corners
+proc register_mean {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match DFF* $master] && ![string match SDF* $master]} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+        lappend pins [get_pins [$inst getName]/CLK]
+    }
+    foreach corner $::corners {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [latency $pin $corner]}]
+        }
+        dict set mean $corner [expr {$total / [llength $pins]}]
+    }
+    return $mean
+}
+
+# The tile's insertion delay from its timing view
+proc insertion {view} {
+    set file [open $view]
+    set text [read $file]
+    close $file
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]
+        || $delay < 100.0 || $delay > 600.0} {
+        utl::error FLW 955 "no insertion delay in $view"
+    }
+    return $delay
+}
+
+# Input pin of the buffer that insert_buffer put ahead of a load
+proc trim_input {load} {
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    return [get_pins [get_full_name [$driver instance]]/A]
+}
+
+# Delay buffers that bring a branch nearest target from the mean at the
+# worse corner, given its offsets. A BUFx12 beside the pin it drives, or
+# beside the next buffer, is taken as 18 ps at SS and 11 at FF: the tree
+# step's 26 and 17 ps were for buffers that drive their branch's wire,
+# and these drive a short one.
+proc trim_count {slow fast target least most} {
+    set best {}
+    for {set count $least} {$count <= $most} {incr count} {
+        set cost [expr {max(abs($slow + 18.0 * $count - $target), abs($fast + 11.0 * $count - $target))}]
+        if {![llength $best] || $cost < [lindex $best 1]} {
+            set best [list $count $cost]
+        }
+    }
+    return [lindex $best 0]
+}
+
+proc place_of {pin} {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    return [list [expr {$x / double($::scale)}] [expr {$y / double($::scale)}]]
+}
+
+# Offsets as the tree step and the project's clock skew check take them,
+# without derates; the constraints are read again after the edits
+unset_timing_derate
+sta::worst_slack_cmd max
+set ::register_mean [register_mean]
+utl::info FLW 960 [format "register mean %.1f ps slow, %.1f ps fast, no derates" \
+    [dict get $::register_mean slow] [dict get $::register_mean fast]]
+
+# ----------------------------------------------------------------------------
+# Crossing bus: delay buffers ahead of the spine's first buffer
+# ----------------------------------------------------------------------------
+
+set stage_pins [get_pins -hierarchical {u_xbus.first*/CLK u_xbus.bus_out*/CLK}]
+proc stage_offsets {pins} {
+    set offsets {}
+    foreach corner $::corners {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [latency $pin $corner]}]
+        }
+        lappend offsets [expr {$total / [llength $pins] - [dict get $::register_mean $corner]}]
+    }
+    return $offsets
+}
+lassign [stage_offsets $stage_pins] slow fast
+set count [trim_count $slow $fast -10.0 0 4]
+
+# The spine's first buffer: up from a stage register through the buffers
+# that the tree step named crossing_*
+set load [lindex $stage_pins 0]
+while 1 {
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    if {![string match crossing_* [get_full_name [$driver instance]]]} break
+    set load [get_pins [get_full_name [$driver instance]]/A]
+}
+for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -buffer_cell $trim_cell -load_pins $load -location [place_of $load] \
+        -buffer_name crossing_trim -net_name crossing_trim_net
+    set load [trim_input $load]
+}
+utl::info FLW 961 [format "crossing bus stages at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers ahead of %s" \
+    $slow $fast $count [get_full_name [$load instance]]]
+
+# ----------------------------------------------------------------------------
+# Tiles: delay buffers beside each tile's clock pin
+# ----------------------------------------------------------------------------
+
+# At least one, since every tile was early at both corners and the single
+# buffers that drive five of the tile pins from afar left them over the
+# slew limit; the buffer beside the pin drives a short wire.
+set tile_view $::env(PROJECT_ROOT)/build/flow/proj_tile/$::env(VARIANT)/results/asap7/proj_tile/base
+set insertion [dict create slow [insertion $tile_view/proj_tile_slow.lib] fast [insertion $tile_view/proj_tile_fast.lib]]
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "proj_tile"} {
+        lappend tiles [$inst getName]
+    }
+}
+set trimmed {}
+foreach tile [lsort -dictionary $tiles] {
+    set pin [get_pins $tile/clk]
+    set offsets {}
+    foreach corner $::corners {
+        lappend offsets [expr {[latency $pin $corner] + [dict get $insertion $corner] - [dict get $::register_mean $corner]}]
+    }
+    set count [trim_count {*}$offsets 0.0 1 4]
+    set box [[[[ord::get_db_block] findInst $tile] findITerm clk] getBBox]
+    set load $pin
+    for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell $trim_cell -load_pins $load \
+            -location [list [expr {[$box xCenter] / double($::scale)}] [expr {[$box yCenter] / double($::scale)}]] \
+            -buffer_name tile_trim -net_name tile_trim_net
+        set load [trim_input $load]
+    }
+    dict set trimmed [get_full_name [get_nets -of_objects $load]] $tile
+    utl::info FLW 962 [format "%s at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers" $tile {*}$offsets $count]
+}
+
+# ----------------------------------------------------------------------------
+# Clock nets over the slew target at TT
+# ----------------------------------------------------------------------------
+
+# A net with one load is a buffer driving an SRAM's or a tile's clock pin:
+# the tile pins now have a buffer beside them, and an SRAM's buffer moves
+# beside the SRAM's pin (another stage there would make the SRAM later,
+# where its inputs' hold binds at FF; runs/top_closure.rst section 9). A
+# net whose loads lie within 40 um of each other gets its buffer moved to
+# their centre. A wider leaf is split in two along its longer side, and
+# each half that lies more than 20 um from the buffer gets a buffer of its
+# own at its centre.
+set file [open $::env(CLOCK_SLEW_LIST)]
+set over [read $file]
+close $file
+set moved 0
+set split 0
+set block [ord::get_db_block]
+dict for {name slew} $over {
+    set net [get_nets $name]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        utl::error FLW 963 "clock net $name has [llength $driver] drivers"
+    }
+    lassign [place_of $driver] dx dy
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [place_of $load] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] == 1} {
+        set master [get_property [$loads instance] ref_name]
+        if {$master eq "proj_tile"} {
+            # Net from before the tile's delay buffers: the pin's net now
+            # starts at a buffer beside it
+            continue
+        }
+        if {[dict exists $trimmed $name]} continue
+        set inst [sta::sta_to_db_inst [$loads instance]]
+        set box [[$inst findITerm [get_property $loads lib_pin_name]] getBBox]
+        set macro [$inst getBBox]
+        if {[$box xCenter] - [$macro xMin] < [$macro xMax] - [$box xCenter]} {
+            set x [expr {[$macro xMin] - 2 * $::scale}]
+        } else {
+            set x [expr {[$macro xMax] + 2 * $::scale}]
+        }
+        set buffer [sta::sta_to_db_inst [$driver instance]]
+        $buffer setLocation $x [$box yCenter]
+        $buffer setPlacementStatus PLACED
+        incr moved
+        utl::info FLW 964 [format "%s (%.1f ps at TT): %s moved beside %s" $name $slew \
+            [get_full_name [$driver instance]] [get_full_name $loads]]
+        continue
+    }
+    set sx [lsort -real $xs]
+    set sy [lsort -real $ys]
+    set width  [expr {[lindex $sx end] - [lindex $sx 0]}]
+    set height [expr {[lindex $sy end] - [lindex $sy 0]}]
+    if {$width + $height <= 40.0} {
+        set cx [expr {([lindex $sx 0] + [lindex $sx end]) / 2.0}]
+        set cy [expr {([lindex $sy 0] + [lindex $sy end]) / 2.0}]
+        set buffer [sta::sta_to_db_inst [$driver instance]]
+        $buffer setLocation [expr {round($cx * $::scale)}] [expr {round($cy * $::scale)}]
+        $buffer setPlacementStatus PLACED
+        incr moved
+        utl::info FLW 964 [format "%s (%.1f ps at TT): %s moved %.1f um to its %d loads" $name $slew \
+            [get_full_name [$driver instance]] [expr {abs($cx - $dx) + abs($cy - $dy)}] [llength $loads]]
+        continue
+    }
+    # Halves along the longer side
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order {}
+    foreach load $loads {
+        lappend order [list [lindex [place_of $load] $axis] $load]
+    }
+    set order [lsort -real -index 0 $order]
+    set middle [expr {[llength $order] / 2}]
+    set halves [list [lrange $order 0 [expr {$middle - 1}]] [lrange $order $middle end]]
+    set far {}
+    foreach half $halves {
+        set pins {}
+        set tx 0.0
+        set ty 0.0
+        foreach entry $half {
+            set pin [lindex $entry 1]
+            lappend pins $pin
+            lassign [place_of $pin] x y
+            set tx [expr {$tx + $x}]
+            set ty [expr {$ty + $y}]
+        }
+        set cx [expr {$tx / [llength $pins]}]
+        set cy [expr {$ty / [llength $pins]}]
+        set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+        lappend far [list $distance $pins $cx $cy]
+    }
+    set far [lsort -real -index 0 -decreasing $far]
+    set inserted 0
+    foreach entry $far {
+        lassign $entry distance pins cx cy
+        if {$distance <= 20.0 && $inserted} continue
+        insert_buffer -buffer_cell $trim_cell -load_pins $pins -location [list $cx $cy] \
+            -buffer_name clock_split -net_name clock_split_net
+        incr inserted
+    }
+    incr split
+    utl::info FLW 965 [format "%s (%.1f ps at TT): %d loads over %.1f x %.1f um, %d buffers at its halves" \
+        $name $slew [llength $loads] $width $height $inserted]
+}
+utl::info FLW 966 "[dict size $over] clock nets over the TT target: $moved buffers moved, $split nets split"
+
+# The timer drops the extraction of every net whose pins changed, so the
+# figures below hold those nets without wire until they are routed
+sta::worst_slack_cmd max
+set ::register_mean [register_mean]
+lassign [stage_offsets $stage_pins] slow fast
+utl::info FLW 967 [format "after the edits, changed nets without wire: register mean %.1f ps slow, %.1f ps fast; crossing bus stages %+.1f, %+.1f ps" \
+    [dict get $::register_mean slow] [dict get $::register_mean fast] $slow $fast]
+foreach tile [lsort -dictionary $tiles] {
+    set offsets {}
+    foreach corner $::corners {
+        lappend offsets [expr {[latency [get_pins $tile/clk] $corner] + [dict get $insertion $corner] - [dict get $::register_mean $corner]}]
+    }
+    utl::info FLW 968 [format "after the edits, changed nets without wire: %s at %+.1f ps slow, %+.1f ps fast" $tile {*}$offsets]
+}
+read_sdc $::env(PROJECT_ROOT)/flow/proj_cluster/flow.sdc
+set_propagated_clock [all_clocks]
