@@ -140,7 +140,18 @@ its violations after every iteration and runs on 14 threads
 (``ROUTE_CORES``), the other stages on 8.
 
 ``make top-eco`` repairs the routed top on its own extraction
-(``flow/proj_cluster/eco_route.tcl``): with both corners loaded it mends
+(``flow/proj_cluster/eco_route.tcl``). It first edits the clock tree
+(``flow/proj_cluster/clock_trim.tcl``), from the offsets as routed and
+without derates: delay buffers (BUFx12) ahead of the crossing bus spine,
+as many as bring the stages nearest 10 ps ahead of the registers' mean at
+the worse corner, and one to four beside each tile's clock pin, as many
+as bring the tile nearest the mean; and for each clock net that
+``flow/proj_cluster/clock_slew.tcl`` finds over 57 ps at TT on the
+extraction, it moves an SRAM's buffer beside the SRAM's clock pin, moves
+the buffer of a leaf whose loads lie within 40 um to their centre, or
+splits a wider leaf in two with a buffer at each far half. The timer drops
+the extraction of every net whose pins change, so these nets are timed
+without wire until they are routed. Then, with both corners loaded, it mends
 slew (20% margin), then setup (10 ps) and hold (12 ps, with the HB1xp67 to
 HB4xp67 delay cells, which the flow's list of barred cells otherwise
 keeps out). Cells that the repair leaves alone are locked while the new
@@ -149,10 +160,7 @@ cell lose their wires, and global and detailed routing fill them in
 again. The result is the fill step's database of the flow variant
 ``eco``, from which the flow writes the final report and the GDS as for
 the base variant; sign-off reads it with ``-D top_results=`` that
-variant's results folder. Its routing part has not yet run to its end:
-on the first run of record, with thousands of hold buffers, detailed
-routing's first pass walked the whole die (``runs/top_route.rst``
-section 8).
+variant's results folder (``runs/top_closure.rst`` section 11).
 
 3.3 Top Clock Tree
 ------------------

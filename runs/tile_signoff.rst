@@ -301,3 +301,25 @@ The whole run was repeated on the same database without the removed row
 
 The tile of sources ``833fcbb`` and the flow of commit ``e8c9e36`` is
 therefore signed off, with the figures of section 8.1.
+
+8.3 Release Bars
+----------------
+
+``signoff run signoff/proj_tile.toml --release -j 4`` ran on the same
+database (checkout of ``38cf50b``, with the top's repair scripts of the next
+commit being written beside it, which the tile's run does not read; about
+29 min, ``rtl`` the longest group at 1,615 s):
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_cycles_per_event=10.755 synth_cells=30999 die_area_um2=8275.2 core_area_um2=8058.1 cell_area_um2=4819.9 wire_length_um=1.2801e+05 power_mw=5.3428 period_ns=0.9375 setup_slack_ns=0.035408 hold_slack_ns=0.006265 timed_endpoints=19094 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS proj_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The release bars pass for the tile. The groups that read not applicable
+say why: the configuration freezes nothing, lists no macro, antenna
+deck, rebuilt view or fault, and the tile holds no hardened block. The
+notes that the run prints are those of section 8.2: the RTL comparison
+holds ``scan_en`` at 0, 40 of 14,441 compare points rest on 20,000
+random cycles, tile mutant 22 (``credits_home``) survives, and power
+leaves glitches out.

@@ -826,8 +826,11 @@ passed through all 80 chains (20 of the top, 60 of the tiles).
 ``flow/proj_cluster/eco_route.tcl`` ran on this run's final database and
 extraction with ``ROUTE=0`` in a scratch folder (4 threads, beside the
 sign-off run), so that it stopped after repair and legalisation. The
-figures are the resizer's own, with the extraction for unchanged nets and
-estimates for new ones:
+figures are the resizer's own, with the extraction for unchanged nets; for
+new and changed nets the resizer warned that it had no estimated
+parasitics and used wire load models (``EST-0027``), so those nets were
+timed without their wire (this paragraph corrected after the log was read
+again in section 11):
 
 =============================== ==========================================
 Step                            Result

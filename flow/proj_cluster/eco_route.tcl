@@ -124,7 +124,57 @@ foreach inst [$block getInsts] {
         }
     }
 }
-utl::info FLW 972 "[llength $changed] cells new, resized or moved; [dict size $touched] nets to route again"
+# The router chooses the access points of a row's abutting cells together,
+# so cells that abut a changed one can get new access points, and a wire
+# that reaches such a cell's pin from before then stops detailed routing
+# (DRT-1231: the first run of this stage stopped 34 minutes into its first
+# pass on the SE pin of an untouched register). The nets of every cell in
+# the same abutting run of a row as a changed cell lose their wires too.
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set changed_names {}
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
+set neighbours 0
+dict for {y members} $rows {
+    set members [lsort -integer -index 0 $members]
+    # Runs of abutting cells
+    set run {}
+    set run_changed 0
+    set run_end -1
+    foreach member [concat $members [list [list -1 -1 {}]]] {
+        lassign $member x0 x1 inst
+        if {$inst eq "" || $x0 > $run_end} {
+            if {$run_changed} {
+                foreach other $run {
+                    if {[dict exists $changed_names [$other getName]]} continue
+                    incr neighbours
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set touched [$net getName] $net
+                        }
+                    }
+                }
+            }
+            set run {}
+            set run_changed 0
+            set run_end -1
+        }
+        if {$inst eq ""} break
+        lappend run $inst
+        set run_end [expr {max($run_end, $x1)}]
+        if {[dict exists $changed_names [$inst getName]]} {
+            set run_changed 1
+        }
+    }
+}
+utl::info FLW 972 "[llength $changed] cells new, resized or moved, $neighbours cells abutting them; [dict size $touched] nets to route again"
 report_state "legalised"
 
 if {!$route} {
@@ -142,8 +192,37 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -drc_report_iter_step 1
+# A pin that still has no access point stops the router (DRT-1231), whose
+# error names it only in the log: its cell's nets then lose their wires too
+# and the router starts again, at most twice
+proc route_touched {} {
+    detailed_route -output_drc $::reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+        -drc_report_iter_step 1
+}
+for {set attempt 1} {1} {incr attempt} {
+    set log $reports/eco_route_$attempt.log
+    if {![catch {tee -file $log route_touched} message]} break
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $text -> name pin]} {
+        error $message
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "$message: no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 973 "detailed routing stopped on $name/$pin without an access point; its nets lose their wires for attempt [expr {$attempt + 1}]"
+}
 check_antennas -report_file $reports/eco_antennas.log
 
 # Fill again, as the flow's fill step does
