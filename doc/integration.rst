@@ -458,9 +458,23 @@ The following points hold for these views:
   stay empty cells in the GDS. A chip needs real macros behind the same
   pins.
 
-The target was tested on the routed databases of 522131b (README). The
-databases of record of 833fcbb are final, but their views were not built
-in this run, so no set of views of the current sources exists.
+``make views VIEWS=build/views_base`` (2 threads, about 20 minutes, at
+commit ``bd071aa``) built and read back every view of the signed-off tile
+and of the routed top of section 10 of the closure record (sources
+``833fcbb``, flow of commit ``3aceb74``, before its routed repair):
+
+.. code-block:: text
+
+   PASS views proj_tile timing func: wns 35.4 ps, tns 0.0 ps, hold wns 15.2 ps, hold tns 0.0 ps
+   PASS views proj_cluster liberty slow: 1002 ports, corner SS
+   PASS views proj_cluster lef: 1002 pins, 527.850 x 381.780 um
+   PASS views proj_cluster timing func: wns -69.8 ps, tns -295.7 ps, hold wns -26.9 ps, hold tns -742.9 ps
+   PASS views proj_cluster gds: top cell proj_cluster, 527.850 x 381.780 um, 10 proj_tile, 16 fakeram_256x64, 16 fakeram_256x128
+   views: PASS, every view read back (see build/views_base/MANIFEST)
+
+The top's views are those of a database that is not signed off (its
+setup and hold figures above are misses); they are to be built again
+from the database that the release signs off.
 
 11 Limits of What Was Checked
 =============================

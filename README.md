@@ -26,7 +26,9 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   check, the scan shift simulation of the routed tile and top databases
   of 833fcbb, the designed floorplans of both levels, the sustained-workload
   record (`runs/workload.rst`) and the hand-off views target
-  (`make views`, tested on the routed databases of 522131b).
+  (`make views`: every view of the signed-off tile and of the routed top
+  of record read back, PASS at commit bd071aa; `doc/integration.rst`
+  section 10).
 - RTL freeze: declared at sources `522131b`. The weight pipeline was
   rebalanced after the routed tile missed its stage balance
   (`runs/tile_stage_slack.rst`); the routed tile of `833fcbb` now passes
@@ -39,7 +41,9 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   register bits that synthesis removes are listed as retimed, so 40 of
   14,441 points of the RTL comparison rest on random cycles.
   `make check-tile` passes all four own checks (utilization 60.2% routed,
-  55.5% placed).
+  55.5% placed). The release bars (`signoff run signoff/proj_tile.toml
+  --release`) pass on the same database: SIGNOFF PASS with 28 groups
+  (`runs/tile_signoff.rst` section 8.3).
 - Top: the tiles, the SRAMs and the crossing-bus stages leave the clock
   tree, and the tree step gives each its own branch: chains of buffers to
   the tile pins, a spine for the stages, and a buffer of its own for each
@@ -68,9 +72,10 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   the repair are in section 10.5. The repaired top has not been routed
   or signed off.
 - Not yet done for release 1.0: `make signoff` end to end (its wall time
-  is unknown; the top's detailed routing alone takes over three hours),
-  the hand-off views on the current databases, and the covering runs of
-  the review table on a release build. No commit is tagged.
+  is unknown; the top's detailed routing alone takes over three hours,
+  and the routed repair's detailed routing about as long), the views of
+  a signed-off top, and the covering runs of the review table on a
+  release build. No commit is tagged.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
