@@ -65,12 +65,16 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   shift pass, while `clock_skew` (tiles 15 to 51 ps early, SRAM windows)
   and `flat_timing` (hold -73.9 ps at SS, -65.7 ps at FF) fail
   (`runs/top_closure.rst` sections 10.2 and 10.6).
-- Routed repair (`make top-eco`): tried without its route on this top, it
-  reaches +11.2 ps setup and +12.0 ps hold with 653 slew and 1,785 hold
-  buffers (section 10.4), but it touches nets over the whole die. The
-  causes of the remaining misses and the clock edits that should precede
-  the repair are in section 10.5. The repaired top has not been routed
-  or signed off.
+- Routed repair (`make top-eco`): it now edits the clock tree first
+  (delay buffers on the crossing bus spine and beside each tile pin, and
+  the 44 clock nets over 57 ps at TT moved or split), then repairs slew,
+  setup and hold on the extraction: +11.7 ps setup and +12.0 ps hold
+  before routing, with 1,637 hold buffers. Its detailed routing routes the
+  whole die again (first pass 1 h 1 min, 48,984 violations) and stopped
+  twice on `DRT-1231`, a pin without access on a register beside the
+  repair, so no repaired top exists and the top of record is still the
+  one above (`runs/top_closure.rst` section 11). The repair moves ahead of
+  detailed routing next (section 11.4).
 - Not yet done for release 1.0: `make signoff` end to end (its wall time
   is unknown; the top's detailed routing alone takes over three hours,
   and the routed repair's detailed routing about as long), the views of
