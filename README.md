@@ -74,7 +74,10 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   twice on `DRT-1231`, a pin without access on a register beside the
   repair, so no repaired top exists and the top of record is still the
   one above (`runs/top_closure.rst` section 11). The repair moves ahead of
-  detailed routing next (section 11.4).
+  detailed routing next (section 11.4). Most hold misses at FF (650 of
+  994) are the ingress queue entries, whose gated branch lies 83 to 97 ps
+  after the port registers that feed them (section 11.5): the balance
+  step's next change.
 - Not yet done for release 1.0: `make signoff` end to end (its wall time
   is unknown; the top's detailed routing alone takes over three hours,
   and the routed repair's detailed routing about as long), the views of
