@@ -67,7 +67,7 @@ OPENROAD = openroad -no_splash -threads $(NUM_CORES) -exit
 
 .PHONY: tile-synth tile-floorplan tile-gplace tile-place tile-report tile-cts tile-grt tile-route tile-final
 .PHONY: tile-abstract tile-abstract-placed tile-check tile-images
-.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-repair top-cts top-grt top-route top-final top-eco
+.PHONY: top-yosys top-synth top-floorplan top-gplace top-place top-report top-repair top-cts top-grt top-grt-repair top-route top-final top-eco
 .PHONY: top-power-sources top-check top-images
 .PHONY: flow-tile flow-top cells clean-flow
 
@@ -245,16 +245,37 @@ top-cts: top-place
 	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/proj_cluster/crossing_clock.tcl flow/proj_cluster/balance.tcl flow/proj_cluster/sram_clock.tcl flow/clock_sinks.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc constraints/proj_cluster.func.sdc flow/report_timing.tcl)
 
+# The flow's global route is kept as 5_1_grt_flow.odb for the repair below
 top-grt: top-cts
-	@$(call stage,proj_cluster,grt,$(call results,proj_cluster)/5_1_grt.odb,\
+	@$(call stage,proj_cluster,grt,$(call results,proj_cluster)/5_1_grt_flow.odb,\
 	    $(call orfs,proj_cluster,do-5_1_grt) && \
-	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_timing.rpt,slow,global_routing),\
+	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_timing.rpt,slow,global_routing) && \
+	    cp $(call results,proj_cluster)/5_1_grt.odb $(call results,proj_cluster)/5_1_grt_flow.odb,\
 	    $(call stamp,proj_cluster,cts) $(TOP_CONFIG) flow/proj_cluster/grt.tcl)
 
-top-route: top-grt
+# Repair at global routing (flow/proj_cluster/grt_repair.tcl): the clock
+# edits of flow/proj_cluster/clock_trim.tcl (delay buffers on the crossing
+# bus spine and the tile pins, and the clock nets that
+# flow/proj_cluster/clock_slew.tcl lists over the TT slew target on
+# global-route parasitics), then slew, setup and hold at both corners. Its
+# output replaces the flow's 5_1_grt.odb, which detailed routing reads.
+top-grt-repair: top-grt
+	@$(call stage,proj_cluster,grt_repair,$(call results,proj_cluster)/5_1_grt.odb,\
+	    DATABASE=$(call results,proj_cluster)/5_1_grt_flow.odb LIST=$(call reports,proj_cluster)/clock_slew_grt.list \
+	    $(OPENROAD) flow/proj_cluster/clock_slew.tcl && \
+	    DATABASE=$(call results,proj_cluster)/5_1_grt_flow.odb OUTPUT=$(call results,proj_cluster)/5_1_grt_repair.odb \
+	    CLOCK_SLEW_LIST=$(call reports,proj_cluster)/clock_slew_grt.list REPORTS=$(call reports,proj_cluster) \
+	    SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 $(OPENROAD) flow/proj_cluster/grt_repair.tcl && \
+	    cp $(call results,proj_cluster)/5_1_grt_repair.odb $(call results,proj_cluster)/5_1_grt.odb && \
+	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_repair_timing.rpt,slow,global_routing),\
+	    $(call stamp,proj_cluster,grt) flow/proj_cluster/grt_repair.tcl flow/proj_cluster/clock_trim.tcl \
+	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl \
+	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc flow/report_timing.tcl)
+
+top-route: top-grt-repair
 	@$(call stage,proj_cluster,route,$(call results,proj_cluster)/5_route.odb,\
 	    $(call orfs,proj_cluster,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_CORES)),\
-	    $(call stamp,proj_cluster,grt) $(TOP_CONFIG),$(ROUTE_CORES))
+	    $(call stamp,proj_cluster,grt_repair) $(TOP_CONFIG),$(ROUTE_CORES))
 
 # The GDS merges the tile's layout
 top-final: top-route
@@ -313,21 +334,22 @@ flow-top: top-report top-check
 # Whole build and sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS, the routed top's repair included, then sign-off of
-# both levels and every own check. Stages restart from the first whose
-# inputs' content changed. The tile is signed off first, since the top's
+# Every level to GDS, then sign-off of both levels and every own check.
+# The top's repair runs at global routing (top-grt-repair); the repair of
+# the routed top (top-eco) is not part of this build, since its detailed
+# routing costs a whole route of the die (runs/top_closure.rst section
+# 11). Stages restart from the first whose inputs' content changed. The tile is signed off first, since the top's
 # levels group reads its verdict. A failing check does not stop the ones
 # after it, and the target fails if any of them failed.
 SIGNOFF_JOBS := 4
-SIGNOFF_TOP  := TOP_RESULTS=$(ECO_RESULTS) TOP_RUN=build/signoff/proj_cluster
+SIGNOFF_TOP  := TOP_RUN=build/signoff/proj_cluster
 
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory flow-tile tile-final tile-abstract top-power-sources top-eco || exit 1; \
+	@$(MAKE) --no-print-directory flow-tile tile-final tile-abstract top-power-sources top-final || exit 1; \
 	status=0; \
 	signoff run signoff/proj_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_tile || status=1; \
-	signoff run signoff/proj_cluster.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_cluster \
-	    -D top_results=$(ECO_RESULTS) || status=1; \
+	signoff run signoff/proj_cluster.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_cluster || status=1; \
 	for target in check-tile scan-shift-tile reset-xcheck model-check; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \

@@ -139,28 +139,37 @@ that it can change without placing the top again. Detailed routing writes
 its violations after every iteration and runs on 14 threads
 (``ROUTE_CORES``), the other stages on 8.
 
-``make top-eco`` repairs the routed top on its own extraction
-(``flow/proj_cluster/eco_route.tcl``). It first edits the clock tree
-(``flow/proj_cluster/clock_trim.tcl``), from the offsets as routed and
-without derates: delay buffers (BUFx12) ahead of the crossing bus spine,
-as many as bring the stages nearest 10 ps ahead of the registers' mean at
-the worse corner, and one to four beside each tile's clock pin, as many
-as bring the tile nearest the mean; and for each clock net that
-``flow/proj_cluster/clock_slew.tcl`` finds over 57 ps at TT on the
-extraction, it moves an SRAM's buffer beside the SRAM's clock pin, moves
-the buffer of a leaf whose loads lie within 40 um to their centre, or
-splits a wider leaf in two with a buffer at each far half. The timer drops
-the extraction of every net whose pins change, so these nets are timed
-without wire until they are routed. Then, with both corners loaded, it mends
-slew (20% margin), then setup (10 ps) and hold (12 ps, with the HB1xp67 to
-HB4xp67 delay cells, which the flow's list of barred cells otherwise
-keeps out). Cells that the repair leaves alone are locked while the new
-and resized ones are legalised; the nets of every new, resized or moved
-cell lose their wires, and global and detailed routing fill them in
-again. The result is the fill step's database of the flow variant
-``eco``, from which the flow writes the final report and the GDS as for
-the base variant; sign-off reads it with ``-D top_results=`` that
-variant's results folder (``runs/top_closure.rst`` section 11).
+``make top-grt-repair`` repairs the top at global routing, ahead of
+detailed routing (``flow/proj_cluster/grt_repair.tcl``, reading the flow's
+global route, kept as ``5_1_grt_flow.odb``, and writing the
+``5_1_grt.odb`` that detailed routing reads). It first edits the clock
+tree (``flow/proj_cluster/clock_trim.tcl``), from the offsets on
+global-route parasitics and without derates: delay buffers (BUFx12) ahead
+of the crossing bus spine, as many as bring the stages nearest 10 ps ahead
+of the registers' mean at the worse corner, and one to four beside each
+tile's clock pin, as many as bring the tile nearest the mean; and for each
+clock net that ``flow/proj_cluster/clock_slew.tcl`` finds over 57 ps at TT
+on global-route parasitics, it moves an SRAM's buffer beside the SRAM's
+clock pin, moves the buffer of a leaf whose loads lie within 40 um to
+their centre, or splits a wider leaf in two with a buffer at each far
+half. Then, with both corners loaded, it mends slew (20% margin), then
+setup (10 ps) and hold (12 ps, with the HB1xp67 to HB4xp67 delay cells,
+which the flow's list of barred cells otherwise keeps out). After the
+edits and after each repair the detailed placer legalises the new cells
+and an incremental global route routes the changed nets
+(``runs/top_closure.rst`` section 12).
+
+``make top-eco`` makes the same edits and repair on the routed top's
+extraction (``flow/proj_cluster/eco_route.tcl``), locks the cells that
+the repair leaves alone while the new and resized ones are legalised, and
+routes the nets of every new, resized or moved cell, and of the cells
+that abut them, again. The timer drops the extraction of every net whose
+pins change, so these nets are timed without wire until they are routed.
+Its result is the fill step's database of the flow variant ``eco``, which
+sign-off reads with ``-D top_results=`` that variant's results folder. On
+this top its detailed routing routed the whole die again and stopped on
+pins without access (``runs/top_closure.rst`` section 11), so it is not
+part of ``make signoff``.
 
 3.3 Top Clock Tree
 ------------------

@@ -2,11 +2,13 @@
 # clock_slew.tcl : clock nets of the routed top over the TT slew target
 # ============================================================================
 
-# DATABASE (the routed, filled top) and SPEF (its extraction) are read at
-# the typical corner, where sign-off judges clock slew (60 ps at every
-# register clock pin). Each clock net that leaves a register or SRAM clock
-# pin over the target is written to LIST with its worst slew, for
-# clock_trim.tcl in the routed repair. The routed top of sources 833fcbb
+# DATABASE is read at the typical corner, where sign-off judges clock slew
+# (60 ps at every register clock pin), with SPEF (the routed top's
+# extraction) when it is given and on global-route parasitics otherwise
+# (DATABASE then holds a global route). Each clock net that leaves a
+# register or SRAM clock pin over the target is written to LIST with its
+# worst slew, for clock_trim.tcl in the repair at global routing
+# (grt_repair.tcl) or of the routed top (eco_route.tcl). The routed top of sources 833fcbb
 # left 210 pins over the limit (worst 114.7 ps, runs/top_closure.rst
 # section 10.2): leaf nets whose loads lie 50 to 150 um apart or far from
 # their buffer, and single buffers that drive an SRAM or a tile pin from
@@ -15,11 +17,24 @@ set corner   typical
 set database $::env(DATABASE)
 set target   57.0
 source $::env(PROJECT_ROOT)/flow/proj_cluster/setup.tcl
-read_spef $::env(SPEF)
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set parasitics "the extraction"
+} else {
+    if {![grt::have_routes]} {
+        utl::error FLW 992 "$database holds no global route and no SPEF was given"
+    }
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    source $::env(PROJECT_ROOT)/flow/proj_cluster/rc.tcl
+    set parasitics "global-route parasitics"
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/proj_cluster/flow.sdc
 set_propagated_clock [all_clocks]
+if {![info exists ::env(SPEF)]} {
+    estimate_parasitics -global_routing
+}
 
 set nets {}
 set pins 0
@@ -38,4 +53,4 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 set file [open $::env(LIST) w]
 puts $file $nets
 close $file
-utl::info FLW 991 [format "%d clock pins on %d nets over %.1f ps at TT" $pins [dict size $nets] $target]
+utl::info FLW 991 [format "%d clock pins on %d nets over %.1f ps at TT on %s" $pins [dict size $nets] $target $parasitics]
