@@ -242,7 +242,7 @@ top-cts: top-place
 	@$(call stage,proj_cluster,cts,$(call results,proj_cluster)/4_cts.odb,\
 	    $(call orfs,proj_cluster,do-4_1_cts do-4_cts) && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/4_cts.odb,cts_timing.rpt,slow,placement),\
-	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/proj_cluster/crossing_clock.tcl flow/proj_cluster/balance.tcl flow/proj_cluster/sram_clock.tcl flow/clock_sinks.tcl \
+	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/proj_cluster/crossing_clock.tcl flow/proj_cluster/balance.tcl flow/proj_cluster/sram_clock.tcl flow/proj_cluster/scan_reorder.tcl flow/clock_sinks.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc constraints/proj_cluster.func.sdc flow/report_timing.tcl)
 
 # The flow's global route is kept as 5_1_grt_flow.odb for the repair below

@@ -153,8 +153,10 @@ on global-route parasitics, it moves an SRAM's buffer beside the SRAM's
 clock pin, moves the buffer of a leaf whose loads lie within 40 um to
 their centre, or splits a wider leaf in two with a buffer at each far
 half. Then, with both corners loaded, it mends slew (20% margin), then
-setup (10 ps) and hold (12 ps, with the HB1xp67 to HB4xp67 delay cells,
-which the flow's list of barred cells otherwise keeps out). After the
+setup (10 ps) and hold (12 ps). The HB1xp67 to HB4xp67 delay cells and the
+scan flops SDFHx1 to SDFHx4, which the flow's list of barred cells
+otherwise keeps out, are free to it, so that a weak flop on a critical
+path can be sized. After the
 edits and after each repair the detailed placer legalises the new cells
 and an incremental global route routes the changed nets
 (``runs/top_closure.rst`` section 12).
@@ -200,7 +202,9 @@ hook (``flow/proj_cluster/eco.tcl``) joins them afterwards in this order.
    tree's depth allows (``sram_clock.tcl``). Joined to a tree net
    directly, the pin's wire took 20 to 130 ps.
 
-The timing repair of the tree step follows, on both corners.
+At the top, the tree step then stitches its own scan chains again by
+clock leaf (``scan_reorder.tcl``, see section 4), and its timing repair
+follows, on both corners.
 
 4 Scan
 ======
@@ -211,6 +215,16 @@ Flip-flops are mapped to DFFHQN and swapped for SDFH by
 each run west to east through one horizontal band, and the top's own chains
 each run north and back through one vertical stripe. SDFH has only
 QN, so every chain inverts at each flop.
+
+At the top, the chains are stitched again after the clock tree
+(``flow/proj_cluster/scan_reorder.tcl``), since neighbours by location
+often sit on different clock leaves, and a link from QN to SI across
+leaves needs hold buffers. Each chain keeps its ports and its flops. Its
+flops are grouped by clock leaf, the walk goes from leaf to nearest leaf
+(a change of clock gate counted as 20 um more), and each leaf's flops
+follow a nearest-neighbour walk. The step stops unless every chain then
+walks from its ``scan_in`` to its own ``scan_out`` through the planned
+flops.
 
 5 Own Checks
 ============

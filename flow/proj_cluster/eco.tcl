@@ -327,6 +327,16 @@ foreach corner $::corners {
 source $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, and 9,093
+# of the top's 12,617 hold buffers at global routing ended at SI pins. The
+# top's chains are stitched again with each clock leaf's flops together,
+# ahead of the hold repair (runs/top_closure.rst section 12.5).
+source $::env(PROJECT_ROOT)/flow/proj_cluster/scan_reorder.tcl
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 

@@ -69,6 +69,12 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Scan flops are barred so that synthesis maps none, but a weak SDFHx1 that
+# drives a long net stays the worst path unless it can be sized: the routed
+# top of runs/top_closure.rst section 12.6 missed by 37.4 ps from one whose
+# QN had a 170.6 ps slew
+unset_dont_use [get_lib_cells */SDFHx*_ASAP7_75t_*]
+
 proc report_state {label} {
     utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps, %d setup and %d hold endpoints below zero" \
         $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
