@@ -23,7 +23,7 @@ Interface Specification, and the structure in the Siddon Projector
 Cluster: Design Specification.
 
 The cluster is not signed off. The tile is signed off, but the routed top
-failed its sign-off run, and every figure below names the build and run
+left three groups of its sign-off run open, and every figure below names the build and run
 that gave it. The builds are listed in the following table and are named
 by their first column in the rest of this document.
 
@@ -31,7 +31,9 @@ by their first column in the rest of this document.
 Build                  Sources    Flow       Stage reached and outcome       Record
 ====================== ========== ========== =============================== =====================================
 tile of record         833fcbb    e8c9e36    routed, GDS, SIGNOFF PASS       ``runs/tile_signoff.rst`` section 8.2
-top of record          833fcbb    3aceb74    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 10
+top of record          833fcbb    b125014    routed, GDS, sign-off OPEN      ``runs/top_closure.rst`` section 12.6
+                                             with 26 groups passed
+previous top           833fcbb    3aceb74    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 10
                                              with 24 groups passed
 earlier routed top     522131b    910bdb0    routed, GDS, sign-off FAIL      ``runs/top_route.rst`` section 7
 earlier tile           522131b    see record routed, SIGNOFF PASS            ``runs/tile_signoff.rst`` section 6
@@ -157,12 +159,12 @@ tracks, and which ones the router took in the top of record was not
 recorded.
 
 Both ports have a budget of 470 ps (section 9). In the top of record the
-path from ``xbus_in`` meets setup at SS with +8.0 ps, and every output
-meets it with +80.3 ps (``runs/top_closure.rst`` section 10.1). The path
-from stage 1 to stage 2 has +545.1 ps (``runs/unit_slack_top.rst``). The bus's clocking is
-open. Its stages are clocked at 585.1 ps at SS against a mean of 653.1 ps,
-so they fail the port skew limit of 46.9 ps (sign-off run,
-``runs/top_closure.rst`` section 10.3).
+path from ``xbus_in`` misses setup at SS by 20.2 ps, and every output
+meets it with +16.6 ps (``runs/top_closure.rst`` section 12.6). In the
+previous top the path from stage 1 to stage 2 had +545.1 ps
+(``runs/unit_slack_top.rst``). The stages now lie within the port skew
+limit of 46.9 ps of the registers' mean, where the previous top had them
+68 ps early (``runs/top_closure.rst`` sections 10.3 and 12.2).
 
 5 Clock
 =======
@@ -192,22 +194,22 @@ record are taken on its final database with its routed extraction.
 ============================ ================= ========== ===========================================
 Build and corner             Registers (ps)    Mean (ps)  Source
 ============================ ================= ========== ===========================================
-top of record at SS          584.7 to 713.4    652.5      ``make check-top`` on ``6_final.odb``,
-                                                          ``runs/top_closure.rst`` section 10.2
-top of record at FF          373.2 to 453.7    407.6      the same run
-top of record at SS          not read          653.1      clock arrival of the sign-off run,
-                                                          ``runs/top_closure.rst`` section 10.3
-top of record at TT          not read          496.2      the same run
+top of record at SS          597.6 to 747.5    653.8      ``make check-top`` on ``6_final.odb``,
+                                                          ``runs/top_closure.rst`` section 12.6
+top of record at FF          374.9 to 471.1    407.6      the same run
+top of record at SS          not read          654.4      clock arrival of the sign-off run,
+                                                          ``runs/top_closure.rst`` section 12.6
+top of record at TT          not read          496.6      the same run
 top of record at FF          not read          408.0      the same run
 tile of record at SS         330.5 to 372.8    354.9      the tile's own tree, ``make check-tile``
                                                           on the tile of record
 tile of record at FF         185.5 to 228.0    201.8      the same run
 ============================ ================= ========== ===========================================
 
-The sign-off run gives the cluster a clock latency of 0.653 ns at SS. Its
+The sign-off run gives the cluster a clock latency of 0.654 ns at SS. Its
 arrival is that of the register it takes as nearest the mean, so it
 differs slightly from the mean of ``make check-top``. The register skew of
-the top of record is 128.7 ps at SS and 80.5 ps at FF. At TT only the
+the top of record is 150.0 ps at SS and 96.2 ps at FF. At TT only the
 sign-off run's arrival has been measured. The Liberty views carry a level's insertion in
 the minimum and maximum clock tree path arcs of ``clk``, as the current
 tile's views do.
@@ -225,17 +227,18 @@ The chip must provide the following at ``clk``:
 * a clock edge at the chip's registers that face the cluster's ports at
   the time of the cluster's mean register arrival. The port budgets of
   section 9 count from that mean, so the chip must reach ``clk`` earlier
-  by the cluster's insertion delay, 0.653 ns at SS in the sign-off run of
+  by the cluster's insertion delay, 0.654 ns at SS in the sign-off run of
   the top of record (section 5.2).
 
-The cluster's own clock figures are open. In the top of record every tile
-lies early, by 15.4 to 51.0 ps at SS and 19.7 to 41.9 ps at FF, so 2 of 10
-tiles lie beyond 46.9 ps at SS. 26 of 32 SRAMs at SS and 31 of 32 at FF
-lie outside their window of 30 to 60 ps ahead of their registers
-(``make check-top``, ``runs/top_closure.rst`` section 10.2). Its sign-off
-run missed the port register skew limit of 46.9 ps with 68.0 ps at SS on
-698 of 877 port registers, and the 60 ps clock slew limit with 114.7 ps
-at TT on 210 register clock pins (``runs/top_closure.rst`` section 10.3).
+The cluster's own clock figures are open. In the top of record the tiles
+lie -2.4 to +50.3 ps from the registers' mean at SS and -13.3 to +14.6 ps
+at FF, so tiles 2 and 8 lie at or beyond 46.9 ps at SS. 27 of 32 SRAMs at
+SS and 21 of 32 at FF lie outside their window of 30 to 60 ps ahead of
+their registers (``make check-top``, ``runs/top_closure.rst`` section
+12.6). Its sign-off run misses the port register skew limit of 46.9 ps
+with 56.4 ps at SS on 129 of 877 port registers, the stream input's data
+registers, and meets it at TT and FF. Clock slew passes, 57.402 ps at TT
+against 60 ps.
 
 6 Reset
 =======
@@ -287,20 +290,17 @@ shift clock          10 ns (100 MHz), port budgets of 3 ns (section 9)
 polarity             each flip-flop inverts, so a chain of odd length returns its pattern inverted
 length, tile chains  786 or 787 flip-flops (placed tile, Siddon Projector Cluster: Verification,
                      section 5.2)
-length, top chains   911 or 912 flip-flops, 18,223 in all (earlier routed top,
-                     ``runs/top_route.rst`` section 7.2), not recorded for the
-                     top of record
+length, top chains   911 or 912 flip-flops, 18,223 in all (``make scan-shift-top``
+                     on the top of record)
 limit                1,000 flip-flops a chain
 ==================== ============================================================================
 
 The scan shift simulation passed through all 80 chains of the final
 databases of the top of record and the tile of record, 20 of the top and
-60 of the tiles (``make scan-shift-top``, ``runs/top_closure.rst``
-section 10.3). The top of record holds 18,223 registers (sign-off run),
-as the earlier routed top did, but the lengths of its chains have not
-been recorded. Its sign-off run misses hold in shift mode by the same
-figures as in functional mode, -26.9 ps at SS and -47.9 ps at FF, so
-shift-mode hold is open.
+60 of the tiles (``make scan-shift-top``). The top of record holds 18,223
+registers. Its sign-off run misses hold in shift mode by the same figure
+as in functional mode, -15.7 ps at FF on 12 endpoints, so shift-mode hold
+is open.
 
 8 Power
 =======
@@ -314,8 +314,8 @@ mesh joined to M5 by via stacks, with no straps on M6 or M7. Each layer of
 the mesh carries three sets of 1.6 um straps, a third of the 50 um pitch
 apart, so each rail has a strap every 16.7 um (``flow/proj_cluster/pdn.tcl``,
 ``runs/top_closure.rst`` section 3). This grid passes DRC and IR drop in
-the sign-off run of the top of record (``runs/top_closure.rst``
-section 10.3). The tiles' supply pins are their M5
+the sign-off runs of the previous top and the top of record
+(``runs/top_closure.rst`` sections 10.3 and 12.6). The tiles' supply pins are their M5
 straps on a 4.32 um pitch, reached from M8 by via stacks.
 
 The flow places one M8 pin for each of ``VDD`` and ``VSS`` on the east
@@ -358,10 +358,10 @@ Level and build                   Share  Drop, VDD and VSS Source
 ================================= ====== ================= ==============================================
 tile of record                    0.5%   0.148% on the     sign-off run, ``runs/tile_signoff.rst``
                                          worse rail        sections 8.1 and 8.2 (PASS)
-top of record                     2.5%   2.309%, 1.81%     sign-off ``ir``, ``runs/top_closure.rst``
-                                                           section 10.3 (PASS)
-tile and top together             3%     2.440%, 1.954%    ``make ir-split`` on the two sign-off runs,
-                                                           ``runs/top_closure.rst`` section 10.6 (PASS)
+top of record                     2.5%   2.32%, 1.80%      sign-off ``ir``, ``runs/top_closure.rst``
+                                                           section 12.6 (PASS)
+tile and top together             3%     2.447%, 1.950%    ``make ir-split`` on the two sign-off runs
+                                                           (PASS)
 ================================= ====== ================= ==============================================
 
 Current density and dynamic drop are not checked.
@@ -369,9 +369,10 @@ Current density and dynamic drop are not checked.
 8.4 Power
 ---------
 
-The power of the cluster is 207.264 mW, from the power check of the
-sign-off run of the top of record (``runs/top_closure.rst`` section 10.3,
-``runs/workload.rst`` section 6). Sign-off takes the activity of the
+The power of the cluster is 207.772 mW, from the power check of the
+sign-off run of the top of record (``runs/top_closure.rst`` section
+12.6); the previous top's run gave 207.264 mW (``runs/workload.rst``
+section 6). Sign-off takes the activity of the
 testbench's ``workload`` run, 10,170.3 ns with 400 events and one UNLOAD,
 on the final netlist at its default corner, the typical one. The macros
 take 171.6 mW of it. Each tile counts at 5.343 mW, the power of its own
@@ -482,35 +483,34 @@ from the database that the release signs off.
 11.1 Open Items
 ---------------
 
-The cluster is not signed off, since the top of record failed its sign-off
-run. The open items of ``signoff/pending`` are listed in the following
-table with their current figures. The first four are of the top of record
-and the last two of the earlier routed top.
+The cluster is not signed off, since the top of record left three groups
+of its sign-off run open. The open items of ``signoff/pending`` are listed
+in the following table with their current figures, all of the routed top
+of sources ``833fcbb`` and flow of commit ``b125014``.
 
 ============================ ==================================================================
 Key                          Open item and current figure
 ============================ ==================================================================
-``proj_cluster:slack``       setup -69.8 ps at SS on 13 endpoints, hold -26.9 ps at SS,
-                             -28.9 ps at TT and -47.9 ps at FF on 994 endpoints
-                             (``runs/top_closure.rst`` section 10.3)
-``proj_cluster:clocks``      port skew 68.0 ps at SS against 46.9 ps, clock slew 114.7 ps at
-                             TT against 60 ps on 210 pins (the same run)
-``proj_cluster:electrical``  448 pins over the 0.32 ns slew limit at SS, worst 0.538 ns
+``proj_cluster:slack``       setup -37.4 ps at SS on 10 endpoints, hold -15.7 ps at FF on 12
+                             endpoints; hold met at SS and TT
+                             (``runs/top_closure.rst`` section 12.6)
+``proj_cluster:clocks``      port skew 56.4 ps at SS against 46.9 ps (129 of 877 port
+                             registers); clock slew passes, 57.402 ps at TT (the same run)
+``proj_cluster:electrical``  65 pins over the 0.32 ns slew limit at SS, worst 0.370 ns
                              (the same run)
-``clock_skew``               2 of 10 tiles beyond 46.9 ps at SS, 26 of 32 SRAMs at SS and
-                             31 of 32 at FF outside their window (``make check-top``,
-                             ``runs/top_closure.rst`` section 10.2)
-``flat_timing``              both levels together, setup -69.8 ps and hold -73.9 ps at SS,
-                             hold -65.7 ps at FF, -57.5 ps between the levels
-                             (``runs/top_closure.rst`` section 10.6)
+``clock_skew``               tiles 2 and 8 at +50.3 and +46.9 ps at SS, 27 of 32 SRAMs at SS
+                             and 21 of 32 at FF outside their window (``make check-top``,
+                             ``runs/top_closure.rst`` section 12.6)
+``flat_timing``              both levels together, setup -37.4 ps and hold -7.2 ps at SS,
+                             hold -15.7 ps at FF on the top's paths and -15.8 ps between the
+                             levels (``make flat-timing``, ``runs/top_closure.rst`` section 12.6)
 ============================ ==================================================================
 
 The tile of record is signed off, with setup slack of +35.4 ps at SS and
 hold slack of +6.3 ps at FF (``runs/tile_signoff.rst`` sections 8.1 and
-8.2). The routed repair of the top was tried on the top of record without
-its route and reached +11.2 ps setup and +12.0 ps hold with 1,785 hold
-buffers, but the repaired top has not been routed or signed off
-(``runs/top_closure.rst`` section 10.4).
+8.2). The top's repair runs at global routing, ahead of detailed routing;
+the repair of the routed top (``make top-eco``) was not completed on this
+design (``runs/top_closure.rst`` section 11).
 
 11.2 Estimates and What Was Not Run
 -----------------------------------
@@ -519,6 +519,7 @@ The SRAMs have a typical timing view only. The same view serves SS and
 FF with a 10% derate, so every path through an SRAM rests on an estimate.
 The power of the top of record rests on the SRAMs' typical-only views and
 on activity without cell delays. The following were not run on the
-current sources: the routed repair with its route and the hand-off views. At TT only the sign-off
+current top of record: the hand-off views (section 10 gives those of the
+earlier routed top). At TT only the sign-off
 run's clock arrival was measured, and no dynamic drop or current density
 was checked.

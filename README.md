@@ -14,8 +14,9 @@ The top level is `proj_cluster`.
 
 The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
 not. Figures come from RTL sources `833fcbb`
-(the tile's weight pipeline rebalanced at `428873b`) and the flow of
-commit `3aceb74` unless a row names another run; rows marked 522131b
+(the tile's weight pipeline rebalanced at `428873b`), the top's flow of
+commit `b125014` and the tile's of `e8c9e36`, unless a row names another
+run; rows marked 522131b
 are from the sources before the rebalance. `runs/runs.rst` lists every run
 with its source hash. `TILES` is 10, the count nearest 305,000 cells
 among those that meet the throughput target (`runs/synthesis_counts.rst`).
@@ -50,39 +51,43 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   SRAM on its bank's gated net; clock gates are first moved to the
   registers' mean (`doc/physical.rst` section 3.3, reviewed in
   `doc/design_review.rst` section 3).
-- Top of record: routed on the current flow (`make top-final`, detailed
-  routing with no violation in 3 h 9 min) and signed off in one whole run
-  (`runs/top_closure.rst` section 10): SIGNOFF FAIL with 24 groups passed,
-  where `ir` and `drc` failed only on their obsolete pending rows (both
-  removed) and `slack`, `clocks` and `electrical` stay open. The new grid
-  passes DRC and IR drop (2.309%). Setup is -69.8 ps at SS (13 endpoints,
-  the read queues' offer), hold -26.9 ps at SS and -47.9 ps at FF (994
-  endpoints), port skew 68.0 ps (the crossing bus's stages early), clock
-  slew 114.7 ps at TT on 210 pins, and 448 slew pins at SS. The run of
-  522131b had -99.5 ps setup, -150.5 ps hold, 150.9 ps port skew, DRC
-  markers at the grid's via stacks and 4.4% IR drop. Of the own checks on
-  this top, `floorplan`, `slvt_share`, `ir_split` (2.440%) and the scan
-  shift pass, while `clock_skew` (tiles 15 to 51 ps early, SRAM windows)
-  and `flat_timing` (hold -73.9 ps at SS, -65.7 ps at FF) fail
-  (`runs/top_closure.rst` sections 10.2 and 10.6).
-- Routed repair (`make top-eco`): it now edits the clock tree first
-  (delay buffers on the crossing bus spine and beside each tile pin, and
-  the 44 clock nets over 57 ps at TT moved or split), then repairs slew,
-  setup and hold on the extraction: +11.7 ps setup and +12.0 ps hold
-  before routing, with 1,637 hold buffers. Its detailed routing routes the
-  whole die again (first pass 1 h 1 min, 48,984 violations) and stopped
-  twice on `DRT-1231`, a pin without access on a register beside the
-  repair, so no repaired top exists and the top of record is still the
-  one above (`runs/top_closure.rst` section 11). The repair moves ahead of
-  detailed routing next (section 11.4). Most hold misses at FF (650 of
-  994) are the ingress queue entries, whose gated branch lies 83 to 97 ps
-  after the port registers that feed them (section 11.5): the balance
-  step's next change.
-- Not yet done for release 1.0: `make signoff` end to end (its wall time
-  is unknown; the top's detailed routing alone takes over three hours,
-  and the routed repair's detailed routing about as long), the views of
-  a signed-off top, and the covering runs of the review table on a
-  release build. No commit is tagged.
+- Top of record: the repair now runs at global routing, ahead of
+  detailed routing (`make top-grt-repair`): clock edits (delay buffers on
+  the crossing bus spine and beside each tile pin, the clock nets over
+  57 ps at TT moved or split), then slew, setup and hold at both corners
+  on global-route parasitics (`runs/top_closure.rst` section 12). Routed
+  with 0 violations in 2 h 50 min on 14 threads and signed off in one
+  whole run (flow of commit `b125014`): SIGNOFF OPEN with 26 groups
+  passed. Clock slew (57.402 ps at TT), IR drop (2.32%), DRC, LVS and
+  routing pass. Open: setup -37.4 ps at SS (10 endpoints, a weak scan flop
+  driving the read queues' offer), hold -15.7 ps at FF (12 endpoints, the
+  stream input behind its early clock gate), port skew 56.4 ps (129 of
+  877 port registers) and 65 slew pins at SS (worst 0.370 ns). The top of
+  flow `3aceb74` before it had -69.8 ps setup, -47.9 ps hold at FF on 994
+  endpoints, 68.0 ps port skew, 114.7 ps clock slew and 448 slew pins. Of
+  the own checks on this top, `floorplan`, `slvt_share`, `ir_split`
+  (2.447%) and the scan shift of all 80 chains pass, while `clock_skew`
+  (tiles 2 and 8 at +50.3 and +46.9 ps at SS, SRAM windows) and
+  `flat_timing` (hold -7.2 ps at SS, -15.8 ps at FF) fail.
+- Repair of the routed top (`make top-eco`) stays as a target but is not
+  part of `make signoff`: on this top the router's first pass routes the
+  whole die again and stopped twice on a pin without access
+  (`runs/top_closure.rst` section 11).
+- Committed for the next rebuild of the top and not yet run in the flow
+  (`runs/top_closure.rst` section 12.7): the top's scan chains stitched
+  again by clock leaf after the tree (a scratch trial cut the SI pins
+  below the hold margin at FF from 5,378 to 1,115), M2 to M4 derated
+  further for global routing (detailed routing violations were mostly at
+  pins on M2 and M3), and the scan flops SDFHx2 to SDFHx4 free to the
+  repair at global routing.
+- Not yet done for release 1.0: `make signoff` end to end. Its stages
+  took about 7 h 50 min in sequence on this machine (tile 1 h and its
+  sign-off 30 min, top to placement 35 min, tree 24 min, global route and
+  its repair 50 min, detailed routing 2 h 50 min, final 20 min, top
+  sign-off 1 h 1 min, own checks about 20 min), more than one working
+  session, so it has not run from a clean checkout and its wall time is
+  not measured. The views of a signed-off top and the covering runs of the
+  review table on a release build wait for it. No commit is tagged.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -95,10 +100,10 @@ that gave each figure.
 | Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (833fcbb) |
 | Coverage | 90% of lines and branches | top 99.9% and 99.6%, tile 100% and 100% | same runs (833fcbb) |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
-| Scan shift | every chain shifts | routed tile 6 chains; routed top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases (833fcbb, flow 3aceb74) |
+| Scan shift | every chain shifts | routed tile 6 chains; routed top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases (833fcbb; top flow b125014) |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (30,999 at 833fcbb) | `make tile-synth` |
-| Top cells | 120,000 | 62,889 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside, PASS | the sign-off run above (833fcbb) |
+| Top cells | 120,000 | 62,889 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside, PASS | the top's sign-off run below (833fcbb, flow b125014) |
 | Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (833fcbb, flow e8c9e36, `runs/tile_signoff.rst` section 8.2) |
 | Tile hold at FF, routed | 0 or more | +6.3 ps | same run |
 | Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS); clock slew 58.887 ps at TT | same run |
@@ -106,18 +111,18 @@ that gave each figure.
 | Tile IR drop | 0.5% (tile's share) | 0.148% on the worse rail | same run |
 | Tile utilization | 58% within three points | 60.2% routed, 55.5% placed, PASS | `make check-tile` (833fcbb) |
 | Weight pipeline stage slack | spread 110 ps or less | 56.2 ps routed, PASS | `make stage-slack` (833fcbb, `runs/tile_stage_slack.rst` section 6) |
-| Setup slack by unit and stage | table, no limit | tile worst +35.4 ps (axis setup); top worst -69.8 ps (read queues' offer) | `make unit-slack-tile`, `make unit-slack-top` on the routed databases (833fcbb, `runs/unit_slack_tile.rst`, `runs/unit_slack_top.rst`) |
-| SLVT share | 28% or less | tile 10.4% routed, top 7.2% routed | `make check-tile`, `make check-top` (833fcbb) |
-| Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 584.7 to 713.4 ps (skew 128.7 ps) at SS; tiles -51.0 to -15.4 ps at SS (2 of 10 beyond), -41.9 to -19.7 ps at FF; 26 of 32 SRAMs outside at SS, 31 of 32 at FF (open) | `make check-top` on 6_final.odb (833fcbb, `runs/top_closure.rst` section 10.2) |
-| Top setup at SS, routed | 0 or more | -69.8 ps (13 endpoints), outputs +80.3 ps (open) | `signoff run signoff/proj_cluster.toml --record` (`runs/top_closure.rst` section 10.3, 833fcbb) |
-| Top hold, routed | 0 or more | -26.9 ps at SS, -47.9 ps at FF (994 endpoints) (open) | same run |
-| Top slew | 0.32 ns | 448 pins over at SS, worst 0.538 ns (open) | same run |
-| Top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew 68.0 ps, clock slew 114.7 ps on 210 pins (open) | same run |
-| Top DRC | no class beyond a stock block's | PASS (414 of 2,067 windows) | same run |
-| Flat timing, both levels routed | 0 or more | setup -69.8 ps, hold -73.9 ps at SS; hold -65.7 ps at FF, -57.5 ps between the levels (open) | `make flat-timing` (833fcbb, `runs/top_closure.rst` section 10.6) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations in 3 h 9 min, GDS written; SIGNOFF FAIL, 24 groups passed (open) | `make top-final`, then the sign-off run above |
-| Top IR drop | 2.5% (top's share) | 2.309% VDD, 1.81% VSS, PASS | the sign-off run above |
-| Tile and top IR drop | 3% | 2.440% VDD, 1.954% VSS, PASS | `make ir-split` on the two sign-off runs above |
+| Setup slack by unit and stage | table, no limit | tile worst +35.4 ps (axis setup); top worst -69.8 ps (read queues' offer), not yet generated again on the top of flow b125014 | `make unit-slack-tile`, `make unit-slack-top` on the routed databases (833fcbb, top flow 3aceb74, `runs/unit_slack_tile.rst`, `runs/unit_slack_top.rst`) |
+| SLVT share | 28% or less | tile 10.4% routed, top 7.2% routed | `make check-tile`, `make check-top` (833fcbb; top flow b125014) |
+| Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 597.6 to 747.5 ps (skew 150.0 ps) at SS; tiles -2.4 to +50.3 ps at SS (tiles 2 and 8 at +50.3 and +46.9 ps), -13.3 to +14.6 ps at FF; 27 of 32 SRAMs outside at SS, 21 of 32 at FF (open) | `make check-top` on 6_final.odb (833fcbb, flow b125014, `runs/top_closure.rst` section 12.6) |
+| Top setup at SS, routed | 0 or more | -37.4 ps (10 endpoints, TNS -110.5 ps), outputs met (open) | `signoff run signoff/proj_cluster.toml --record -j 13` (`runs/top_closure.rst` section 12.6, 833fcbb, flow b125014) |
+| Top hold, routed | 0 or more | +2.0 ps at SS, +1.9 ps at TT, -15.7 ps at FF (12 endpoints) (open) | same run |
+| Top slew | 0.32 ns | 65 pins over at SS, worst 0.370 ns; TT and FF pass (open) | same run |
+| Top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew 56.4 ps at SS (129 of 877 registers), 41.3 ps at TT, 32.8 ps at FF; clock slew 57.402 ps, PASS (port skew open) | same run |
+| Top DRC | no class beyond a stock block's | PASS (258 rules run) | same run |
+| Flat timing, both levels routed | 0 or more | setup -37.4 ps, hold -7.2 ps at SS; hold -15.7 ps at FF on the top's paths, -15.8 ps between the levels (open) | `make flat-timing` (833fcbb, top flow b125014, `runs/top_closure.rst` section 12.6) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations in 2 h 50 min, GDS written; SIGNOFF OPEN, 26 groups passed, open slack, clocks and electrical (open) | `make top-grt-repair`, `make top-final`, then the sign-off run above |
+| Top IR drop | 2.5% (top's share) | 2.32% VDD, 1.80% VSS, PASS | the sign-off run above |
+| Tile and top IR drop | 3% | 2.447% VDD, 1.950% VSS, PASS | `make ir-split` on the two sign-off runs above |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
 tile where it stands, at the cluster's ports.
