@@ -336,6 +336,10 @@ source $::env(FLOW_SDC)
 # ahead of the hold repair (runs/top_closure.rst section 12.5).
 source $::env(PROJECT_ROOT)/flow/proj_cluster/scan_reorder.tcl
 
+# The chains' nets were changed through the database, so the estimates are
+# made again before the repair (EST-0104 otherwise)
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
