@@ -73,8 +73,9 @@ among those that meet the throughput target (`runs/synthesis_counts.rst`).
   part of `make signoff`: on this top the router's first pass routes the
   whole die again and stopped twice on a pin without access
   (`runs/top_closure.rst` section 11).
-- Committed for the next rebuild of the top and not yet run in the flow
-  (`runs/top_closure.rst` section 12.7): the top's scan chains stitched
+- Committed for the next rebuild of the top, whose run from the tree step
+  had not finished when these figures were written (`runs/top_closure.rst`
+  sections 12.7 and 12.8): the top's scan chains stitched
   again by clock leaf after the tree (a scratch trial cut the SI pins
   below the hold margin at FF from 5,378 to 1,115), M2 to M4 derated
   further for global routing (detailed routing violations were mostly at
