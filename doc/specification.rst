@@ -382,8 +382,8 @@ equal.
 
 The first voxel on each axis is i = clamp(p >>> 5, 0, N - 1), with p = a +
 sign(d) ((t_enter abs(d)) >> 23), or p = a when d = 0. The next crossing is
-t = clamp(T(c), 0, T_INF) with c = 32 (i + 1) when d > 0 and c = 32 i when
-d < 0, or T_INF when d = 0.
+t = clamp(T(c), t_enter, T_INF) with c = 32 (i + 1) when d > 0 and c = 32 i
+when d < 0, or T_INF when d = 0.
 
 The TOF centre is tc = 2^22 + 2^7 tof. The line length estimate is L =
 (5 M + 3 (A + B + C)) >> 3, with A, B, C the three abs(d) and M their maximum.
@@ -414,8 +414,11 @@ cycle. B_0 = t_enter is marked first. Then, repeatedly:
 
 Voxel k (k = 1 to N) lies between B_(k-1) and B_k and is the voxel emitted
 with B_k. A line has at most 80 voxels. The first voxel is found from
-truncated products, so a first crossing can lie up to about one LSB of
-position before t_enter. It is emitted as it is, and its weight is zero.
+truncated products, so it can lag the entry point by one voxel on an axis,
+whose crossing T(c) then lies before t_enter. The clamp of section 5.3 puts
+that crossing at t_enter: it is emitted with weight zero, every boundary lies
+in [t_enter, t_exit], and later crossings on that axis lie late by t_enter -
+T(c), up to about one LSB of position.
 
 5.6 Voxel Weight
 ----------------

@@ -202,7 +202,7 @@ def line_setup(event, origin, kscale):
             continue
         y, s = recip[axis]
         c = 32 * (i + 1) if d > 0 else 32 * i
-        cross.append(clamp(plane_time(c, a, d, y, s), 0, T_INF))
+        cross.append(clamp(plane_time(c, a, d, y, s), t_enter, T_INF))
         step.append(min(y >> (43 - s), T_INF))
 
     # TOF centre and kernel scale

@@ -36,9 +36,11 @@ module cluster_stream_in (
     reg  [10:0] load_count;
     reg         transferred;
 
-    // The beat count lags the port by a cycle, so s_axis_tvalid meets only
-    // one gate before the registers; the last beat is found from the count
-    // and the previous cycle's transfer.
+    // The beat count lags the port by a cycle, so s_axis_tvalid does not pass
+    // through the count's adder; the last beat is found from the count and
+    // the previous cycle's transfer. s_axis_tvalid passes the transfer AND,
+    // the held-beat OR and the reset mux into beat_valid, and through
+    // last_beat and mode_next into the s_axis_tready register.
     wire at_last    = transferred ? (load_count == 11'd2046) : (load_count == 11'd2047);
     wire transfer   = s_axis_tvalid & s_axis_tready;
     wire last_beat  = (mode == LOAD) & transfer & at_last;

@@ -764,6 +764,13 @@ module tile_setup (
 
     wire [25:0] post_time = post_zero ? T_INF : post_value;
 
+    // A first crossing is clamped to [t_enter, T_INF]: the first voxel comes
+    // from a truncated product and can lag the entry point by one voxel, so
+    // its crossing can lie before t_enter; t_enter is final before the voxel
+    // products of steps 31 to 33 read it, so before the crossing products of
+    // steps 39 to 41 arrive
+    wire [25:0] cross_time = (post_time < line_t_enter) ? line_t_enter : post_time;
+
     // equal endpoints, or an axis with d = 0 outside the box
     wire [2:0]  outside;
 
@@ -813,13 +820,13 @@ module tile_setup (
             line_dtz <= post_time;
         end
         if (post_cross & (post_axis == 2'd0)) begin
-            line_tx <= post_time;
+            line_tx <= cross_time;
         end
         if (post_cross & (post_axis == 2'd1)) begin
-            line_ty <= post_time;
+            line_ty <= cross_time;
         end
         if (post_cross & (post_axis == 2'd2)) begin
-            line_tz <= post_time;
+            line_tz <= cross_time;
         end
     end
 
