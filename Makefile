@@ -242,7 +242,7 @@ top-cts: top-place
 	@$(call stage,proj_cluster,cts,$(call results,proj_cluster)/4_cts.odb,\
 	    $(call orfs,proj_cluster,do-4_1_cts do-4_cts) && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/4_cts.odb,cts_timing.rpt,slow,placement),\
-	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/proj_cluster/crossing_clock.tcl flow/proj_cluster/balance.tcl flow/proj_cluster/sram_clock.tcl flow/proj_cluster/scan_reorder.tcl flow/clock_sinks.tcl \
+	    $(call stamp,proj_cluster,place) $(TOP_CONFIG) flow/proj_cluster/clock.tcl flow/proj_cluster/eco.tcl flow/proj_cluster/clock_common.tcl flow/proj_cluster/crossing_clock.tcl flow/proj_cluster/balance.tcl flow/proj_cluster/sram_clock.tcl flow/proj_cluster/scan_reorder.tcl flow/clock_sinks.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc constraints/proj_cluster.func.sdc flow/report_timing.tcl)
 
 # The flow's global route is kept as 5_1_grt_flow.odb for the repair below
@@ -268,7 +268,7 @@ top-grt-repair: top-grt
 	    SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 $(OPENROAD) flow/proj_cluster/grt_repair.tcl && \
 	    cp $(call results,proj_cluster)/5_1_grt_repair.odb $(call results,proj_cluster)/5_1_grt.odb && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_repair_timing.rpt,slow,global_routing),\
-	    $(call stamp,proj_cluster,grt) flow/proj_cluster/grt_repair.tcl flow/proj_cluster/clock_trim.tcl \
+	    $(call stamp,proj_cluster,grt) flow/proj_cluster/grt_repair.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl \
 	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc flow/report_timing.tcl)
 
@@ -313,7 +313,7 @@ top-eco: top-final
 	        LEVEL=proj_cluster DATABASE=$(ECO_RESULTS)/6_final.odb REPORTS=$(ECO_REPORTS) REPORT=final_timing_$$corner.rpt \
 	        CORNER=$$corner PARASITICS=$(ECO_RESULTS)/6_final.spef CLOCK_TREE=1 $(OPENROAD) flow/report_timing.tcl || exit 1; \
 	    done,\
-	    $(call stamp,proj_cluster,final) flow/proj_cluster/eco_route.tcl flow/proj_cluster/clock_trim.tcl \
+	    $(call stamp,proj_cluster,final) flow/proj_cluster/eco_route.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl \
 	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl flow/proj_cluster/flow.sdc \
 	    constraints/proj_cluster.func.sdc flow/report_timing.tcl,$(ROUTE_CORES))
 

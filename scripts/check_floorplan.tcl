@@ -48,9 +48,8 @@ if {$level eq "proj_tile"} {
     set supply       {M1 M2 M5}
 } else {
     set utilisation {10 65}
-    # The plan's 560 x 350 um held twelve tiles in two rows. Five tiles a
-    # row and a north strip of twice its height give about 520 x 379 um.
-    set aspect      {1.3 1.8}
+    # The outline is about 3:2, long west to east
+    set aspect      {1.4 1.6}
     set chain_ports {}
     set edges {
         west  {xbus_in*}

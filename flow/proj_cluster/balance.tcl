@@ -23,24 +23,6 @@ set gate_enable_margin 60.0
 set kept_for_enable 0
 set gate_stage  {slow 26.0 fast 17.0}
 
-# Registers clocked from a net through buffers only
-proc gated_registers {net} {
-    set found {}
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set cell [get_property [$load instance] ref_name]
-        if {[string match BUF* $cell]} {
-            set output [get_pins -of_objects [$load instance] -filter "direction == output"]
-            set next [get_nets -quiet -of_objects $output]
-            if {$next ne "" && $next ne "NULL"} {
-                lappend found {*}[gated_registers $next]
-            }
-        } elseif {[string match DFF* $cell] || [string match SDF* $cell]} {
-            lappend found $load
-        }
-    }
-    return $found
-}
-
 # Clock gates above a gate's clock pin, through buffers
 proc gate_depth {inst} {
     set depth 0

@@ -2,10 +2,10 @@
 # clock_trim.tcl : clock edits of the routed top ahead of its repair
 # ============================================================================
 
-# Sourced by eco_route.tcl with the slow and fast corners loaded and the
-# routed extraction read, before its timing repair. The routed top of
-# sources 833fcbb (runs/top_closure.rst sections 10.2 and 10.5) read after
-# routing:
+# Sourced by grt_repair.tcl with the slow and fast corners loaded and the
+# global route's parasitics estimated, ahead of its repair (eco_route.tcl
+# sources it on a routed extraction). The routed top of sources 833fcbb
+# (runs/top_closure.rst sections 10.2 and 10.5) read after routing:
 # - the crossing bus stages 68 ps ahead of the registers' mean at SS (port
 #   skew; the spine's wire had been estimated on M5 in the tree step);
 # - every tile 15 to 51 ps ahead of the mean at SS and 20 to 42 ps at FF,
@@ -13,76 +13,27 @@
 # - 210 clock pins over 60 ps of slew at TT, on leaf nets whose loads lie
 #   far apart or far from their buffer, and on single buffers that drive an
 #   SRAM or a tile pin from 50 to 220 um away.
-# Delay buffers go ahead of the crossing bus spine and of each tile pin, and
-# each clock net that clock_slew.tcl listed at TT (CLOCK_SLEW_LIST) is
-# mended by the shape of its loads. The new cells are legalised, and their
-# nets routed, with the repair's.
-#
-# latency, register_mean and insertion are the tree step's own (eco.tcl),
-# repeated here since eco.tcl's content keys the tree stage; they move to
-# one file at the tree step's next change.
+# Delay buffers go ahead of the crossing bus spine, of each tile pin and of
+# the stream input's clock gate, and each clock net that clock_slew.tcl
+# listed at TT (CLOCK_SLEW_LIST) is mended by the shape of its loads. The
+# new cells are legalised, and their nets routed, with the repair's.
+
+source $::env(PROJECT_ROOT)/flow/proj_cluster/clock_common.tcl
 
 set trim_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
 set ::corners {slow fast}
 set ::scale [[ord::get_db_block] getDbUnitsPerMicron]
 
-# Latency in ps of a pin's rising edge. With both corners loaded, the late
-# arrival is the slow corner's and the early one the fast corner's.
-proc latency {pin corner} {
-    set property [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]
-    set time [get_property $pin $property]
-    if {![string is double -strict $time] || abs($time) > 1e6} {
-        utl::error FLW 954 "[get_full_name $pin] has no clock arrival"
-    }
-    return $time
-}
-
-# Mean of the top's registers with a clock net, at both corners
-proc register_mean {} {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match DFF* $master] && ![string match SDF* $master]} continue
-        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
-        lappend pins [get_pins [$inst getName]/CLK]
-    }
-    foreach corner $::corners {
-        set total 0.0
-        foreach pin $pins {
-            set total [expr {$total + [latency $pin $corner]}]
-        }
-        dict set mean $corner [expr {$total / [llength $pins]}]
-    }
-    return $mean
-}
-
-# The tile's insertion delay from its timing view
-proc insertion {view} {
-    set file [open $view]
-    set text [read $file]
-    close $file
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]
-        || $delay < 100.0 || $delay > 600.0} {
-        utl::error FLW 955 "no insertion delay in $view"
-    }
-    return $delay
-}
-
-# Input pin of the buffer that insert_buffer put ahead of a load
-proc trim_input {load} {
-    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-    return [get_pins [get_full_name [$driver instance]]/A]
-}
-
-# Delay buffers that bring a branch nearest target from the mean at the
-# worse corner, given its offsets. A BUFx12 beside the pin it drives, or
+# Delay buffers that bring a branch nearest its targets from the mean (slow
+# and fast) at the worse corner, given its offsets. A BUFx12 beside the pin it drives, or
 # beside the next buffer, is taken as 18 ps at SS and 11 at FF: the tree
 # step's 26 and 17 ps were for buffers that drive their branch's wire,
 # and these drive a short one.
 proc trim_count {slow fast target least most} {
+    lassign $target slow_target fast_target
     set best {}
     for {set count $least} {$count <= $most} {incr count} {
-        set cost [expr {max(abs($slow + 18.0 * $count - $target), abs($fast + 11.0 * $count - $target))}]
+        set cost [expr {max(abs($slow + 18.0 * $count - $slow_target), abs($fast + 11.0 * $count - $fast_target))}]
         if {![llength $best] || $cost < [lindex $best 1]} {
             set best [list $count $cost]
         }
@@ -120,7 +71,7 @@ proc stage_offsets {pins} {
     return $offsets
 }
 lassign [stage_offsets $stage_pins] slow fast
-set count [trim_count $slow $fast -10.0 0 4]
+set count [trim_count $slow $fast {-10.0 -10.0} 0 4]
 
 # The spine's first buffer: up from a stage register through the buffers
 # that the tree step named crossing_*
@@ -133,7 +84,7 @@ while 1 {
 for {set stage 0} {$stage < $count} {incr stage} {
     insert_buffer -buffer_cell $trim_cell -load_pins $load -location [place_of $load] \
         -buffer_name crossing_trim -net_name crossing_trim_net
-    set load [trim_input $load]
+    set load [inserted_input $load]
 }
 utl::info FLW 961 [format "crossing bus stages at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers ahead of %s" \
     $slow $fast $count [get_full_name [$load instance]]]
@@ -144,7 +95,14 @@ utl::info FLW 961 [format "crossing bus stages at %+.1f ps slow, %+.1f ps fast f
 
 # At least one, since every tile was early at both corners and the single
 # buffers that drive five of the tile pins from afar left them over the
-# slew limit; the buffer beside the pin drives a short wire.
+# slew limit; the buffer beside the pin drives a short wire. The tiles aim
+# 24 ps early at SS and 14 ps late at FF: trimmed to the mean here, they
+# moved 24 ps later at SS and 14 ps earlier at FF by the routed extraction,
+# since
+# global-route parasitics put the registers' mean later than the
+# extraction does and the tile pins less so (runs/top_closure.rst section
+# 12.6: -19.5 to +18.6 and +4.2 to +25.1 ps here, -2.4 to +50.3 and -13.3
+# to +14.6 ps routed).
 set tile_view $::env(PROJECT_ROOT)/build/flow/proj_tile/$::env(VARIANT)/results/asap7/proj_tile/base
 set insertion [dict create slow [insertion $tile_view/proj_tile_slow.lib] fast [insertion $tile_view/proj_tile_fast.lib]]
 set tiles {}
@@ -160,18 +118,58 @@ foreach tile [lsort -dictionary $tiles] {
     foreach corner $::corners {
         lappend offsets [expr {[latency $pin $corner] + [dict get $insertion $corner] - [dict get $::register_mean $corner]}]
     }
-    set count [trim_count {*}$offsets 0.0 1 4]
+    set count [trim_count {*}$offsets {-24.0 14.0} 1 4]
     set box [[[[ord::get_db_block] findInst $tile] findITerm clk] getBBox]
     set load $pin
     for {set stage 0} {$stage < $count} {incr stage} {
         insert_buffer -buffer_cell $trim_cell -load_pins $load \
             -location [list [expr {[$box xCenter] / double($::scale)}] [expr {[$box yCenter] / double($::scale)}]] \
             -buffer_name tile_trim -net_name tile_trim_net
-        set load [trim_input $load]
+        set load [inserted_input $load]
     }
     dict set trimmed [get_full_name [get_nets -of_objects $load]] $tile
     utl::info FLW 962 [format "%s at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers" $tile {*}$offsets $count]
 }
+
+# ----------------------------------------------------------------------------
+# Stream input: delay buffers ahead of its clock gate
+# ----------------------------------------------------------------------------
+
+# The held beat's 129 registers take the input stream's data, so they count
+# in the port skew. Behind their gate they read 56 ps ahead of the mean at
+# SS after routing, and their outputs missed hold into the south delivery at
+# FF (runs/top_closure.rst section 12.6).
+set stream_gate {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match u_stream_in.* [$inst getName]]} {
+        lappend stream_gate [$inst getName]
+    }
+}
+if {[llength $stream_gate] != 1} {
+    utl::error FLW 978 "expected one clock gate in u_stream_in, found [llength $stream_gate]"
+}
+set stream_registers [gated_registers [get_nets -of_objects [get_pins $stream_gate/GCLK]]]
+if {[llength $stream_registers] == 0} {
+    utl::error FLW 978 "no registers behind $stream_gate"
+}
+set offsets {}
+foreach corner $::corners {
+    set total 0.0
+    foreach pin $stream_registers {
+        set total [expr {$total + [latency $pin $corner]}]
+    }
+    lappend offsets [expr {$total / [llength $stream_registers] - [dict get $::register_mean $corner]}]
+}
+set count [trim_count {*}$offsets {0.0 0.0} 0 4]
+set load [get_pins $stream_gate/CLK]
+lassign [place_of $load] x y
+for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -buffer_cell $trim_cell -load_pins $load -location [list $x $y] \
+        -buffer_name stream_trim -net_name stream_trim_net
+    set load [inserted_input $load]
+}
+utl::info FLW 969 [format "%s: %d registers at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers" \
+    $stream_gate [llength $stream_registers] {*}$offsets $count]
 
 # ----------------------------------------------------------------------------
 # Clock nets over the slew target at TT

@@ -14,17 +14,7 @@ estimate_parasitics -placement
 # Clock tree procedures
 # ----------------------------------------------------------------------------
 
-# Latency in ps of a pin's rising edge, on timing brought up to date by the
-# caller. With both corners loaded, the late arrival is the slow corner's and
-# the early one the fast corner's.
-proc latency {pin corner} {
-    set property [dict get {slow arrival_max_rise fast arrival_min_rise} $corner]
-    set time [get_property $pin $property]
-    if {![string is double -strict $time] || abs($time) > 1e6} {
-        utl::error FLW 954 "[get_full_name $pin] has no clock arrival"
-    }
-    return $time
-}
+source $::env(PROJECT_ROOT)/flow/proj_cluster/clock_common.tcl
 
 # Nets of the clock tree below a net, each with its driving pin
 proc tree_nets {net} {
@@ -40,13 +30,6 @@ proc tree_nets {net} {
         lappend found {*}[tree_nets $next]
     }
     return $found
-}
-
-# Input pin of the buffer that insert_buffer put ahead of a load, whose
-# name carries a number that the tool appends
-proc inserted_input {load} {
-    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-    return [get_pins [get_full_name [$driver instance]]/A]
 }
 
 set corners {slow fast}
@@ -65,16 +48,6 @@ sta::worst_slack_cmd max
 # skew check reads them. The buffers come from insert_buffer, which keeps
 # the timer's graph up to date (cells made with make_instance and
 # connect_pin were not timed here).
-proc insertion {view} {
-    set file [open $view]
-    set text [read $file]
-    close $file
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]
-        || $delay < 100.0 || $delay > 600.0} {
-        utl::error FLW 955 "$view has no clock tree path between 100 and 600 ps"
-    }
-    return $delay
-}
 set ::tile_insertion [dict create \
     slow [insertion $::env(TILE_VIEWS)/proj_tile_slow.lib] \
     fast [insertion $::env(TILE_VIEWS)/proj_tile_fast.lib]]
@@ -83,28 +56,6 @@ set tile_limit 46.9
 # Delay stages below the split net (see below)
 set ::tile_split_stages 3
 unset_timing_derate
-
-# Mean of the top's registers at both corners. The crossing bus stages are
-# off the tree until their spine is built, and their open clock pins read
-# as 0 ps, which drew the mean 20 ps early in a trial, so only registers
-# with a clock net count.
-proc register_mean {} {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match DFF* $master] && ![string match SDF* $master]} continue
-        if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
-        lappend pins [get_pins [$inst getName]/CLK]
-    }
-    foreach corner $::corners {
-        set total 0.0
-        foreach pin $pins {
-            set total [expr {$total + [latency $pin $corner]}]
-        }
-        dict set mean $corner [expr {$total / [llength $pins]}]
-    }
-    return $mean
-}
 
 # Input pin of a net nearest a point, with its location and distance in um
 set ::scale [[ord::get_db_block] getDbUnitsPerMicron]

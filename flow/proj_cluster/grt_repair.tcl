@@ -122,6 +122,15 @@ foreach tile [lsort -dictionary $tiles] {
     }
     utl::info FLW 942 [format "after the clock edits: %s at %+.1f ps slow, %+.1f ps fast" $tile {*}$offsets]
 }
+set offsets {}
+foreach corner $::corners {
+    set total 0.0
+    foreach pin $stream_registers {
+        set total [expr {$total + [latency $pin $corner]}]
+    }
+    lappend offsets [expr {$total / [llength $stream_registers] - [dict get $::register_mean $corner]}]
+}
+utl::info FLW 947 [format "after the clock edits: stream input registers at %+.1f ps slow, %+.1f ps fast" {*}$offsets]
 read_sdc $root/flow/proj_cluster/flow.sdc
 set_propagated_clock [all_clocks]
 report_state "clock edits"

@@ -21,13 +21,14 @@ export SDC_FILE      = $(LEVEL_DIR)/flow.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core sized from the scan netlist's area, long edge west to east. The
-# specification's 58% holds within three points for the placed and the
+# Core sized from the scan netlist's area, long edge west to east. At an
+# aspect of 0.81 the top's two rows of five tiles, its bank band and its
+# strips come to about 3:2. The specification's 58% holds within three points for the placed and the
 # routed tile (scripts/check_floorplan.tcl), and the tree, repair and hold
 # buffers add 4 to 5 points: a core sized at 58 gave 62.3% routed (sources
 # 522131b), one at 54 gave 53.5% placed and 58.1% routed (commit 5fd2b62).
 export CORE_UTILIZATION  = 56
-export CORE_ASPECT_RATIO = 0.905
+export CORE_ASPECT_RATIO = 0.81
 export CORE_MARGIN       = 0.54
 
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
