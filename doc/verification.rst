@@ -34,7 +34,7 @@ design description, at a clock period of 0.9375 ns and seed 1. It drives inputs 
 the expected words of every UNLOAD, both written by the reference model's
 case generator. A run passes when its last line is ``BENCH PASS``.
 ``make sim`` builds and runs both the testbench of the design description
-and the white-box testbench of section 2.5, which runs the same seven runs.
+and the white-box testbench of section 2.5, which runs the same eight runs.
 
 2.2 Checks in Every Run
 -----------------------
@@ -90,6 +90,13 @@ Run              Stimulus                                                     ``
                  of 2^20 to 2^24 below saturation, twelve identical
                  events and lines sharing ratio words, zero forward sums
                  in every line context of every tile
+``entry_voxel``  LOAD of an image of ones, then three lines whose first      always high
+                 voxel lags the entry point by one voxel on an axis, each
+                 with its own KERNEL, CLEAR and UNLOAD; besides the model's
+                 words, the run checks the three named ratio words against
+                 fixed sums (16959, 29403, 20040) worked from the rule that
+                 a voxel's weight covers only its own segment inside the
+                 subset
 ``load_unload``  UNLOAD of a cleared memory, two LOADs of different images,   always high
                  three UNLOADs
 ``backpressure`` 200 events and three UNLOADs, one of them followed by a      high 1 to 48
@@ -107,8 +114,9 @@ Run              Stimulus                                                     ``
 2.4 Results
 -----------
 
-The seven runs were made with ``make -f tb/bench.mk sim`` (section 7). The
-results are listed in the following table.
+The seven runs were made with ``make -f tb/bench.mk sim`` on commit
+``e3f4019`` (section 7), whose RTL had ``TILES`` = 12, so the cycle counts
+are those of 12 tiles. The results are listed in the following table.
 
 ================ ======== ====== ============ ======= ==========
 Run              Cycles   Events Output beats UNLOADs Verdict
@@ -123,8 +131,8 @@ Run              Cycles   Events Output beats UNLOADs Verdict
 ``reset_long``   21,957   160    9,692        2       BENCH PASS
 ================ ======== ====== ============ ======= ==========
 
-The workload run printed ``FIGURE cycles_per_event 9.027``. In every reset,
-``s_axis_tready`` rose 20 cycles after ``rst_n`` was sampled high.
+In every reset, ``s_axis_tready`` rose 20 cycles after ``rst_n`` was sampled
+high.
 
 2.5 White-Box Checks
 --------------------
@@ -158,6 +166,10 @@ link credits    every tile's request port (10)   The reads and updates out are c
                                                  and ``credits_home`` is high exactly when both
                                                  counts are 0 (design specification, sections
                                                  3.2 and 3.4).
+stepper         every tile's stepper (10)        After B_0 = t_enter, every boundary of a pass
+                                                 lies in [t_enter, t_exit], the last one taken
+                                                 as the exit time that the weight pipeline reads
+                                                 (design specification, section 5.5).
 ratio jobs      every tile's scheduler (10)      The ratio busy flag is high exactly from the
                                                  cycle after the setup engine accepts a ratio job
                                                  until the cycle after its result is taken, and no
@@ -245,10 +257,10 @@ Run              Cycles   Verdict    Before      After       White-box
 ================ ======== ========== =========== =========== ===========
 
 Every run of both testbenches ended in ``BENCH PASS`` on the unchanged RTL.
-The workload run printed ``FIGURE cycles_per_event 10.755``. The wall times
-vary with the load of the shared machine more than with the checks. The
-white-box testbench takes 141 s to build against 71 s for the testbench
-alone.
+The workload run gave the same throughput figure as the run of the design
+specification, section 1. The wall times vary with the load of the shared
+machine more than with the checks. The white-box testbench takes 141 s to
+build against 71 s for the testbench alone.
 
 3 Tile Count Sweep
 ==================
@@ -274,6 +286,8 @@ the first beat of the final UNLOAD.
 3.2 Results
 -----------
 
+The sweep ran on the sources of commit ``e3f4019`` (section 7). The
+current figure at 10 tiles is that of the design specification, section 1.
 The workload results by tile count are listed in the following table.
 
 ====== ========== ==================== ============== ======== ======== =======

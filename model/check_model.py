@@ -157,8 +157,7 @@ def check_lines(rng, count):
             step_error = max(step_error, error)
             step_ratio = max(step_ratio, error / limit)
             step_count += 1
-        # The first voxel comes from a truncated position, so the first crossings
-        # can lie up to about one LSB of position before t_enter.
+        # weights from t_enter on
         for k in range(1, len(steps)):
             start = max(steps[k - 1][0], setup.t_enter)
             if steps[k][0] < setup.t_enter:
@@ -186,10 +185,10 @@ def check_lines(rng, count):
         trace = siddon.trace_event(event, origin, kscale, lambda x, y, z: (x * 7 + y * 13 + z * 29) * 2654435761 % modulus)
         if trace.skip:
             continue
-        for item in trace.steps[1:]:
+        for previous, item in zip(trace.steps, trace.steps[1:]):
             if item.weight == 0:
                 continue
-            if item.boundary < setup.t_enter:
+            if previous.boundary < setup.t_enter:
                 early_weight = max(early_weight, item.weight)
             exact = Fraction(item.weight * event.ew, trace.forward)
             update = min(siddon.rne(item.weight * trace.ratio, trace.shift), 65535)
@@ -207,8 +206,8 @@ def check_lines(rng, count):
     record("plane crossings against exact", step_count, step_ratio, 1.0, "of 2 + steps")
     RESULTS.append(("  largest crossing error", step_count, step_error, None, "T LSB", True))
     record("voxel against segment midpoint", voxel_count, voxel_miss, 0, "voxels")
-    RESULTS.append(("  boundaries before t_enter", voxel_count, early, None, "", True))
-    RESULTS.append(("  largest weight before t_enter", voxel_count, early_weight, None, "LSB", True))
+    record("boundaries before t_enter", voxel_count, early, 0, "boundaries")
+    record("weight before t_enter", voxel_count, early_weight, 0, "LSB")
     record("E(U) against 65536 Phi", erf_count, erf_error, 3.0, "LSB")
     record("R w 2^-h against w ew / F", update_count, update_error, 2.0, "LSB")
     record("update off round(w ew / F) by > 1", rounded_count, update_wrong, 0, "updates")

@@ -132,6 +132,8 @@ class Case:
         self.origin = (0, 0, 0)
         self.kscale = 0
         self.prefix = None
+        self.fixed = []
+        self.covers_banks = True
 
     def _unread(self, bits):
         return self.rng.getrandbits(bits) if self.junk else 0
@@ -560,7 +562,39 @@ def case_load_unload():
     return case
 
 
-CASES = [case_workload, case_config, case_edges, case_backpressure, case_reset, case_load_unload]
+# Lines whose first voxel lags the entry point by one voxel on one axis, so
+# that axis's first plane crossing lies before t_enter. Each is followed by
+# the ratio sum of its entry voxel with every image voxel 1 and the event
+# weight 65535. The sums are typed in from the kernel rule, not taken from
+# the model: a voxel's weight covers only its own segment of the line inside
+# the subset, from t_enter on, so the entry voxel of the first line spans
+# [t_enter, B_2], where E goes from 57125 to 59301, for a weight of 2176, a
+# forward sum of 8409 and an update of RNE(2176 x 65535 / 8409) = 16959.
+LAGGING_LINES = [
+    (321, Event(-3645, 353, -1013, 3884, 349, 1410, -2839, 65535), (0, 10, 5), 16959),
+    (555, Event(360, 5436, -88, 343, -3382, 935, -1280, 65535), (10, 31, 13), 29403),
+    (214, Event(-838, 64, 18, 2517, 60, 632, -32620, 65535), (0, 1, 5), 20040),
+]
+
+
+# One line between each CLEAR and its UNLOAD, so that no other line adds to
+# the checked sums
+def case_entry_voxel():
+    case = Case("entry_voxel", random.Random(1007))
+    case.covers_banks = False
+    case.set_origin(0, 0, 0)
+    case.load([[[1] * 16 for _ in range(32)] for _ in range(32)])
+    for number, (kscale, event, voxel, value) in enumerate(LAGGING_LINES):
+        case.set_kernel(kscale)
+        case.clear()
+        case.event(event)
+        case.unload()
+        case.fixed.append((number, voxel, value))
+    return case
+
+
+CASES = [case_workload, case_config, case_edges, case_backpressure, case_reset, case_load_unload,
+         case_entry_voxel]
 
 
 # ----------------------------------------------------------------------------
@@ -644,6 +678,22 @@ def first_event_run(beats):
     return length
 
 
+# One row a fixed sum: UNLOAD number, bank, address, lane and the 32-bit sum.
+# The model must give the same sum, or the case is not written.
+def write_fixed(folder, case, output):
+    lines = []
+    for number, voxel, value in case.fixed:
+        bank, address, lane = siddon.voxel_place(*voxel)
+        word = output[number * siddon.UNLOAD_BEATS + 16 * address + bank]
+        model_value = (word >> (32 * lane)) & 0xFFFFFFFF
+        if model_value != value:
+            sys.exit("case %s: the model gives %d for voxel %s in UNLOAD %d, the fixed sum is %d"
+                     % (case.name, model_value, voxel, number, value))
+        lines.append("%02X_%02X_%02X_%02X_%08X  // UNLOAD %d, voxel (%d,%d,%d), bank %d, address %d, lane %d, sum %d"
+                     % (number, bank, address, lane, value, number, *voxel, bank, address, lane, value))
+    write_hex(os.path.join(folder, "fixed.hex"), lines)
+
+
 def report(name, stats, cycles):
     print("%-14s %6d %5d %6.1f %5d %6d %7d %5d %5d %5d %5d %7d" % (
         name, stats["events"], stats["empty"], stats["voxels"], stats["short"], stats["reads"],
@@ -688,10 +738,12 @@ def main():
 
         write_stream(folder, "stream.hex", "info.hex", case.beats, output, stats)
         write_hex(os.path.join(folder, "expect.hex"), ["%032X" % word for word in output])
+        if case.fixed:
+            write_fixed(folder, case, output)
         cycles = estimate_cycles(case.beats, stats)
         report(case.name, stats, cycles)
         total += cycles
-        if min(stats["read_cover"], stats["update_cover"]) < siddon.BANKS * siddon.LANES:
+        if case.covers_banks and min(stats["read_cover"], stats["update_cover"]) < siddon.BANKS * siddon.LANES:
             sys.exit("case %s misses a bank or a lane" % case.name)
     print("estimated cycles, all cases: %d" % total)
     print("rd bl, up bl: bank and lane pairs of %d that reads and updates reach" % (siddon.BANKS * siddon.LANES))

@@ -183,7 +183,8 @@ def line_setup(event, origin, kscale):
     if empty or t_enter >= t_exit or delta == [0, 0, 0]:
         return Setup()
 
-    # first voxel, next crossing and increment
+    # first voxel, next crossing and increment; a first voxel that lags the
+    # entry point by one voxel on an axis steps once along it
     index = []
     cross = []
     step = []
@@ -191,19 +192,22 @@ def line_setup(event, origin, kscale):
         a = local[axis]
         d = delta[axis]
         if d == 0:
-            p = a
-        else:
-            p = a + sign(d) * ((t_enter * abs(d)) >> 23)
-        i = clamp(p >> 5, 0, VOXELS[axis] - 1)
-        index.append(i)
-        if d == 0:
+            index.append(clamp(a >> 5, 0, VOXELS[axis] - 1))
             cross.append(T_INF)
             step.append(T_INF)
             continue
+        p = a + sign(d) * ((t_enter * abs(d)) >> 23)
+        i = clamp(p >> 5, 0, VOXELS[axis] - 1)
         y, s = recip[axis]
         c = 32 * (i + 1) if d > 0 else 32 * i
-        cross.append(clamp(plane_time(c, a, d, y, s), t_enter, T_INF))
-        step.append(min(y >> (43 - s), T_INF))
+        t = clamp(plane_time(c, a, d, y, s), 0, T_INF)
+        dt = min(y >> (43 - s), T_INF)
+        if t < t_enter:
+            i += sign(d)
+            t = min(t + dt, T_INF)
+        index.append(i)
+        cross.append(t)
+        step.append(dt)
 
     # TOF centre and kernel scale
     sizes = [abs(d) for d in delta]

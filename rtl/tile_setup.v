@@ -764,12 +764,25 @@ module tile_setup (
 
     wire [25:0] post_time = post_zero ? T_INF : post_value;
 
-    // A first crossing is clamped to [t_enter, T_INF]: the first voxel comes
-    // from a truncated product and can lag the entry point by one voxel, so
-    // its crossing can lie before t_enter; t_enter is final before the voxel
-    // products of steps 31 to 33 read it, so before the crossing products of
-    // steps 39 to 41 arrive
-    wire [25:0] cross_time = (post_time < line_t_enter) ? line_t_enter : post_time;
+    // The first voxel comes from a truncated product and can lag the entry
+    // point by one voxel on an axis, whose crossing then lies before t_enter.
+    // That axis steps once here: its voxel moves on and its crossing takes
+    // the increment, which the step products (steps 26 to 28) wrote before
+    // the crossing products (steps 39 to 41) arrive.
+    reg  [25:0] cross_step;
+
+    always @(*) begin
+        case (post_axis)
+            2'd0:    cross_step = line_dtx;
+            2'd1:    cross_step = line_dty;
+            default: cross_step = line_dtz;
+        endcase
+    end
+
+    wire        cross_early = post_cross & (post_time < line_t_enter);
+    wire [26:0] cross_sum   = {1'b0, post_time} + {1'b0, cross_step};
+    wire [25:0] cross_time  = (post_time >= line_t_enter) ? post_time :
+                              cross_sum[26] ? T_INF : cross_sum[25:0];
 
     // equal endpoints, or an axis with d = 0 outside the box
     wire [2:0]  outside;
@@ -839,6 +852,15 @@ module tile_setup (
         end
         if (voxel_valid & (voxel_axis_held == 2'd2)) begin
             line_iz <= voxel_below ? 4'd0 : voxel_above_z ? 4'd15 : voxel_position[8:5];
+        end
+        if (cross_early & (post_axis == 2'd0)) begin
+            line_ix <= post_negative ? line_ix - 5'd1 : line_ix + 5'd1;
+        end
+        if (cross_early & (post_axis == 2'd1)) begin
+            line_iy <= post_negative ? line_iy - 5'd1 : line_iy + 5'd1;
+        end
+        if (cross_early & (post_axis == 2'd2)) begin
+            line_iz <= post_negative ? line_iz - 4'd1 : line_iz + 4'd1;
         end
     end
 

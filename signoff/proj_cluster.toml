@@ -75,8 +75,8 @@ reason = "the event and configuration stream is framed by s_axis_tuser and the o
 [[extra_bench]]
 top      = "proj_cluster_tb"
 files    = ["tb/proj_cluster_tb.sv", "tb/proj_cluster_checks.sv"]
-plusargs = ["+test=workload", "+test=config", "+test=edges", "+test=load_unload",
-            "+test=backpressure", "+test=reset_mid", "+test=reset_long"]
+plusargs = ["+test=workload", "+test=config", "+test=edges", "+test=entry_voxel",
+            "+test=load_unload", "+test=backpressure", "+test=reset_mid", "+test=reset_long"]
 
 # ----------------------------------------------------------------------------
 # Files

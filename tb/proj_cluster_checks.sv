@@ -205,6 +205,57 @@ module ratio_job_check (
 endmodule
 
 // ============================================================================
+// Stepper boundaries
+// ============================================================================
+
+// A pass opens with B_0 = t_enter, marked first, and every later boundary
+// lies in [t_enter, t_exit]. The last boundary register holds the crossing
+// that ended the pass, and the weight pipeline takes t_exit from pass_exit
+// in its place, so pass_exit is the value checked there.
+module stepper_boundary_check (
+    input wire        clk,
+    input wire        rst_n,
+    input wire        boundary_valid,
+    input wire        boundary_first,
+    input wire        boundary_last,
+    input wire [23:0] boundary_time,
+    input wire [23:0] pass_exit
+);
+
+    reg        pass_open  = 1'b0;
+    reg [23:0] enter_time = 24'd0;
+    reg [23:0] used_time;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pass_open <= 1'b0;
+        end else if (boundary_valid) begin
+            used_time = boundary_last ? pass_exit : boundary_time;
+
+            // first boundary
+            if (boundary_first) begin
+                if (pass_open)
+                    proj_cluster_tb.fail($sformatf("%m: a pass started before the last boundary of the one before"));
+                else if (boundary_time >= pass_exit)
+                    proj_cluster_tb.fail($sformatf("%m: pass with t_enter %0d and t_exit %0d", boundary_time, pass_exit));
+                enter_time <= boundary_time;
+                pass_open  <= 1'b1;
+
+            // later boundaries
+            end else if (!pass_open) begin
+                proj_cluster_tb.fail($sformatf("%m: boundary %0d outside a pass", boundary_time));
+            end else if (used_time < enter_time || used_time > pass_exit) begin
+                proj_cluster_tb.fail($sformatf("%m: boundary %0d lies outside [t_enter, t_exit] = [%0d, %0d]",
+                                               used_time, enter_time, pass_exit));
+            end
+            if (boundary_last)
+                pass_open <= 1'b0;
+        end
+    end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 
@@ -244,4 +295,14 @@ bind tile_scheduler ratio_job_check u_ratio_job_check (
     .done_valid  (ratio_done_valid),
     .done_ready  (ratio_done_ready),
     .busy        (ratio_busy)
+);
+
+bind tile_stepper stepper_boundary_check u_boundary_check (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .boundary_valid (boundary_valid),
+    .boundary_first (boundary_first),
+    .boundary_last  (boundary_last),
+    .boundary_time  (boundary_time),
+    .pass_exit      (pass_exit)
 );

@@ -14,6 +14,7 @@ module proj_cluster_tb;
 
     localparam integer MAX_BEATS      = 32768;
     localparam integer MAX_EXPECT     = 32768;
+    localparam integer MAX_FIXED      = 16;
     localparam integer LOAD_BEATS     = 2048;
     localparam integer UNLOAD_BEATS   = 4096;
 
@@ -124,6 +125,12 @@ module proj_cluster_tb;
     integer     prefix_count             = 0;
     integer     expect_count             = 0;
     integer     event_total              = 0;
+
+    // fixed sums, rows of {UNLOAD number, bank, address, lane, sum}
+    reg [63:0]  fixed_rows [0:MAX_FIXED-1];
+    integer     fixed_count              = 0;
+    integer     fixed_checked            = 0;
+    integer     fixed_wrong              = 0;
 
     // requests from the sequence to the port process
     integer     command_number           = 0;
@@ -528,6 +535,7 @@ module proj_cluster_tb;
     task automatic take_output;
         output_beats_taken = output_beats_taken + 1;
         if (unload_checked) begin
+            check_fixed();
             if (expect_index >= expect_count)
                 fail("more UNLOAD beats than the case expects");
             else if (m_axis_tdata !== expect_words[expect_index])
@@ -545,6 +553,27 @@ module proj_cluster_tb;
                 final_first_valid = unload_first_valid;
                 final_last_edge   = cycle + 1;
                 final_stalls      = unload_stall_cycles;
+            end
+        end
+    endtask
+
+    // A fixed sum that differs is printed and the run goes on, so that every
+    // row is reported; the run fails at its end
+    task automatic check_fixed;
+        integer     row;
+        reg [31:0]  sum;
+        reg [63:0]  entry;
+
+        for (row = 0; row < fixed_count; row = row + 1) begin
+            entry = fixed_rows[row];
+            if (entry[63:56] == unloads_checked && entry[55:48] == unload_beat % 16 && entry[47:40] == unload_beat / 16) begin
+                sum           = m_axis_tdata[32 * entry[33:32] +: 32];
+                fixed_checked = fixed_checked + 1;
+                if (sum !== entry[31:0]) begin
+                    $display("UNLOAD %0d beat %0d (bank %0d, address %0d) lane %0d: sum %0d, fixed sum %0d",
+                             unloads_checked, unload_beat, entry[55:48], entry[47:40], entry[33:32], sum, entry[31:0]);
+                    fixed_wrong = fixed_wrong + 1;
+                end
             end
         end
     endtask
@@ -721,6 +750,21 @@ module proj_cluster_tb;
         $fclose(handle);
     endtask
 
+    // The table ends at the first row of all ones
+    task automatic read_fixed;
+        integer row;
+
+        require_file({case_folder, "/fixed.hex"});
+        for (row = 0; row < MAX_FIXED; row = row + 1)
+            fixed_rows[row] = {64{1'b1}};
+        $readmemh({case_folder, "/fixed.hex"}, fixed_rows);
+        fixed_count = 0;
+        while (fixed_count < MAX_FIXED && fixed_rows[fixed_count] !== {64{1'b1}})
+            fixed_count = fixed_count + 1;
+        if (fixed_count == 0)
+            fail($sformatf("case %0s has no fixed sums", case_name));
+    endtask
+
     task automatic read_case(input reg with_prefix);
         require_file({case_folder, "/stream.hex"});
         require_file({case_folder, "/expect.hex"});
@@ -842,6 +886,8 @@ module proj_cluster_tb;
         if (resets_seen > 0)
             $display("  resets %0d, s_axis_tready rose %0d to %0d cycles after rst_n was sampled high, input beats discarded %0d, output beats lost %0d, beats taken in the first ready cycle %0d",
                      resets_seen, release_min_seen, release_max_seen, input_discarded, output_lost, first_accesses);
+        if (fixed_count > 0)
+            $display("  fixed sums compared %0d of %0d, %0d differ", fixed_checked, fixed_count, fixed_wrong);
 
         $display("  count    min   mean    max  packet (cycles from its header to the next packet's first beat)");
         for (code = 0; code < 16; code = code + 1)
@@ -900,6 +946,12 @@ module proj_cluster_tb;
                 read_case(1'b0);
                 run_stream();
             end
+            "entry_voxel" : begin
+                ready_mode = READY_ALWAYS;
+                read_case(1'b0);
+                read_fixed();
+                run_stream();
+            end
             "config" : begin
                 ready_mode = READY_RANDOM;
                 read_case(1'b0);
@@ -933,6 +985,10 @@ module proj_cluster_tb;
             fail($sformatf("%0d UNLOAD beats compared, the case expects %0d", expect_index, expect_count));
         if (first_accesses != resets_seen)
             fail($sformatf("a beat was accepted in the first ready cycle after %0d of %0d resets", first_accesses, resets_seen));
+        if (fixed_checked != fixed_count)
+            fail($sformatf("%0d of %0d fixed sums compared", fixed_checked, fixed_count));
+        if (fixed_wrong > 0)
+            fail($sformatf("%0d of %0d fixed sums differ", fixed_wrong, fixed_count));
 
         print_record();
         if (!failed)
