@@ -42,8 +42,8 @@ No. Failing case                                          Severity Fix          
     beat right after reset; a gated tile misses a                  unload engines; tile enable includes            access after reset); bench runs
     configuration write.                                           ``evt_valid`` and ``cfg_valid``; port, credit   ``reset_mid`` and ``reset_long``
                                                                    and configuration registers on the free clock.
-8   With a retimed reset tree, ``m_axis_tvalid`` and      medium   Both are cleared from the first retime stage    Bench runs ``reset_mid`` and ``reset_long``
-    ``s_axis_tready`` stay high for up to three cycles             and released after the deepest leaf.
+8   With a retimed reset tree, ``m_axis_tvalid`` and      medium   Both sample ``rst_n`` with the first retime     Bench runs ``reset_mid`` and ``reset_long``
+    ``s_axis_tready`` stay high for up to three cycles             stage and are released after the deepest leaf.
     after ``rst_n`` falls.
 9   A line through zero-valued voxels has a zero          medium   A zero forward sum or an empty line gives a     Bench run ``edges`` (zero sum and grazing
     forward sum and no defined ratio.                              ratio of 0 and no back pass.                    lines with nonzero weights)

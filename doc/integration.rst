@@ -230,6 +230,9 @@ The chip must provide the following at ``clk``:
   by the cluster's insertion delay, 0.654 ns at SS in the sign-off run of
   the top of record (section 5.2).
 
+While ``rst_n`` is high the clock may stop in either phase, because the
+design is fully static. The crossing bus stops with it.
+
 The cluster's own clock figures are open. In the top of record the tiles
 lie -2.4 to +50.3 ps from the registers' mean at SS and -13.3 to +14.6 ps
 at FF, so tiles 2 and 8 lie at or beyond 46.9 ps at SS. 27 of 32 SRAMs at
@@ -265,7 +268,8 @@ Item                                   Behaviour
 ``s_axis_tready``, ``m_axis_tvalid``   low after the first edge at which ``rst_n`` is sampled
                                        low, until every reset leaf has left reset
 first cycle with ``rst_n`` low         both still show their earlier values, so an input beat
-                                       is discarded and an output beat is lost
+                                       is discarded, and an output beat carries its data and
+                                       ends the UNLOAD
 release                                ``s_axis_tready`` first high 16 to 24 cycles after
                                        ``rst_n`` is sampled high (20 in this design)
 crossing bus                           passes data throughout
@@ -407,11 +411,12 @@ every port                      shift  3,000         3,000         the same
 Both modes carry a clock uncertainty of 30 ps for setup and 8 ps for
 hold, derates of 5% early and late on cells and nets, and 10% on the
 SRAMs. Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF. Every
-output is driven from a register, and every input reaches a register
-through at most one gate level, except ``m_axis_tready``, which also
-selects the hold of the unload output register (Siddon Projector Cluster:
-Interface Specification, section 3). Sign-off holds the port registers
-within 46.9 ps of the register mean.
+output is driven from a register. ``s_axis_tvalid``, ``m_axis_tready`` and
+``rst_n`` drive logic before their first register, and ``scan_en`` drives
+each SRAM chip enable through one gate (Siddon Projector Cluster:
+Interface Specification, section 3). Every other input goes straight to a
+register, and ``s_axis_tlast`` is not connected. Sign-off holds the port
+registers within 46.9 ps of the register mean.
 
 10 Hand-off Views
 =================

@@ -63,10 +63,30 @@ Port                     Dir   Width   Function
 ``scan_out``             out   SCAN    scan chain outputs
 ======================== ===== ======= ==================================================
 
-Every output is driven from a register. Every input goes to a register
-before any logic of width greater than one gate level, except
-``m_axis_tready``, which also selects the hold of the unload output
-register.
+Every output is driven from a register. ``s_axis_tdata``,
+``s_axis_tuser`` and ``xbus_in`` go straight to registers, ``scan_in``
+goes to the scan input of its chain's first flip-flop, and
+``s_axis_tlast`` is not connected. The inputs in the following table drive
+logic before their first register.
+
+================= ==========================================================
+Input             Logic before the first register
+================= ==========================================================
+``s_axis_tvalid`` It passes the transfer AND, the held-beat OR and the reset
+                  mux into the held beat's valid register, and through the
+                  LOAD count's last-beat test and the mode decode into the
+                  ``s_axis_tready`` register.
+``m_axis_tready`` It passes the output-free OR and the take AND into
+                  ``m_axis_tvalid``, the beat count, ``m_axis_tlast`` and the
+                  skid register's valid. It also selects the hold of
+                  ``m_axis_tdata`` and enters the UNLOAD's done flag through
+                  an AND.
+``rst_n``         It passes the port release AND and a mux into
+                  ``s_axis_tready`` and ``m_axis_tvalid``, and goes straight
+                  to the retime register.
+``scan_en``       It drives the scan enable of every flip-flop and clock
+                  gate, and each SRAM chip enable through one gate.
+================= ==========================================================
 
 4 Input Stream
 ==============
@@ -142,18 +162,36 @@ on the barrier. The barrier is met when all of the following hold:
   (a read).
 
 The operation then runs. No later input beat, event or configuration, is
-accepted until the operation has completed. Completion is defined as
-follows.
+accepted until the operation has completed. Completion is defined in the
+following table, which also gives each operation's rate and the cycle,
+counted from the one in which the barrier is met, by which the next input
+beat is accepted.
 
-========== ==============================================================
-Operation  Completed when
-========== ==============================================================
-ORIGIN     the new origin is written into every tile
-KERNEL     the new kernel scale is written into every tile
-LOAD       the 2048th data beat has been written into its two banks
-CLEAR      every ratio word of every bank has been written with zero
-UNLOAD     the 4096th output beat has been taken (``m_axis_tready`` high)
-========== ==============================================================
+========== ======================== ================================ =====================
+Operation  Completed when           Rate                             Next input beat
+========== ======================== ================================ =====================
+ORIGIN     the new origin is        none                             within 7 cycles
+           written into every tile
+KERNEL     the new kernel scale is  none                             within 7 cycles
+           written into every tile
+LOAD       the 2048th data beat has one data beat a cycle, with      within 4 cycles after
+           been written into its    ``s_axis_tready`` high from the  the 2048th data beat
+           two banks                cycle after the barrier to the
+                                    2048th beat
+CLEAR      every ratio word of      one word of every bank a cycle,  within 261 cycles
+           every bank has been      256 cycles
+           written with zero
+UNLOAD     the 4096th output beat   first beat within 8 cycles, then within 3 cycles after
+           has been taken           one in every cycle with          the 4096th beat is
+           (``m_axis_tready``       ``m_axis_tready`` high           taken
+           high)
+========== ======================== ================================ =====================
+
+The barrier is met 2 cycles after the header's transfer at the earliest.
+When it is met then, a header and the next packet's first beat are at most
+9 cycles apart for ORIGIN and KERNEL, 263 for CLEAR, 2,054 for a LOAD
+whose data beats are offered in every cycle, and 4,108 for an UNLOAD with
+``m_axis_tready`` always high.
 
 No input beat is transferred in any cycle up to and including the one in
 which the 4096th output beat of an UNLOAD is taken. A CLEAR that follows an
@@ -172,11 +210,12 @@ Register     Width   Reset value    Meaning
 ``ox``       16      0              subset origin, x, signed voxels
 ``oy``       16      0              subset origin, y, signed voxels
 ``oz``       16      0              subset origin, z, signed voxels
-``kscale``   16      0x0000         TOF kernel scale, section 7.5
+``kscale``   16      0x0000         TOF kernel scale
 ============ ======= ============== =========================================
 
-With ``kscale`` = 0 every voxel weight is zero, so events change nothing.
-A host must write KERNEL after reset.
+``kscale`` sets the TOF kernel's width (Siddon Projector Cluster: Design
+Specification, section 5.4). With ``kscale`` = 0 every voxel weight is
+zero, so events change nothing. A host must write KERNEL after reset.
 
 5 Subset Memories
 =================
@@ -268,8 +307,11 @@ which that register captures 0, the cluster's reset is held for at least
 including the tiles' port registers, is in reset together for longer than
 any tile-to-top link latency. Reset clears every event, request, credit,
 configuration register, engine and queue. A LOAD, CLEAR or UNLOAD in
-progress is abandoned. The memories keep their contents. The crossing bus
-stages have no reset and go on passing data.
+progress is abandoned. The memories keep their contents. An event in
+flight may have applied any of its updates. An abandoned LOAD leaves each
+image word as it was or as its beat wrote it, an abandoned CLEAR leaves
+each ratio word as it was or zero, and an abandoned UNLOAD changes
+nothing. The crossing bus stages have no reset and go on passing data.
 
 8.2 Ports During Reset
 ----------------------
@@ -281,12 +323,14 @@ transfer while the logic behind it is in reset.
 
 One cycle is not covered: in the cycle in which ``rst_n`` is first low at the
 port, ``s_axis_tready`` and ``m_axis_tvalid`` still show their values from
-before. An input beat transferred in that cycle is discarded, and an output
-beat transferred in that cycle is lost to the host.
+before. An input beat transferred in that cycle is discarded. An output
+beat transferred in that cycle carries its data, and the UNLOAD is
+abandoned.
 
 Let edge k be the first rising edge at which ``rst_n`` is sampled high
 after a reset. ``s_axis_tready`` is first high after edge k + n, with 16 <= n
-<= 24 (20 in the present design). The first beat after reset is accepted in
+<= 24 (20 in the present design). A pulse during the stretch restarts it,
+so k follows the last pulse. The first beat after reset is accepted in
 the first cycle in which ``s_axis_tready`` is high.
 
 9 Crossing Bus
@@ -305,3 +349,7 @@ cycle from ``scan_in[i]`` to ``scan_out[i]``. Chains are inverting. Chains 0
 to ``TILES * TILE_SCAN_CHAINS - 1`` run through the tiles, tile t owning chains ``t * TILE_SCAN_CHAINS`` to ``(t + 1) *
 TILE_SCAN_CHAINS - 1``, and the rest through the top. Before stitching the
 outputs are tied low.
+
+A reset must follow a shift before functional use. The memories are not
+written while ``scan_en`` is 1, and their contents after a shift are
+undefined.

@@ -21,15 +21,22 @@ the ratio SRAMs. The host unloads the ratio image over a second 128-bit
 stream. Ports, packets and registers are specified in the interface
 specification. This document gives the structure and the arithmetic.
 
+The throughput figure ``cycles_per_event`` is the number of cycles from the
+first accepted event beat to the first ``m_axis_tvalid`` of the final
+UNLOAD, divided by the number of events. It is measured on the testbench's
+``workload`` run, whose 400 scanner events have lines of 50 voxels on
+average inside the subset, under ``kscale`` = 683, which sets a kernel sigma
+of 3 voxels (96 LSB) along the line. The input is offered in every cycle
+and ``m_axis_tready`` is always high. Reads and updates are issued only
+for voxels of nonzero weight, so the figure depends on the kernel width.
+The target is 12 or fewer.
+
 ``TILES`` is 10. The first synthesis counted 32,209 cells a tile and
 55,393 at the top with 10 tiles, so every accepted count lies above the
 planned 305,000 cells, and 10 tiles (377,483 cells) come nearest. The
-workload meets the throughput target at that count (10.79 cycles per
-event).
-
-The throughput figure ``cycles_per_event`` is the number of cycles from the
-first accepted event beat to the first ``m_axis_tvalid`` of the final
-UNLOAD, divided by the number of events. The target is 12 or fewer.
+workload meets the throughput target at that count with 10.750 cycles per
+event, from ``make workload`` on sources ``2a2ba26`` (run record Sustained
+Workload at Ten Tiles, section 7).
 
 Every result is bit-exact against the reference model. The forward sum is
 exact and the ratio sums are saturating sums of unsigned updates, so final
@@ -382,8 +389,9 @@ equal.
 
 The first voxel on each axis is i = clamp(p >>> 5, 0, N - 1), with p = a +
 sign(d) ((t_enter abs(d)) >> 23), or p = a when d = 0. The next crossing is
-t = clamp(T(c), t_enter, T_INF) with c = 32 (i + 1) when d > 0 and c = 32 i
-when d < 0, or T_INF when d = 0.
+t = clamp(T(c), 0, T_INF) with c = 32 (i + 1) when d > 0 and c = 32 i when
+d < 0, or T_INF when d = 0. If t < t_enter, i steps once by sign(d) and t
+becomes min(t + dt, T_INF).
 
 The TOF centre is tc = 2^22 + 2^7 tof. The line length estimate is L =
 (5 M + 3 (A + B + C)) >> 3, with A, B, C the three abs(d) and M their maximum.
@@ -394,9 +402,12 @@ The per-event kernel scale is S = min((L kscale) >> 9, 2^24 - 1).
 
 These formats follow from section 5.3. A line from end to end is t in
 [0, 1]. ``kscale`` is 2^16 divided by the kernel's sigma in LSB along the
-line, and L approximates the line's length in LSB within about 6%. The
-kernel argument is then u = (t - tc) L kscale / 2^16 sigma, and in Q3.12 it
-is U below.
+line. L lies between 0.972 times the line's length in LSB, for direction
+(1, 1, 0), and 1.132 times, for direction (1, 0.375, 0.375), and within
+6.8% of it only for lines in a coordinate plane. The kernel that is
+applied therefore has 0.883 to 1.029 times the sigma that ``kscale`` sets.
+The kernel argument is then u = (t - tc) L kscale / 2^16 sigma, and in
+Q3.12 it is U below.
 
 5.5 Stepper
 -----------
@@ -415,10 +426,9 @@ cycle. B_0 = t_enter is marked first. Then, repeatedly:
 Voxel k (k = 1 to N) lies between B_(k-1) and B_k and is the voxel emitted
 with B_k. A line has at most 80 voxels. The first voxel is found from
 truncated products, so it can lag the entry point by one voxel on an axis,
-whose crossing T(c) then lies before t_enter. The clamp of section 5.3 puts
-that crossing at t_enter: it is emitted with weight zero, every boundary lies
-in [t_enter, t_exit], and later crossings on that axis lie late by t_enter -
-T(c), up to about one LSB of position.
+whose crossing T(c) then lies before t_enter. The step of section 5.3 moves
+it on, so every boundary lies in [t_enter, t_exit] and each voxel's weight
+covers only its own segment inside the subset.
 
 5.6 Voxel Weight
 ----------------
@@ -454,8 +464,10 @@ is no back pass. Whenever there is no back pass, R and h are 0. Each voxel of th
     update_k = min(RNE(w_k R, h), 65535)
 
 with RNE(q, h) = (q + 2^(h-1) - 1 + ((q >> h) & 1)) >> h, round to nearest,
-ties to even. This is w_k ew / F in units of 2^-16. An update is issued only
-if it is greater than zero.
+ties to even. Below saturation, update_k approximates w_k ew / F in units
+of 2^-16 to within one unit, and through the reciprocal it is not always
+the correctly rounded quotient (F = 690456, ew = 53430 and w_k = 13278 give
+1027 for 1027.5). An update is issued only if it is greater than zero.
 
 5.9 Request Fields
 ------------------
@@ -534,8 +546,9 @@ of the cycle.
 register tree to every tile and bank. The registers of each stage of the
 tree are kept apart in synthesis, so every leaf drives only its own tile,
 bank or control area. Only control state is reset.
-``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the first retime
-stage and released only after the deepest leaf leaves reset. The stretch of
+``s_axis_tready`` and ``m_axis_tvalid`` sample ``rst_n`` themselves, at the
+edge at which the retime register does, and are released only after the
+deepest leaf leaves reset. The stretch of
 at least 16 cycles puts every leaf in reset together for longer than any
 link latency between tile and top, so no request or credit of the old
 traffic crosses a link after reset.
