@@ -54,6 +54,7 @@
       "+test=workload",
       "+test=config",
       "+test=edges",
+      "+test=entry_voxel",
       "+test=load_unload",
       "+test=backpressure",
       "+test=reset_mid",

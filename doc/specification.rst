@@ -484,8 +484,10 @@ return.
 6.1 Top
 -------
 
-The top is a rectangle of about 528 x 382 um at ten tiles, long from west to
-east, laid out in five bands from north to south as in the following table.
+The top is a rectangle of about 559 x 374 um at ten tiles, about 3:2 and
+long from west to east. The tile's aspect sets the width, since the channels
+are 10 um. The top is laid out in five bands from north to south as in the
+following table.
 
 ================ ============ ==========================================================
 Band             Height       Content
@@ -507,17 +509,17 @@ row, runs east over the north tiles on M6 with M7 for jogs, drops to stage 1
 at about one third of the width and to stage 2 at about two thirds, and
 leaves on the east edge. It stays off the bank band, where the crossbar
 wiring converges. The crossbar trunks run west to east over the bank band on
-M4 and M6. The north strip is twice the first plan's 12 um: at that height
-the crossing bus and the north row's event and configuration words
-overflowed the strip's routing and spilled over the north tiles, where only
-M6 runs west to east. The scan ports of a tile's chains lie on the die edge
+M4 and M6. The north strip is 24 um high, because the crossing bus and
+the north row's event and configuration words need its routing, and over
+the north tiles only M6 runs west to east. The scan ports of a tile's chains lie on the die edge
 nearest its row.
 
 6.2 Tile
 --------
 
-The tile is a rectangle of about 96 x 87 um at 58% utilization, long edge
-from west to east. Its crossbar ports lie on the south edge and its event
+The tile is a rectangle of about 102 x 83 um at 58% utilization, long edge
+from west to east, with a core aspect of 0.81 that makes the top about
+3:2. Its crossbar ports lie on the south edge and its event
 ports on the north edge in R0. A row of tiles and its 10 um channels span the
 bank band. The tile routes on M1 to M5.
 

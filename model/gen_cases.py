@@ -577,10 +577,59 @@ LAGGING_LINES = [
 ]
 
 
+# Axes on which a line's first voxel lags its entry point, as (axis,
+# negative, voxel after the step), against the voxel before the step
+def lagging_axes(event, origin):
+    setup = siddon.line_setup(event, origin, 0)
+    if setup.empty:
+        return []
+    ends = ((event.x0, event.x1), (event.y0, event.y1), (event.z0, event.z1))
+    found = []
+    for axis, index in enumerate((setup.ix, setup.iy, setup.iz)):
+        a = ends[axis][0] - 32 * origin[axis]
+        d = ends[axis][1] - ends[axis][0]
+        if d == 0:
+            continue
+        p = a + siddon.sign(d) * ((setup.t_enter * abs(d)) >> 23)
+        if index != siddon.clamp(p >> 5, 0, siddon.VOXELS[axis] - 1):
+            found.append((axis, int(d < 0), index))
+    return found
+
+
+# Lines whose first voxel lags on each axis, chosen until every bit of the
+# stepped voxel index has been seen at 0 and at 1, with the TOF centre at the
+# entry so that the stepped voxel takes weight. Only a line with d < 0 on the
+# axis can lag: for d > 0 the truncated position is the floor of the exact
+# one, and no lag was found in 228,000 random and 28,000 constructed lines.
+def stepped_lines(rng):
+    wanted = {(axis, 1, bit, value) for axis in range(3)
+              for bit in range(4 if axis == 2 else 5) for value in range(2)}
+    lines = []
+    while wanted and len(lines) < 200:
+        ends = [[rng.randint(-400, edge + 400) for edge in siddon.EDGE] for _ in range(2)]
+        axis = rng.randrange(3)
+        ends[1][axis] = ends[0][axis] + rng.choice([-1, 1]) * rng.randint(1, 12)
+        event = Event(*ends[0], *ends[1], 0, 65535)
+        seen = {(axis, negative, bit, (index >> bit) & 1)
+                for axis, negative, index in lagging_axes(event, (0, 0, 0))
+                for bit in range(4 if axis == 2 else 5)}
+        if not seen & wanted:
+            continue
+        wanted -= seen
+        t_enter = siddon.line_setup(event, (0, 0, 0), 0).t_enter
+        tof = max(-32768, min(32767, (t_enter - (1 << 22)) >> 7))
+        lines.append(Event(*ends[0], *ends[1], tof, 65535))
+    if wanted:
+        raise ValueError("no stepped line found for %d index bits" % len(wanted))
+    return lines
+
+
 # One line between each CLEAR and its UNLOAD, so that no other line adds to
-# the checked sums
+# the checked sums. A last UNLOAD holds the lines that step each axis,
+# checked against the model.
 def case_entry_voxel():
-    case = Case("entry_voxel", random.Random(1007))
+    rng = random.Random(1007)
+    case = Case("entry_voxel", rng)
     case.covers_banks = False
     case.set_origin(0, 0, 0)
     case.load([[[1] * 16 for _ in range(32)] for _ in range(32)])
@@ -590,6 +639,11 @@ def case_entry_voxel():
         case.event(event)
         case.unload()
         case.fixed.append((number, voxel, value))
+    case.set_kernel(kscale_for(3 * 32))
+    case.clear()
+    for event in stepped_lines(rng):
+        case.event(event)
+    case.unload()
     return case
 
 

@@ -243,10 +243,17 @@ module tile_weight (
     always @(posedge clk) begin
         tof_s4_control  <= tof_s3_control;
         tof_s4_place    <= tof_s3_place;
-        tof_s4_sum      <= s4_reduced[26:0];
         tof_s4_carry    <= s4_reduced[53:27];
         tof_s4_c0       <= s4_c0;
         tof_s4_fraction <= s4_fraction;
+    end
+
+    // Kept whole: synthesis dropped the two unread low bits and merged three
+    // high bits into equal registers, which left 38 tof_s5 registers with
+    // no proof against the RTL
+    (* keep *)
+    always @(posedge clk) begin
+        tof_s4_sum <= s4_reduced[26:0];
     end
 
     // ------------------------------------------------------------------------

@@ -60,11 +60,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chains stitched on the placed database"
 
-[[retimed]]
-registers = ["u_weight.tof_s4_sum[0]", "u_weight.tof_s4_sum[1]", "u_weight.tof_s4_sum[23]",
-             "u_weight.tof_s4_sum[24]", "u_weight.tof_s4_sum[26]"]
-reason    = "synthesis removes five bits of the tof_s4 carry-save sum, which the netlist does not hold, so their fan-out in tof_s5 rests on the random runs"
-
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
@@ -92,8 +87,8 @@ files    = ["rtl/sram_image.v", "rtl/sram_ratio.v", "rtl/cluster_arbiter.v", "rt
             "rtl/cluster_reset.v", "rtl/cluster_return_port.v", "rtl/cluster_stream_in.v",
             "rtl/cluster_unload.v", "rtl/cluster_xbus.v", "rtl/proj_cluster.v",
             "tb/proj_cluster_tb.sv", "tb/proj_cluster_checks.sv"]
-plusargs = ["+test=workload", "+test=config", "+test=edges", "+test=load_unload",
-            "+test=backpressure", "+test=reset_mid", "+test=reset_long"]
+plusargs = ["+test=workload", "+test=config", "+test=edges", "+test=entry_voxel",
+            "+test=load_unload", "+test=backpressure", "+test=reset_mid", "+test=reset_long"]
 
 # ----------------------------------------------------------------------------
 # Files
