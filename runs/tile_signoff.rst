@@ -323,3 +323,53 @@ notes that the run prints are those of section 8.2: the RTL comparison
 holds ``scan_en`` at 0, 40 of 14,441 compare points rest on 20,000
 random cycles, tile mutant 22 (``credits_home``) survives, and power
 leaves glitches out.
+
+9 Tile with the Entry Voxel Step and the 3:2 Top
+================================================
+
+9.1 First Run
+-------------
+
+The tile of sources ``2a2ba26`` (a first voxel that lags the entry point
+steps once, design specification section 5.3) and flow ``185f3d6`` (core
+aspect 0.81, so that the top comes to about 3:2) was built by ``make
+flow-tile`` on 8 threads in 62 min: 31,615 cells at synthesis, die 101.702
+x 82.584 um (8,399 um2), floorplan check PASS at 55.6% placed. Detailed
+routing ended with 0 violations. The project's final report read setup
++40.1 ps at SS and hold +4.7 ps at FF.
+
+``signoff run signoff/proj_tile.toml --record -j 6`` (17 min, beside the
+top's flow) gave SIGNOFF FAIL with 26 groups passed and ``rtl`` failed:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 700 s
+           error run: nothing behind [[retimed]] changed in the random cycles (u_weight.tof_s5_rows[105], u_weight.tof_s5_rows[106], u_weight.tof_s5_rows[107] and 35 more); check the design's clocks and each reset's level
+   PASS  mutants      2 of 2 items passed, 685 s
+           note: survivor 21 (all): rtl/tile_setup.v:857: bit 3 of 'line_ix + 5'd1' stuck at 1, in the logic of u_setup.line_ix (Yosys's $add, pin Y, bit 3 of 5)
+           note: survivor 23 (all): rtl/tile_request_port.v:128: 'read_credit == LINK_CREDITS' stuck at 1, in the logic of u_request_port.credits_home
+           note: survivor 93 (control): rtl/tile_setup.v:602: u_setup.longest[1] inverted in 'case (op_length)', in the logic of u_setup.longest (Yosys's $mux, pin A, bit 1 of 19)
+   figures: bench_cycles_per_event=10.75 synth_cells=31615 die_area_um2=8399 core_area_um2=8175.9 cell_area_um2=4907.5 wire_length_um=1.3572e+05 power_mw=5.4983 period_ns=0.9375 setup_slack_ns=0.04012 hold_slack_ns=0.004714 timed_endpoints=19094 exceptions=2 excepted_endpoints=0
+
+The five ``tof_s4_sum`` bits under ``[[retimed]]`` (two unread low bits
+that synthesis drops and three high bits that it merges into equal
+registers) leave 38 ``tof_s5`` registers to the check's random cycles, and
+none of them changed there; the same bits passed in section 8.2 with 20 of
+40 points unchanged. Commit ``573cd5a`` writes ``tof_s4_sum`` in a block of
+its own with ``(* keep *)`` and removes the ``[[retimed]]`` entry. A Yosys
+synthesis of ``tile_weight`` alone then keeps 25 of the 27 bits (22
+before); the two unread low bits still go, and whether ``rtl`` passes with
+them is shown only by the next run.
+
+Survivor 21 lies in the new step's ``+ 1``. Only an axis with d < 0 can
+lag: for d > 0 the truncated position is the floor of the exact one, and no
+such lag was found in 228,000 random lines and 28,000 lines constructed to
+put the entry within 2^-11 LSB below a voxel plane (scripts run by hand,
+not committed). No test is known that reaches it, so it is listed as a
+survivor that no test kills. The entry voxel case now also steps every bit
+of each axis's index both ways for d < 0, and the tile's bench runs it.
+Survivor 93 belongs to the control sample, which is judged by the design's
+own bench alone. Inverting bit 1 of ``longest`` where it holds changes L by
+a step or two, and the kernel scale S by about L kscale / 512, which most
+runs' kernel scales leave below a change of E. No better test for it had
+been written at the time of this record; it stays open.
