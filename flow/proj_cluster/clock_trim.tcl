@@ -135,41 +135,46 @@ foreach tile [lsort -dictionary $tiles] {
 # Stream input: delay buffers ahead of its clock gate
 # ----------------------------------------------------------------------------
 
-# The held beat's 129 registers take the input stream's data, so they count
-# in the port skew. Behind their gate they read 56 ps ahead of the mean at
-# SS after routing, and their outputs missed hold into the south delivery at
-# FF (runs/top_closure.rst section 12.6).
-set stream_gate {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [string match u_stream_in.* [$inst getName]]} {
-        lappend stream_gate [$inst getName]
+# The held beat's 129 registers take the input stream's data behind a clock
+# gate of their own, so they count in the port skew. They read 56 ps ahead
+# of the mean at SS after routing, and their outputs missed hold into the
+# south delivery at FF (runs/top_closure.rst section 12.6). The unload's
+# output registers, the other gated port registers, read within 1 ps of the
+# mean on global-route parasitics (section 13) and are left as they are.
+proc gate_registers_offsets {registers} {
+    set offsets {}
+    foreach corner $::corners {
+        set total 0.0
+        foreach pin $registers {
+            set total [expr {$total + [latency $pin $corner]}]
+        }
+        lappend offsets [expr {$total / [llength $registers] - [dict get $::register_mean $corner]}]
     }
+    return $offsets
 }
-if {[llength $stream_gate] != 1} {
-    utl::error FLW 978 "expected one clock gate in u_stream_in, found [llength $stream_gate]"
-}
-set stream_registers [gated_registers [get_nets -of_objects [get_pins $stream_gate/GCLK]]]
-if {[llength $stream_registers] == 0} {
-    utl::error FLW 978 "no registers behind $stream_gate"
-}
-set offsets {}
-foreach corner $::corners {
-    set total 0.0
-    foreach pin $stream_registers {
-        set total [expr {$total + [latency $pin $corner]}]
+set port_gates {}
+foreach gate {u_stream_in.u_gate.u_icg} {
+    if {[[ord::get_db_block] findInst $gate] eq "NULL"} {
+        utl::error FLW 978 "no clock gate $gate"
     }
-    lappend offsets [expr {$total / [llength $stream_registers] - [dict get $::register_mean $corner]}]
+    set unit [lindex [split $gate .] 0]
+    set registers [gated_registers [get_nets -of_objects [get_pins $gate/GCLK]]]
+    if {[llength $registers] == 0} {
+        utl::error FLW 978 "no registers behind $gate"
+    }
+    dict set port_gates $unit $registers
+    set offsets [gate_registers_offsets $registers]
+    set count [trim_count {*}$offsets {0.0 0.0} 0 6]
+    set load [get_pins $gate/CLK]
+    lassign [place_of $load] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell $trim_cell -load_pins $load -location [list $x $y] \
+            -buffer_name port_trim -net_name port_trim_net
+        set load [inserted_input $load]
+    }
+    utl::info FLW 969 [format "%s: %d registers at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers" \
+        $gate [llength $registers] {*}$offsets $count]
 }
-set count [trim_count {*}$offsets {0.0 0.0} 0 4]
-set load [get_pins $stream_gate/CLK]
-lassign [place_of $load] x y
-for {set stage 0} {$stage < $count} {incr stage} {
-    insert_buffer -buffer_cell $trim_cell -load_pins $load -location [list $x $y] \
-        -buffer_name stream_trim -net_name stream_trim_net
-    set load [inserted_input $load]
-}
-utl::info FLW 969 [format "%s: %d registers at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers" \
-    $stream_gate [llength $stream_registers] {*}$offsets $count]
 
 # ----------------------------------------------------------------------------
 # Clock nets over the slew target at TT

@@ -122,15 +122,10 @@ foreach tile [lsort -dictionary $tiles] {
     }
     utl::info FLW 942 [format "after the clock edits: %s at %+.1f ps slow, %+.1f ps fast" $tile {*}$offsets]
 }
-set offsets {}
-foreach corner $::corners {
-    set total 0.0
-    foreach pin $stream_registers {
-        set total [expr {$total + [latency $pin $corner]}]
-    }
-    lappend offsets [expr {$total / [llength $stream_registers] - [dict get $::register_mean $corner]}]
+dict for {unit registers} $port_gates {
+    utl::info FLW 947 [format "after the clock edits: %s gated registers at %+.1f ps slow, %+.1f ps fast" \
+        $unit {*}[gate_registers_offsets $registers]]
 }
-utl::info FLW 947 [format "after the clock edits: stream input registers at %+.1f ps slow, %+.1f ps fast" {*}$offsets]
 read_sdc $root/flow/proj_cluster/flow.sdc
 set_propagated_clock [all_clocks]
 report_state "clock edits"
