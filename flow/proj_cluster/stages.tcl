@@ -2,8 +2,13 @@
 # stages.tcl : crossing-bus stages fixed ahead of global placement
 # ============================================================================
 
-# Stage 1 goes at a third of the width and stage 2 at two thirds, both in the
-# north strip above the north tiles, so that the bus stays off the bank band.
+# Stage 1 goes at an eighth of the width and stage 2 at seven eighths, both
+# in the north strip above the north tiles, so that the bus stays off the
+# bank band. The port paths have only their 470 ps budgets, while the path
+# between the stages has a whole cycle: with the stages at a third and two
+# thirds, xbus_in missed setup at SS by 55.2 ps at global routing over its
+# 190 um (runs/top_closure.rst section 13), and the path between the stages
+# had +545.1 ps in an earlier routed top (runs/unit_slack_top.rst).
 # Each stage is laid out by bit in rows of 48, 2.7 um apart to leave the
 # strip's other wires room between them. The registers are held FIRM through
 # global placement, which then places the inverters and repeaters between
@@ -26,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 set ::crossing_stages {}
-foreach {pattern centre} [list {u_xbus.first*} [expr {$width / 3.0}] {u_xbus.bus_out*} [expr {2.0 * $width / 3.0}]] {
+foreach {pattern centre} [list {u_xbus.first*} [expr {$width / 8.0}] {u_xbus.bus_out*} [expr {7.0 * $width / 8.0}]] {
     set stage {}
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
