@@ -146,9 +146,10 @@ bus. The testbench checks the two-cycle latency in every cycle of every
 run, also in reset (Siddon Projector Cluster: Verification, section 2.2).
 
 The pins lie on M6 beside the north tile row, one about every 0.30 um over
-the row's height (section 3.1). Stage 1 is placed in the north strip at a
-third of the die's width and stage 2 at two thirds, each in rows of 48
-bits (``flow/proj_cluster/place.tcl``). Between the west pins and stage 1,
+the row's height (section 3.1). Stage 1 is placed in the north strip at an
+eighth of the die's width and stage 2 at seven eighths, each in rows of 48
+bits (``flow/proj_cluster/stages.tcl``); the top of record had them at a
+third and two thirds. Between the west pins and stage 1,
 and between stage 2 and the east pins, the wires run either along the
 north strip or over the north tiles on M6, with M7 to reach the strip.
 The platform's M6 tracks lie 0.064 um apart, so the row's height holds

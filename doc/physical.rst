@@ -92,8 +92,8 @@ margins that hold the outer tiles' scan pins.
 =============== ============ ==================================================
 Band            Height (um)  Content
 =============== ============ ==================================================
-north strip     24.3         crossing-bus stages at one and two thirds of the
-                             width, event delivery to the north row
+north strip     24.3         crossing-bus stages at an eighth and seven eighths
+                             of the width, event delivery to the north row
 north tile row  tile         first half of the tiles by index, in R0
 bank band       170.1        crossbar strips north and south, 16 bank columns
 south tile row  tile         second half of the tiles, in MX

@@ -506,8 +506,9 @@ Each bank column holds one ``fakeram_256x64`` (16.72 x 42 um) and one
 and each column's logic sits on that side with room for buffers on every
 input. The crossing bus enters on M6 at the west edge beside the north tile
 row, runs east over the north tiles on M6 with M7 for jogs, drops to stage 1
-at about one third of the width and to stage 2 at about two thirds, and
-leaves on the east edge. It stays off the bank band, where the crossbar
+at about an eighth of the width and to stage 2 at about seven eighths, and
+leaves on the east edge. The port paths have only their 470 ps budgets,
+and the path between the stages has a whole cycle. It stays off the bank band, where the crossbar
 wiring converges. The crossbar trunks run west to east over the bank band on
 M4 and M6. The north strip is 24 um high, because the crossing bus and
 the north row's event and configuration words need its routing, and over
