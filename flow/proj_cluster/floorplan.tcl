@@ -54,14 +54,16 @@ proc snap_up {value step} {
 
 # Bands from south to north. The side margins hold the outer tiles' scan
 # pins and carry no cells, like the channels between tiles. The north strip
-# is twice the plan's height: at 12.15 um, the crossing bus and the north
-# row's event and configuration words overflowed 2,105 of its gcells and
-# spilled over the north tiles, where only M6 runs west to east.
+# is one row short of twice the plan's height: at 12.15 um, the crossing bus
+# and the north row's event and configuration words overflowed 2,105 of its
+# gcells and spilled over the north tiles, where only M6 runs west to east,
+# and at 24.3 um the die of 102.161 um tiles came to 210,031 um2, over its
+# 210,000 um2 ceiling.
 set channel      10.0
 set side         5.0
 set south_strip  14.04
 set bank_band    170.1
-set north_strip  24.3
+set north_strip  24.03
 
 set die_width  [snap_up [expr {$per_row * $tile_width + ($per_row - 1) * $channel + 2 * $side}] $site_width]
 set die_height [snap_up [expr {$south_strip + 2 * $tile_height + $bank_band + $north_strip}] $row_height]
