@@ -373,3 +373,48 @@ own bench alone. Inverting bit 1 of ``longest`` where it holds changes L by
 a step or two, and the kernel scale S by about L kscale / 512, which most
 runs' kernel scales leave below a change of E. No better test for it had
 been written at the time of this record; it stays open.
+
+9.2 Signed-off Tile with the Whole Weight Sum Kept
+--------------------------------------------------
+
+The tile of sources ``573cd5a`` (``tof_s4_sum`` kept whole) was built by
+``make flow-tile`` on 8 threads in 43 min (in a second checkout of the same
+commit, whose tile results were then copied into the build folder; every
+stage of the main checkout reads them as up to date). Synthesis counted
+32,021 cells (31,615 in section 9.1) and the netlist holds 4,742 flops (3
+more). The die is 102.161 x 82.956 um (8,475 um2). Detailed routing ended
+with 0 violations. The project's final report read setup +23.7 ps at SS and
+hold +4.9 ps at FF.
+
+``signoff run signoff/proj_tile.toml --record -j 6`` in the main checkout
+(about 17 min, beside the top's flow) gave:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: survivor 21 (all): rtl/tile_setup.v:857: bit 3 of 'line_ix + 5'd1' stuck at 1, in the logic of u_setup.line_ix (Yosys's $add, pin Y, bit 3 of 5)
+           note: survivor 23 (all): rtl/tile_request_port.v:128: 'read_credit == LINK_CREDITS' stuck at 1, in the logic of u_request_port.credits_home
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 93 (control): rtl/tile_setup.v:602: u_setup.longest[1] inverted in 'case (op_length)', in the logic of u_setup.longest (Yosys's $mux, pin A, bit 1 of 19)
+   figures: bench_cycles_per_event=10.75 synth_cells=32021 die_area_um2=8474.9 core_area_um2=8265.6 cell_area_um2=4943.7 wire_length_um=1.3858e+05 power_mw=5.582 period_ns=0.9375 setup_slack_ns=0.023665 hold_slack_ns=0.004934 timed_endpoints=19106 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS proj_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile of sources ``573cd5a`` and the flow of commit ``185f3d6`` is
+therefore signed off. Clock slew reads 21.334 ps at TT, port skew 35.5 to
+37.3 ps, IR drop 0.177% (VDD), power 5.582 mW on the workload at TT, no
+slew pin over at any corner, coverage 100% of lines and branches. The
+three survivors are those of section 9.1: 21 and 93 are discussed there,
+and 23 (``credits_home``) has survived since section 8.
+
+``make check-tile`` on the final database passes all four of its checks:
+utilization 60.2% routed, SLVT 16.3%, insertion 334.0 to 395.9 ps (mean
+359.5) at SS and 187.3 to 242.9 ps (mean 205.4) at FF, stage slack spread
+106.5 ps against 110 (``tof_s2`` worst at 145.4 ps). ``make
+scan-shift-tile`` passes on all 6 chains. The release bars
+(``--release``) were not run on this tile.
+
+The setup slack fell from +40.1 to +23.7 ps and the stage spread rose to
+106.5 ps with the three kept flops; the paths behind that change were not
+read.
