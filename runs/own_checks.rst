@@ -151,6 +151,21 @@ registers' D pins disconnected gave ``FAIL unit_slack: tile_weight tof_s6 has
 no timed data input among its 37 registers``. The copies were written
 outside the repository.
 
+4.1 Top Outline Window
+----------------------
+
+The top's outline window of ``scripts/check_floorplan.tcl`` was set back to
+1.4 to 1.6 at commit ``185f3d6``. A copy of the top's floorplan of sources
+``573cd5a`` with its die set to the earlier top's 527.850 x 381.780 um
+(a script run by hand, outside the repository) failed the check with the
+line below, among others for the tiles and pins that the smaller die moved
+out of place. The same check passes the placed top of that commit at
+560.8 x 374.2 um (1.499:1).
+
+.. code-block:: text
+
+   FAIL die 527.9 x 381.8 um, aspect 1.38 outside 1.4 1.6
+
 5 Not Run
 =========
 
