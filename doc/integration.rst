@@ -57,12 +57,18 @@ checked in R0 only. Its sizes are listed in the following table.
 Item                         Value                      Source
 ============================ ========================== =============================================
 die, top of record           527.850 x 381.780 um,      ``runs/top_closure.rst`` section 10,
-                             201,523 um2                sign-off run
+                             201,523 um2, 1.383:1       sign-off run
+die, current sources         560.844 x 374.220 um,      ``runs/top_closure.rst`` section 13,
+                             209,879 um2, 1.499:1       floorplan of sources ``573cd5a``
+outline goal                 about 3:2 (1.4 to 1.6),    ``scripts/check_floorplan.tcl``; the top
+                             long west to east          of record lies outside it
 die-area goal                210,000 um2 at most        ``signoff/proj_cluster.limits.toml``
 core, top of record          the die less 0.54 um at    ``flow/proj_cluster/floorplan.tcl``
                              the north and south edges
 tile of record               95.567 x 86.591 um,        ``runs/tile_signoff.rst`` section 8
                              8,275 um2
+tile, current sources        102.161 x 82.956 um,       ``runs/tile_signoff.rst`` section 9.2
+                             8,475 um2, signed off
 ============================ ========================== =============================================
 
 2.2 Bands

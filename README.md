@@ -13,82 +13,55 @@ The top level is `proj_cluster`.
 ## Status
 
 The design is **not signed off**: the tile is (SIGNOFF PASS), the top is
-not. Figures come from RTL sources `833fcbb`
-(the tile's weight pipeline rebalanced at `428873b`), the top's flow of
-commit `b125014` and the tile's of `e8c9e36`, unless a row names another
-run; rows marked 522131b
-are from the sources before the rebalance. `runs/runs.rst` lists every run
-with its source hash. `TILES` is 10, the count nearest 305,000 cells
-among those that meet the throughput target (`runs/synthesis_counts.rst`).
+not. The RTL sources are those of commit `573cd5a`: a first voxel that lags
+the line's entry point now steps once, so that no voxel takes kernel weight
+from before the entry (design specification, section 5.5), and the tile's
+weight sum is kept whole in synthesis. The tile was rebuilt and signed off
+on them; the top was rebuilt on the new tile and a 3:2 outline only as far
+as its repair at global routing. Rows name their run; `runs/runs.rst` lists
+every run with its source hash.
 
 - Closed: specification, interface, review table, reference model, Murphi
-  models, full-size RTL of both levels, self-checking bench (7 runs and a
-  white-box bench of 7 more), mutants, coverage, the four-state reset
-  check, the scan shift simulation of the routed tile and top databases
-  of 833fcbb, the designed floorplans of both levels, the sustained-workload
-  record (`runs/workload.rst`) and the hand-off views target
-  (`make views`: every view of the signed-off tile and of the routed top
-  of record read back, PASS at commit bd071aa; `doc/integration.rst`
-  section 10).
-- RTL freeze: declared at sources `522131b`. The weight pipeline was
-  rebalanced after the routed tile missed its stage balance
-  (`runs/tile_stage_slack.rst`); the routed tile of `833fcbb` now passes
-  that check with a spread of 56.2 ps.
-- Tile: **signed off** on the current sources. `signoff run
-  signoff/proj_tile.toml --record` gave SIGNOFF PASS with 27 groups
-  (`runs/tile_signoff.rst` section 8.2, flow of commit e8c9e36): setup
-  +35.4 ps at SS, hold +6.3 ps at FF, clock slew 58.887 ps at TT after
-  the final stage swapped one clock buffer for its SLVT twin. Five
-  register bits that synthesis removes are listed as retimed, so 40 of
-  14,441 points of the RTL comparison rest on random cycles.
-  `make check-tile` passes all four own checks (utilization 60.2% routed,
-  55.5% placed). The release bars (`signoff run signoff/proj_tile.toml
-  --release`) pass on the same database: SIGNOFF PASS with 28 groups
-  (`runs/tile_signoff.rst` section 8.3).
-- Top: the tiles, the SRAMs and the crossing-bus stages leave the clock
-  tree, and the tree step gives each its own branch: chains of buffers to
-  the tile pins, a spine for the stages, and a buffer of its own for each
-  SRAM on its bank's gated net; clock gates are first moved to the
-  registers' mean (`doc/physical.rst` section 3.3, reviewed in
-  `doc/design_review.rst` section 3).
-- Top of record: the repair now runs at global routing, ahead of
-  detailed routing (`make top-grt-repair`): clock edits (delay buffers on
-  the crossing bus spine and beside each tile pin, the clock nets over
-  57 ps at TT moved or split), then slew, setup and hold at both corners
-  on global-route parasitics (`runs/top_closure.rst` section 12). Routed
-  with 0 violations in 2 h 50 min on 14 threads and signed off in one
-  whole run (flow of commit `b125014`): SIGNOFF OPEN with 26 groups
-  passed. Clock slew (57.402 ps at TT), IR drop (2.32%), DRC, LVS and
-  routing pass. Open: setup -37.4 ps at SS (10 endpoints, a weak scan flop
-  driving the read queues' offer), hold -15.7 ps at FF (12 endpoints, the
-  stream input behind its early clock gate), port skew 56.4 ps (129 of
-  877 port registers) and 65 slew pins at SS (worst 0.370 ns). The top of
-  flow `3aceb74` before it had -69.8 ps setup, -47.9 ps hold at FF on 994
-  endpoints, 68.0 ps port skew, 114.7 ps clock slew and 448 slew pins. Of
-  the own checks on this top, `floorplan`, `slvt_share`, `ir_split`
-  (2.447%) and the scan shift of all 80 chains pass, while `clock_skew`
-  (tiles 2 and 8 at +50.3 and +46.9 ps at SS, SRAM windows) and
-  `flat_timing` (hold -7.2 ps at SS, -15.8 ps at FF) fail.
-- Repair of the routed top (`make top-eco`) stays as a target but is not
-  part of `make signoff`: on this top the router's first pass routes the
-  whole die again and stopped twice on a pin without access
-  (`runs/top_closure.rst` section 11).
-- Committed for the next rebuild of the top, whose run from the tree step
-  had not finished when these figures were written (`runs/top_closure.rst`
-  sections 12.7 and 12.8): the top's scan chains stitched
-  again by clock leaf after the tree (a scratch trial cut the SI pins
-  below the hold margin at FF from 5,378 to 1,115), M2 to M4 derated
-  further for global routing (detailed routing violations were mostly at
-  pins on M2 and M3), and the scan flops SDFHx2 to SDFHx4 free to the
-  repair at global routing.
-- Not yet done for release 1.0: `make signoff` end to end. Its stages
-  took about 7 h 50 min in sequence on this machine (tile 1 h and its
-  sign-off 30 min, top to placement 35 min, tree 24 min, global route and
-  its repair 50 min, detailed routing 2 h 50 min, final 20 min, top
-  sign-off 1 h 1 min, own checks about 20 min), more than one working
-  session, so it has not run from a clean checkout and its wall time is
-  not measured. The views of a signed-off top and the covering runs of the
-  review table on a release build wait for it. No commit is tagged.
+  models, full-size RTL of both levels, self-checking bench (8 runs and a
+  white-box bench of 8 more), coverage, the four-state reset check, the
+  designed floorplans of both levels, the sustained-workload record and the
+  hand-off views target (`make views`, run on the earlier databases,
+  `doc/integration.rst` section 10).
+- RTL freeze: declared at sources `522131b`; later changes came from a
+  failing stage-balance check (`428873b`), a reported data error (the entry
+  voxel, `2a2ba26`) and a failing sign-off check (`573cd5a`).
+- Tile: **signed off** on sources `573cd5a` and the flow of commit
+  `185f3d6`: `signoff run signoff/proj_tile.toml --record` gave SIGNOFF PASS
+  with 27 groups (`runs/tile_signoff.rst` section 9.2): setup +23.7 ps at
+  SS, hold +4.9 ps at FF, clock slew 21.334 ps at TT. Its four own checks
+  and the scan shift of its 6 chains pass. The release bars were not run
+  on it. Mutant 21 (the step's `+ 1`, which no line reaches) and 93 survive
+  without a better test (section 9.1).
+- Top outline: 560.844 x 374.220 um (1.499:1, 209,879 um2 against the
+  210,000 um2 ceiling) from a tile core aspect of 0.81, with the crossing
+  bus stages at an eighth and seven eighths of the width; the floorplan
+  check's window is 1.4 to 1.6 again and passes the placed top of
+  `573cd5a` (`runs/own_checks.rst` section 4.1).
+- Top on the current sources: built through its repair at global routing
+  (`make top-grt-repair`, `runs/top_closure.rst` section 13), not routed and
+  not signed off. A trial of the same flow on the tile of `2a2ba26`, with the
+  stages still at a third and two thirds, ended that repair at -63.8 ps
+  setup at SS, all ten worst groups port paths (section 13.2).
+- Top of record: the routed top of sources `833fcbb` and flow `b125014`
+  (527.850 x 381.780 um, 1.383:1, outside the outline window), whose whole
+  sign-off run gave SIGNOFF OPEN with 26 groups passed: setup -37.4 ps at
+  SS, hold -15.7 ps at FF, port skew 56.4 ps, 65 slew pins at SS
+  (`runs/top_closure.rst` section 12.6). Its rows in the table below are on
+  those sources, and `signoff/pending` holds them. It predates the entry
+  voxel step, so it is not the product's layout.
+- Not yet done for release 1.0: the top routed and signed off on the
+  current sources, `make signoff` end to end (its stages took about 7 h 50
+  min in sequence on the previous sources, more than a working session),
+  the views of a signed-off top, and the review table's covering runs on a
+  release build. No commit is tagged.
+- Scripts kept outside `make signoff`: `make top-eco` (repair of the routed
+  top, which ran at commit `bd071aa` and stopped in its detailed route,
+  `runs/top_closure.rst` section 11).
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
@@ -97,23 +70,24 @@ that gave each figure.
 |---|---|---|---|
 | Throughput, `cycles_per_event` | 12 or fewer | 10.750 at TILES = 10; 99.22 M events/s, latency 547.7 cycles mean | `make workload` (2a2ba26, `runs/workload.rst` section 7) |
 | TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (e3f4019) |
-| Bench on RTL | every run passes | 7 of 7, and 7 of 7 white-box runs | `signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants` (833fcbb, CI dry run on 1f35f97) |
-| Mutants | sign-off's bars (85% of all) | top 86.7% (26 of 30), control 90% (18 of 20); tile 29 of 30, control 20 of 20; PASS | same run, and the tile's whole run (833fcbb) |
-| Coverage | 90% of lines and branches | top 99.9% and 99.6%, tile 100% and 100% | same runs (833fcbb) |
+| Bench on RTL | every run passes | 8 of 8, and 8 of 8 white-box runs | `signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants` (CI dry run on ed06264); `make sim` (573cd5a) |
+| Mutants | sign-off's bars (85% of all) | top: check PASS, 83.3% of all and 90% of control by the design's own bench, below the 85% that binds at a release (open); tile: PASS, 93.3% of all, 95% of control | same CI run (ed06264); the tile's whole run (573cd5a, `runs/tile_signoff.rst` section 9.2) |
+| Coverage | 90% of lines and branches | top 99.9% and 99.6%, tile 100% and 100% | same runs |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
-| Scan shift | every chain shifts | routed tile 6 chains; routed top 20 + 60 tile chains, PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases (833fcbb; top flow b125014) |
+| Scan shift | every chain shifts | routed tile 6 chains (573cd5a); routed top of record 20 + 60 tile chains (833fcbb, flow b125014), PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
-| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (30,999 at 833fcbb) | `make tile-synth` |
-| Top cells | 120,000 | 62,889 at synthesis, TILES = 10; 58,385 in sign-off's count, buffers and ties aside, PASS | the top's sign-off run below (833fcbb, flow b125014) |
-| Tile setup at SS, routed | 0 or more | +35.4 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (833fcbb, flow e8c9e36, `runs/tile_signoff.rst` section 8.2) |
-| Tile hold at FF, routed | 0 or more | +6.3 ps | same run |
-| Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS); clock slew 58.887 ps at TT | same run |
+| Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (32,021 at 573cd5a) | `make tile-synth` |
+| Top cells | 120,000 | 62,931 at synthesis, TILES = 10 (573cd5a); 58,385 in sign-off's count of the top of record, buffers and ties aside, PASS | `make top-yosys`; the top of record's sign-off run (833fcbb, flow b125014) |
+| Top outline | rectangle about 3:2 (1.4 to 1.6), long west to east; 210,000 um2 | 560.844 x 374.220 um, 1.499:1, 209,879 um2, PASS on the placed top (573cd5a); the top of record is 527.850 x 381.780 um, 1.383:1 (outside) | `make top-check` (573cd5a, flow dcb1b7f) |
+| Tile setup at SS, routed | 0 or more | +23.7 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (573cd5a, flow 185f3d6, `runs/tile_signoff.rst` section 9.2) |
+| Tile hold at FF, routed | 0 or more | +4.9 ps | same run |
+| Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS, worst 0.285 ns at SS); clock slew 21.334 ps at TT | same run |
 | Tile DRC | no class beyond a stock block's | PASS | same run |
-| Tile IR drop | 0.5% (tile's share) | 0.148% on the worse rail | same run |
-| Tile utilization | 58% within three points | 60.2% routed, 55.5% placed, PASS | `make check-tile` (833fcbb) |
-| Weight pipeline stage slack | spread 110 ps or less | 56.2 ps routed, PASS | `make stage-slack` (833fcbb, `runs/tile_stage_slack.rst` section 6) |
+| Tile IR drop | 0.5% (tile's share) | 0.177% on the worse rail | same run |
+| Tile utilization | 58% within three points | 60.2% routed, 55.4% placed, PASS | `make check-tile`, `make flow-tile` (573cd5a) |
+| Weight pipeline stage slack | spread 110 ps or less | 106.5 ps routed, PASS | `make stage-slack` (573cd5a) |
 | Setup slack by unit and stage | table, no limit | tile worst +35.4 ps (axis setup); top worst -69.8 ps (read queues' offer), not yet generated again on the top of flow b125014 | `make unit-slack-tile`, `make unit-slack-top` on the routed databases (833fcbb, top flow 3aceb74, `runs/unit_slack_tile.rst`, `runs/unit_slack_top.rst`) |
-| SLVT share | 28% or less | tile 10.4% routed, top 7.2% routed | `make check-tile`, `make check-top` (833fcbb; top flow b125014) |
+| SLVT share | 28% or less | tile 16.3% routed (573cd5a), top of record 7.2% routed (833fcbb, flow b125014) | `make check-tile`, `make check-top` |
 | Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 597.6 to 747.5 ps (skew 150.0 ps) at SS; tiles -2.4 to +50.3 ps at SS (tiles 2 and 8 at +50.3 and +46.9 ps), -13.3 to +14.6 ps at FF; 27 of 32 SRAMs outside at SS, 21 of 32 at FF (open) | `make check-top` on 6_final.odb (833fcbb, flow b125014, `runs/top_closure.rst` section 12.6) |
 | Top setup at SS, routed | 0 or more | -37.4 ps (10 endpoints, TNS -110.5 ps), outputs met (open) | `signoff run signoff/proj_cluster.toml --record -j 13` (`runs/top_closure.rst` section 12.6, 833fcbb, flow b125014) |
 | Top hold, routed | 0 or more | +2.0 ps at SS, +1.9 ps at TT, -15.7 ps at FF (12 endpoints) (open) | same run |
@@ -140,7 +114,7 @@ Verilog, Python 3 and, for `make model`, rumur. Only SIGNOFF PASS from
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test: lock, design, bench, coverage and mutant checks, tile flow to global placement, early sign-off of both levels, floorplan check |
-| `make signoff` | every level to GDS with the routed top's repair, sign-off of both levels and every own check; not yet run end to end, so its wall time is not known |
+| `make signoff` | every level to GDS with the top's repair at global routing, sign-off of both levels and every own check; not yet run end to end, so its wall time is not known |
 | `make sim` | every run of the cluster bench in Verilator |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make model-check` | regenerates the ROMs and test cases and compares them with the committed files |
