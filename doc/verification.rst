@@ -96,7 +96,8 @@ Run              Stimulus                                                     ``
                  words, the run checks the three named ratio words against
                  fixed sums (16959, 29403, 20040) worked from the rule that
                  a voxel's weight covers only its own segment inside the
-                 subset
+                 subset; a last UNLOAD holds 11 lines that step every bit
+                 of each axis's first voxel index to 0 and to 1
 ``load_unload``  UNLOAD of a cleared memory, two LOADs of different images,   always high
                  three UNLOADs
 ``backpressure`` 200 events and three UNLOADs, one of them followed by a      high 1 to 48
