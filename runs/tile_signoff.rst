@@ -369,10 +369,10 @@ not committed). No test is known that reaches it, so it is listed as a
 survivor that no test kills. The entry voxel case now also steps every bit
 of each axis's index both ways for d < 0, and the tile's bench runs it.
 Survivor 93 belongs to the control sample, which is judged by the design's
-own bench alone. Inverting bit 1 of ``longest`` where it holds changes L by
-a step or two, and the kernel scale S by about L kscale / 512, which most
-runs' kernel scales leave below a change of E. No better test for it had
-been written at the time of this record; it stays open.
+own bench alone. The mutant inverts bit 1 of ``longest`` on the input of the
+length register's case that holds it; whether the inversion can reach L at
+all, or is undone by an even number of held steps before L is formed, was
+not traced, and no better test has been written. It stays open.
 
 9.2 Signed-off Tile with the Whole Weight Sum Kept
 --------------------------------------------------
