@@ -8,7 +8,7 @@ subset held in 16 image SRAMs, form the event's ratio, and trace it back
 into 16 ratio SRAMs; the host unloads the ratio image on a second stream.
 The top level is `proj_cluster`.
 
-![routed cluster top with ten tiles and 32 SRAMs](runs/proj_cluster_routed.png)
+![placed cluster top of sources 573cd5a: ten tiles, 32 SRAMs, the crossing bus stages in the north strip at an eighth and seven eighths of the width](runs/proj_cluster_placed.png)
 
 ## Status
 
