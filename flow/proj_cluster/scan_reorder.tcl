@@ -264,6 +264,14 @@ foreach index $chains {
         }
     }
 
+    # The walk starts at the chain's ports, whose scan_in and scan_out lie
+    # together, and is taken backwards, so that the last flop sits by
+    # scan_out: in functional mode its output path has the 420 ps port
+    # budget, where the scan_in side is held off by scan_en. Walked forwards,
+    # chains ended as far as the north strip and missed that budget by up to
+    # 30.6 ps at global routing (runs/top_closure.rst section 13).
+    set order [lreverse $order]
+
     set before [chain_figures $flops]
     set after  [chain_figures $order]
     set total_before [lmap a $total_before b $before {expr {$a + $b}}]
