@@ -686,6 +686,20 @@ the same survivors and figures, with the mutant check in 1,057 s. The tile
 left mutant 6 undecided again and gave 28 of 30, with the mutant check in
 355 s.
 
+On the sources of ``573cd5a`` the draw changed with the RTL. The CI run of
+``signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants``
+on commit ``6aa5bef`` passed with 25 of 30 over all modules and 18 of 20 in
+control logic by the design description's testbench alone, one short of the
+26 that a release holds to; its survivors are 0, 7, 9 and 18, and 104 in
+control. Mutant 18 holds bit 1 of the odd bank's credit count of ratio
+pair 5 at 1, so the pair can offer more updates to that bank than its queue
+holds; no run was found to fill that queue, and no better test has been
+written. The tile's whole sign-off run on the same sources (``runs/tile_signoff.rst``
+section 9.2) gave 28 of 30 and 19 of 20, with survivors 21 and 23, and 93
+in control. Mutant 21 lies in the entry step's ``+ 1``, which no line was
+found to reach (section 9.1 of that record), and mutant 93 has not been
+traced. These survivors stay open.
+
 6.3 Run Times
 -------------
 
