@@ -222,7 +222,11 @@ often sit on different clock leaves, and a link from QN to SI across
 leaves needs hold buffers. Each chain keeps its ports and its flops. Its
 flops are grouped by clock leaf, the walk goes from leaf to nearest leaf
 (a change of clock gate counted as 20 um more), and each leaf's flops
-follow a nearest-neighbour walk. The step stops unless every chain then
+follow a nearest-neighbour walk. The walk starts at the chain's ports, whose
+``scan_in`` and ``scan_out`` lie together on the south edge, and is
+stitched in reverse, so that the last flop, whose output path to
+``scan_out`` has the 420 ps port budget in functional mode, sits by its
+port. The step stops unless every chain then
 walks from its ``scan_in`` to its own ``scan_out`` through the planned
 flops.
 
