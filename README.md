@@ -18,7 +18,7 @@ the line's entry point now steps once, so that no voxel takes kernel weight
 from before the entry (design specification, section 5.5), and the tile's
 weight sum is kept whole in synthesis. The tile was rebuilt and signed off
 on them; the top was rebuilt on the new tile and a 3:2 outline only as far
-as its repair at global routing. Rows name their run; `runs/runs.rst` lists
+as its global route. Rows name their run; `runs/runs.rst` lists
 every run with its source hash.
 
 - Closed: specification, interface, review table, reference model, Murphi
