@@ -81,11 +81,16 @@ proc report_state {label} {
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
-# Legalisation and an incremental global route of the nets that a step changed
+# Legalisation and an incremental global route of the nets that a step
+# changed. On the top of sources 573cd5a the incremental route after the
+# setup repair stopped with GRT-0116 (congestion), while a whole global
+# route of the repaired database found no overflow on any layer
+# (runs/top_closure.rst section 13.3), so the incremental routes may end
+# congested and the stage ends with a whole global route, which must not.
 proc settle {label} {
     global_route -start_incremental
     detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -congestion_report_file $::reports/congestion_$label.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $::reports/congestion_$label.rpt
     estimate_parasitics -global_routing
     report_state $label
 }
@@ -149,6 +154,14 @@ set start [clock seconds]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 settle "hold_repair"
 utl::info FLW 946 "hold repair took [expr {[clock seconds] - $start}] s"
+
+# Whole global route of the repaired database, as the flow's global route
+# runs it
+set start [clock seconds]
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_grt_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_state "whole global route"
+utl::info FLW 949 "whole global route took [expr {[clock seconds] - $start}] s"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_repair_electrical.rpt
 write_db $::env(OUTPUT)
