@@ -18,7 +18,7 @@ the line's entry point now steps once, so that no voxel takes kernel weight
 from before the entry (design specification, section 5.5), and the tile's
 weight sum is kept whole in synthesis. The tile was rebuilt and signed off
 on them; the top was rebuilt on the new tile and a 3:2 outline only as far
-as its global route. Rows name their run; `runs/runs.rst` lists
+as its repair at global routing. Rows name their run; `runs/runs.rst` lists
 every run with its source hash.
 
 - Closed: specification, interface, review table, reference model, Murphi
@@ -42,13 +42,14 @@ every run with its source hash.
   bus stages at an eighth and seven eighths of the width; the floorplan
   check's window is 1.4 to 1.6 again and passes the placed top of
   `573cd5a` (`runs/own_checks.rst` section 4.1).
-- Top on the current sources: built through its global route, not routed
-  and not signed off (`runs/top_closure.rst` section 13.3). After the tree
-  it read -37.6 ps setup at SS on placement parasitics and -94.0 ps on the
-  global route; its repair at global routing (`make top-grt-repair`)
-  stopped with GRT-0116 (congestion in the incremental global route) after
-  the setup repair had stalled at -85.4 ps on `m_axis_tready` into the
-  unload's beat count. A trial of the flow on the tile of `2a2ba26`, with
+- Top on the current sources: built through its repair at global routing,
+  not routed and not signed off (`runs/top_closure.rst` section 13.3).
+  After the tree it read -37.6 ps setup at SS on placement parasitics and
+  -94.0 ps on the global route; the repair (`make top-grt-repair`, flow of
+  commit `eb25832`, which ends with a whole global route: no overflow) left
+  -69.5 ps setup at SS on 176 endpoints and -6.7 ps hold, worst
+  `m_axis_tready` into the unload and the image banks' return data into the
+  tiles. Not nearly met, so not routed. A trial of the flow on the tile of `2a2ba26`, with
   the crossing bus stages still at a third and two thirds, ended that
   repair at -63.8 ps, all ten worst groups port paths (section 13.2).
 - Top of record: the routed top of sources `833fcbb` and flow `b125014`
@@ -83,7 +84,7 @@ that gave each figure.
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (32,021 at 573cd5a) | `make tile-synth` |
 | Top cells | 120,000 | 62,931 at synthesis, TILES = 10 (573cd5a); 58,385 in sign-off's count of the top of record, buffers and ties aside, PASS | `make top-yosys`; the top of record's sign-off run (833fcbb, flow b125014) |
 | Top outline | rectangle about 3:2 (1.4 to 1.6), long west to east; 210,000 um2 | 560.844 x 374.220 um, 1.499:1, 209,879 um2, PASS on the placed top (573cd5a); the top of record is 527.850 x 381.780 um, 1.383:1 (outside) | `make top-check` (573cd5a, flow dcb1b7f) |
-| Top setup at SS, current sources (not routed) | 0 or more | -37.6 ps after the tree (placement parasitics), -94.0 ps at global route; repair at global routing stopped with GRT-0116 after reaching -85.4 ps (open) | `make top-grt-repair` (573cd5a, flow f721c85, `runs/top_closure.rst` section 13.3) |
+| Top setup at SS, current sources (not routed) | 0 or more | -37.6 ps after the tree (placement parasitics), -94.0 ps at global route, -69.5 ps after the repair at global routing (176 endpoints; hold -6.7 ps), no overflow (open) | `make top-grt-repair` (573cd5a, flow eb25832, `runs/top_closure.rst` section 13.3) |
 | Tile setup at SS, routed | 0 or more | +23.7 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (573cd5a, flow 185f3d6, `runs/tile_signoff.rst` section 9.2) |
 | Tile hold at FF, routed | 0 or more | +4.9 ps | same run |
 | Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS, worst 0.285 ns at SS); clock slew 21.334 ps at TT | same run |
