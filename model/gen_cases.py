@@ -596,11 +596,9 @@ def lagging_axes(event, origin):
     return found
 
 
-# Lines whose first voxel lags on each axis, chosen until every bit of the
-# stepped voxel index has been seen at 0 and at 1, with the TOF centre at the
-# entry so that the stepped voxel takes weight. Only a line with d < 0 on the
-# axis can lag: for d > 0 the truncated position is the floor of the exact
-# one, and no lag was found in 228,000 random and 28,000 constructed lines.
+# Lines whose first voxel lags on each axis with d < 0, chosen until every
+# bit of the stepped voxel index has been seen at 0 and at 1, with the TOF
+# centre at the entry so that the stepped voxel takes weight.
 def stepped_lines(rng):
     wanted = {(axis, 1, bit, value) for axis in range(3)
               for bit in range(4 if axis == 2 else 5) for value in range(2)}
@@ -624,9 +622,55 @@ def stepped_lines(rng):
     return lines
 
 
+# A first voxel lags for d > 0 only where T(c) of the next plane, whose
+# reciprocal is rounded down, falls one LSB short of the exact crossing and
+# another axis enters the box at exactly the one T value in between. Random
+# lines almost never meet both, so each line is built: the lagging axis
+# starts outside the box and crosses plane k, a second axis enters at that
+# T, and the third axis is held inside the box.
+def rising_line(rng, axis, entry, plane):
+    for _ in range(200000):
+        size = rng.randint(200, 30000)
+        start = rng.randint(-3000, -1)
+        distance = 32 * plane - start
+        y, s = siddon.rcp(size)
+        crossing = siddon.plane_time(32 * plane, start, size, y, s)
+        between = -(-(distance << 23) // size) - 1
+        if not crossing < between < siddon.T_ONE:
+            continue
+        for entry_size in range(30000, 200, -1):
+            entry_y, entry_s = siddon.rcp(entry_size)
+            guess = (between * entry_size) >> 23
+            for entry_distance in (guess, guess + 1, guess + 2):
+                if siddon.plane_time(0, -entry_distance, entry_size, entry_y, entry_s) != between:
+                    continue
+                ends = [[0, 0], [0, 0], [0, 0]]
+                ends[axis] = [start, start + size]
+                ends[entry] = [-entry_distance, entry_size - entry_distance]
+                held = 3 - axis - entry
+                ends[held] = [rng.randrange(siddon.EDGE[held])] * 2
+                event = Event(*[end[0] for end in ends], *[end[1] for end in ends], 0, 65535)
+                if max(abs(value) for end in ends for value in end) > COORD_MAX:
+                    continue
+                if (axis, 0, plane) not in lagging_axes(event, (0, 0, 0)):
+                    continue
+                tof = max(-32768, min(32767, (between - (1 << 22)) >> 7))
+                return Event(*[end[0] for end in ends], *[end[1] for end in ends], tof, 65535)
+    raise ValueError("no line lags on axis %d at plane %d" % (axis, plane))
+
+
+# Planes 15 and 16 (7 and 8 in z) step every bit of the index both ways
+def rising_lines(rng):
+    lines = []
+    for axis, entry, planes in ((0, 1, (15, 16)), (1, 2, (15, 16)), (2, 0, (7, 8))):
+        for plane in planes:
+            lines.append(rising_line(rng, axis, entry, plane))
+    return lines
+
+
 # One line between each CLEAR and its UNLOAD, so that no other line adds to
-# the checked sums. A last UNLOAD holds the lines that step each axis,
-# checked against the model.
+# the checked sums. A last UNLOAD holds the lines that step each axis in
+# both directions, checked against the model.
 def case_entry_voxel():
     rng = random.Random(1007)
     case = Case("entry_voxel", rng)
@@ -641,7 +685,7 @@ def case_entry_voxel():
         case.fixed.append((number, voxel, value))
     case.set_kernel(kscale_for(3 * 32))
     case.clear()
-    for event in stepped_lines(rng):
+    for event in stepped_lines(rng) + rising_lines(rng):
         case.event(event)
     case.unload()
     return case
