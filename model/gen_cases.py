@@ -503,6 +503,42 @@ def contention_events(case):
             end = (32 * x + 16, 1300, 5 * 32 + 16)
             case.event(local_line(case.origin, start, end, weight))
 
+    for first in range(0, siddon.BANKS, 4):
+        case.set_kernel(kscale_for(10 * 32))
+        for event in bank_group_lines(case.rng, case.origin, first):
+            case.event(event)
+
+
+# Lines of direction (3, 0, -1) step x, x, x and then z back by 3 banks, so
+# each visits the same four banks in turn, one of them every fourth voxel.
+# Twenty such lines on banks first to first + 3 keep the back passes of all
+# tiles on those banks together, beyond what the banks take. Each line has
+# its own row and weight, so an entry lost from an overfull input queue
+# changes the sums.
+def bank_group_lines(rng, origin, first):
+    wanted = set(range(first, first + 4))
+    lines = []
+    for y in range(32):
+        ends = group_line(origin, 32 * y + 16, wanted)
+        if ends:
+            lines.append(local_line(origin, *ends, rng.randrange(20000, 65536)))
+    if len(lines) < 20:
+        raise ValueError("%d rows keep to banks %d to %d" % (len(lines), first, first + 3))
+    return lines[:20]
+
+
+# Ends of a line in row y whose voxels lie in the wanted banks alone, moved
+# by up to 3 voxels in x and 4 in z, or None
+def group_line(origin, y, wanted):
+    for lift in range(5):
+        for shift in range(4):
+            start = (-100 - 32 * shift, y, 500 - 32 * lift)
+            end = (1130 - 32 * shift, y, 90 - 32 * lift)
+            setup = siddon.line_setup(local_line(origin, start, end, 1), origin, 0)
+            if {siddon.voxel_place(*voxel)[0] for _, voxel in siddon.boundaries(setup)[1:]} == wanted:
+                return start, end
+    return None
+
 
 def case_backpressure():
     case = Case("backpressure", random.Random(1004))
