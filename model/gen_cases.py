@@ -481,8 +481,33 @@ def case_edges():
         row = (y * 32 + 16, z * 32 + 16)
         case.event(local_line(case.origin, (12 * 32 + 8,) + row, (20 * 32,) + row, ew,
                               target=(target,) + row))
+
+    case.set_kernel(kscale_for(TOF_SIGMA))
+    setup_overlap_events(case, 120)
     case.unload()
     return case
+
+
+# Lines of 6 to 30 voxels, longest in x, mixed at random with lines that miss
+# the subset. The setup engine runs the missing lines' setups while ratio
+# jobs of earlier lines are under way, so later line setups start at every
+# phase of a ratio job, and some of them wait for its issues in their first
+# Newton round, between the first and the last step of the line length.
+def setup_overlap_events(case, count):
+    rng = case.rng
+    for _ in range(count):
+        y = rng.randint(40, 980)
+        z = rng.randint(40, 470)
+        if rng.random() < 0.5:
+            start = (-200, y, -300)
+            end = (1200, y + rng.randint(-100, 100), -300)
+        else:
+            length = rng.randint(6, 30)
+            x = rng.randint(0, 1023 - 32 * length)
+            start = (x, y, z)
+            end = (x + 32 * length, y + rng.randint(-5 * length, 5 * length), z + rng.randint(-3 * length, 3 * length))
+        case.event(local_line(case.origin, start, end, rng.randrange(20000, 65536),
+                              target=[(a + b) // 2 for a, b in zip(start, end)]))
 
 
 # Each burst follows a packet, so it starts in idle tiles, which then trace the
