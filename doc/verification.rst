@@ -89,15 +89,19 @@ Run              Stimulus                                                     ``
                  origins, kernel scales 0, 1 and 0xFFFF, per-event scales
                  of 2^20 to 2^24 below saturation, twelve identical
                  events and lines sharing ratio words, zero forward sums
-                 in every line context of every tile
+                 in every line context of every tile, four bursts of 20
+                 lines that each keep to one group of four ratio banks,
+                 and 120 short lines mixed at random with lines that miss
+                 the subset
 ``entry_voxel``  LOAD of an image of ones, then three lines whose first      always high
                  voxel lags the entry point by one voxel on an axis, each
                  with its own KERNEL, CLEAR and UNLOAD; besides the model's
                  words, the run checks the three named ratio words against
                  fixed sums (16959, 29403, 20040) worked from the rule that
                  a voxel's weight covers only its own segment inside the
-                 subset; a last UNLOAD holds 11 lines that step every bit
-                 of each axis's first voxel index to 0 and to 1
+                 subset; a last UNLOAD holds 16 lines that step every bit
+                 of each axis's first voxel index to 0 and to 1, 10 of
+                 them with d < 0 on the stepped axis and 6 with d > 0
 ``load_unload``  UNLOAD of a cleared memory, two LOADs of different images,   always high
                  three UNLOADs
 ``backpressure`` 200 events and three UNLOADs, one of them followed by a      high 1 to 48
@@ -690,15 +694,116 @@ On the sources of ``573cd5a`` the draw changed with the RTL. The CI run of
 ``signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants``
 on commit ``6aa5bef`` passed with 25 of 30 over all modules and 18 of 20 in
 control logic by the design description's testbench alone, one short of the
-26 that a release holds to; its survivors are 0, 7, 9 and 18, and 104 in
-control. Mutant 18 holds bit 1 of the odd bank's credit count of ratio
-pair 5 at 1, so the pair can offer more updates to that bank than its queue
-holds; no run was found to fill that queue, and no better test has been
-written. The tile's whole sign-off run on the same sources (``runs/tile_signoff.rst``
-section 9.2) gave 28 of 30 and 19 of 20, with survivors 21 and 23, and 93
-in control. Mutant 21 lies in the entry step's ``+ 1``, which no line was
-found to reach (section 9.1 of that record), and mutant 93 has not been
-traced. These survivors stay open.
+26 that a release holds to. Its survivors were 0, 7, 9 and 18, and 104 in
+control. The tile's whole sign-off run on the same sources (Run: Routed
+Tile under Sign-off, section 9.2) gave 28 of 30 and 19 of 20, with
+survivors 21 and 23, and 93 in control. Three of them were then given
+tests in the runs of the design description, as listed in the following
+table. The RTL did not change, so the draw stayed the same.
+
+============ ====== ========================================= ========================================= ================
+Level        Number Mutant                                    Test                                      Failing run
+============ ====== ========================================= ========================================= ================
+proj_tile    21     bit 3 of ``line_ix + 5'd1`` stuck at 1 in six built lines whose first voxel lags    ``entry_voxel``
+                    the entry step of ``tile_setup``          its entry point on an axis with d > 0
+proj_tile    93     ``longest[1]`` inverted on the hold input 120 short lines, longest in x, mixed at   ``edges``
+                    of the line length register               random with lines that miss the subset
+proj_cluster 18     ``odd_credits[1]`` of ratio pair 5 stuck  four bursts of 20 lines, each burst on    ``edges``, which
+                    at 1                                      one group of four ratio banks             hangs
+============ ====== ========================================= ========================================= ================
+
+Mutant 21 steps the first voxel on x with d > 0 to the wrong voxel when
+bit 3 of the stepped index should be 0. The earlier search held that only
+an axis with d < 0 can lag, and that is not so. The reciprocal is rounded
+down, so T(c) of the next plane can fall one LSB below the exact crossing
+at q 2^23 / abs(d). If another axis enters the box at exactly the one T
+value in between, the truncated position lies in the voxel before the
+plane and the crossing lies before t_enter. Random lines almost never meet
+both conditions. Of 200,000 random choices of abs(d), start and plane on one
+axis, 17 left such a gap, and the entering axis must then hit one value of
+T exactly. The case generator therefore builds each line. It draws the
+lagging axis until a gap appears, then tries the entering axis's abs(d)
+until its T(0) equals the value in the gap, and holds the third axis inside
+the box. Six lines lag on x and y at planes 15 and 16 and on z at planes 7
+and 8, so every bit of each stepped index is seen at 0 and at 1 with d > 0.
+With the mutant, the line that lags on x at plane 16 starts in voxel 24.
+
+Mutant 93 inverts bit 1 of ``longest`` in every cycle in which the register
+holds. From the first to the last step of the line length (sequencer steps
+2 to 6) it holds only while steps 3 to 5, the first Newton round, yield the
+multiplier to a ratio job. An odd number of held cycles then changes M by
+2 when x is the longest axis, and with it L and the per-event scale S. A
+line setup waits there only when it starts within a ratio job. That is
+rare in the earlier runs, where a setup mostly starts as a back pass frees
+a context, before the next forward sum is complete. A probe in a copy
+of the RTL (not committed) counted the held cycles of each line setup. It
+found an odd count in 1 of the 400 line setups of ``workload``, 5 of 324
+in ``config`` and 2 of 198 in ``edges``, and the mutant survived every
+run. In the new lines of ``edges``, the setups of the lines that miss the
+subset keep the setup engine busy while ratio jobs of earlier lines run,
+so later setups start at every phase of a ratio job. The probe found odd
+counts in 8 of the 398 line setups of the new ``edges``.
+
+Mutant 18 keeps the odd bank's credit count of ratio pair 5 (bank 11) at 2
+or more, so its arbiter grants an update in every cycle in which one is
+offered, while the bank takes one in every second cycle. The earlier runs
+did not show it. The twelve identical events of ``edges`` do not cross bank
+11, and the burst of ``config`` gathers its last updates on bank 9. A line
+of direction (3, 0, -1) steps x three times and then z, which moves the
+bank by 1, 1, 1 and -3, so it visits the same four banks in turn, each of
+them every fourth voxel. Twenty such lines right after a KERNEL packet
+keep the back passes of all tiles on one group of four banks together, so
+each bank is offered up to 2.5 updates a cycle against the 0.5 that it
+takes. Each line has its own row and weight, so an update written over in
+an overfull queue changes the sums. Four bursts cover the 16 banks. With
+the mutant, ``edges`` stops on the watchdog with no transfer for 20,001
+cycles.
+
+The mutant checks were repeated with ``signoff run signoff/proj_tile.toml
+--only mutants -j 2`` and ``signoff run signoff/proj_cluster.toml --only
+mutants -j 2`` on commit ``2be0db8``. The figures before and after are
+listed in the following table. Both count the design description's
+testbench alone.
+
+============ ======================== ========= ============== ===========================
+Level        Sources                  All       Control logic  Survivors
+============ ======================== ========= ============== ===========================
+proj_cluster ``6aa5bef``, CI run      25 of 30  18 of 20       0, 7, 9, 18, and 104 in
+                                                               control
+proj_cluster ``2be0db8``              26 of 30  18 of 20       0, 7, 9, and 104 in control
+proj_tile    ``573cd5a``, sign-off    28 of 30  19 of 20       21, 23, and 93 in control
+proj_tile    ``2be0db8``              29 of 30  20 of 20       23
+============ ======================== ========= ============== ===========================
+
+The limits are 85 % of all mutants and 70 % of those in control logic, so
+the top now meets the bar of a release (86.7 % and 90 %), and the tile
+gives 96.7 % and 100 %. With the white-box testbench of section 2.5 the top
+catches 27 of 30 and 19 of 20, since top mutants 16 and 93 fail only its
+scan enable and idle clock checks. The mutant check took 243 s in the tile
+and 1,297 s at the top, where the hang of mutant 18 runs to the watchdog.
+The new lines lengthen ``edges`` from 10,624 to 14,212 cycles and
+``entry_voxel`` from 20,469 to 20,497 cycles.
+
+Mutants 0, 7 and 9 stay as argued above. Mutant 104 is the former mutant
+105 under a new number: ``ratio_busy`` of tile 4 is cleared when a ratio
+job is accepted and inverted in every other cycle in which no job is
+accepted or finished. The flag is read in three places, as
+``ratio_done_ready``, in ``ratio_finished`` and in the condition that
+raises ``ratio_valid``. The setup engine accepts a job only while no job
+runs and no result waits (``ratio_ready``), so whatever the flag does, no
+job is accepted twice or while another runs. A waiting result is taken at
+most one cycle later, and a ``ratio_valid`` raised while a job runs is
+accepted in the first cycle that ``ratio_ready`` allows. The mutant
+therefore moves only the cycles in which a ratio job ends and the next one
+starts. No result depends on them (interface specification, section 7) and
+no latency at the ports is specified, so a port-level check has nothing to
+hold them to. With the mutant every run passed with unchanged images, and
+only two runs changed length, by one cycle each (``edges`` 14,211 cycles
+against 14,212, ``load_unload`` 17,472 against 17,471). This rests on the
+reading above and on these runs. It was not proved, and sign-off's own
+proof cannot replace the mutant, because ``s_axis_tready`` moves by a
+cycle. The ratio job check of section 2.5 catches it on the RTL. Tile
+mutant 23 stays as argued above.
 
 6.3 Run Times
 -------------
@@ -792,3 +897,14 @@ folder.
    make scan-shift-fault
    signoff run signoff/proj_cluster.toml --only coverage
    signoff run signoff/proj_tile.toml --only coverage
+
+The mutant figures of section 6.2 for commit ``2be0db8`` were measured in
+a separate worktree of that commit with no uncommitted changes, beside a
+detailed route of the top in the main checkout. The mutant check also runs
+every run of both testbenches with no mutant on, and all of them passed.
+The commands were as follows.
+
+.. code-block:: text
+
+   signoff run signoff/proj_tile.toml --only mutants -j 2 --out build/signoff/mut_tile
+   signoff run signoff/proj_cluster.toml --only mutants -j 2 --out build/signoff/mut_top

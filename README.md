@@ -35,8 +35,10 @@ every run with its source hash.
   with 27 groups (`runs/tile_signoff.rst` section 9.2): setup +23.7 ps at
   SS, hold +4.9 ps at FF, clock slew 21.334 ps at TT. Its four own checks
   and the scan shift of its 6 chains pass. The release bars were not run
-  on it. Mutant 21 (the step's `+ 1`, which no line reaches) and 93 survive
-  without a better test (section 9.1).
+  on it. Its survivors 21 (the step's `+ 1`) and 93 are caught by tests
+  added to the bench later (commit `2be0db8`, verification section 6.2),
+  whose tile mutant check gives 29 of 30 and 20 of 20; the tile's whole
+  sign-off run has not been repeated with them.
 - Top outline: 560.844 x 374.220 um (1.499:1, 209,879 um2 against the
   210,000 um2 ceiling) from a tile core aspect of 0.81, with the crossing
   bus stages at an eighth and seven eighths of the width; the floorplan
@@ -76,7 +78,7 @@ that gave each figure.
 | Throughput, `cycles_per_event` | 12 or fewer | 10.750 at TILES = 10; 99.22 M events/s, latency 547.7 cycles mean | `make workload` (2a2ba26, `runs/workload.rst` section 7) |
 | TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (e3f4019) |
 | Bench on RTL | every run passes | 8 of 8, and 8 of 8 white-box runs | `signoff run signoff/proj_cluster.toml --only lock,design,bench,coverage,mutants` (CI dry run on ed06264); `make sim` (573cd5a) |
-| Mutants | sign-off's bars (85% of all) | top: check PASS, 83.3% of all and 90% of control by the design's own bench, below the 85% that binds at a release (open); tile: PASS, 93.3% of all, 95% of control | same CI run (ed06264); the tile's whole run (573cd5a, `runs/tile_signoff.rst` section 9.2) |
+| Mutants | sign-off's bars (85% of all, 70% of control) | top: PASS, 26 of 30 (86.7%) and 18 of 20 (90%) by the design's own bench, which meets the release bar; tile: PASS, 29 of 30 (96.7%) and 20 of 20 | `signoff run signoff/proj_cluster.toml --only mutants -j 2` and the same for `proj_tile.toml` (2be0db8, verification section 6.2) |
 | Coverage | 90% of lines and branches | top 99.9% and 99.6%, tile 100% and 100% | same runs |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
 | Scan shift | every chain shifts | routed tile 6 chains (573cd5a); routed top of record 20 + 60 tile chains (833fcbb, flow b125014), PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases |
