@@ -234,10 +234,22 @@ place_at east M6 0.128 [spread xbus_out* $north_row $north_edge]
 # Streams on the south edge on M5, the input west of the middle and the
 # output east of it, with clock, reset and scan enable at the middle
 set middle [expr {$die_width / 2.0}]
+
+# The output's pins stand 0.384 um apart, centred on the channel east of
+# the middle tile column, below the unload, with its handshake at their
+# west end. Spread to 0.85 of the width, m_axis_tready lay 270 um from the
+# unload's registers and missed setup by 69.5 ps at global routing
+# (runs/top_closure.rst section 13.3).
+set output_pitch  0.384
+set output_centre [expr {[dict get $tile_x [expr {$per_row / 2 + 1}]] - $channel / 2.0}]
+set output_west   [expr {$output_centre - [llength [get_ports m_axis_*]] * $output_pitch / 2.0}]
+set output_data   [expr {$output_west + 3 * $output_pitch}]
+set output_east   [expr {$output_centre + [llength [get_ports m_axis_*]] * $output_pitch / 2.0}]
 place_at south M5 0.192 [concat \
     [spread {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid s_axis_tready} [expr {0.15 * $die_width}] [expr {$middle - 4.0}]] \
     [spread {clk rst_n scan_en} [expr {$middle - 1.5}] [expr {$middle + 1.5}]] \
-    [spread {m_axis_tdata* m_axis_tlast m_axis_tvalid m_axis_tready} [expr {$middle + 4.0}] [expr {0.85 * $die_width}]]]
+    [spread {m_axis_tlast m_axis_tready m_axis_tvalid} $output_west $output_data] \
+    [spread m_axis_tdata* $output_data $output_east]]
 
 # Scan on M7. Tile chains enter in the channel west of their tile and leave in
 # the channel east of it, on the edge nearest the tile's row: from the south
