@@ -22,14 +22,18 @@ packets and transfer rules are given in the Siddon Projector Cluster:
 Interface Specification, and the structure in the Siddon Projector
 Cluster: Design Specification.
 
-The cluster is not signed off. The tile is signed off, but the routed top
-left three groups of its sign-off run open, and every figure below names the build and run
-that gave it. The builds are listed in the following table and are named
+The cluster is not signed off. The tile is signed off. The top of record
+left three groups of its sign-off run open, and the routed top of the
+current sources failed one and left three open. Every figure below names
+the build and run that gave it. The builds are listed in the following table and are named
 by their first column in the rest of this document.
 
 ====================== ========== ========== =============================== =====================================
 Build                  Sources    Flow       Stage reached and outcome       Record
 ====================== ========== ========== =============================== =====================================
+current tile           573cd5a    185f3d6    routed, GDS, SIGNOFF PASS       ``runs/tile_signoff.rst`` section 9.3
+current top            573cd5a    eb25832    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 14
+                                             with 25 groups passed
 tile of record         833fcbb    e8c9e36    routed, GDS, SIGNOFF PASS       ``runs/tile_signoff.rst`` section 8.2
 top of record          833fcbb    b125014    routed, GDS, sign-off OPEN      ``runs/top_closure.rst`` section 12.6
                                              with 26 groups passed
@@ -39,7 +43,10 @@ earlier routed top     522131b    910bdb0    routed, GDS, sign-off FAIL      ``r
 earlier tile           522131b    see record routed, SIGNOFF PASS            ``runs/tile_signoff.rst`` section 6
 ====================== ========== ========== =============================== =====================================
 
-The top of record is built on the tile of record. The earlier routed top
+The current top is built on the current tile, and the top of record on
+the tile of record, which predates the entry voxel step. The current top
+has not been measured for every figure below, so the top of record's
+figures stand where the current top's are not given. The earlier routed top
 was built on the earlier tile, whose outline is smaller, so its outline and
 pin positions differ from those given here. Its figures are quoted only
 where the top of record has not been measured.
@@ -58,8 +65,8 @@ Item                         Value                      Source
 ============================ ========================== =============================================
 die, top of record           527.850 x 381.780 um,      ``runs/top_closure.rst`` section 10,
                              201,523 um2, 1.383:1       sign-off run
-die, current sources         560.844 x 374.220 um,      ``runs/top_closure.rst`` section 13,
-                             209,879 um2, 1.499:1       floorplan of sources ``573cd5a``
+die, current top             560.844 x 374.220 um,      ``runs/top_closure.rst`` section 14,
+                             209,879 um2, 1.499:1       sign-off run
 outline goal                 about 3:2 (1.4 to 1.6),    ``scripts/check_floorplan.tcl``; the top
                              long west to east          of record lies outside it
 die-area goal                210,000 um2 at most        ``signoff/proj_cluster.limits.toml``
@@ -97,34 +104,38 @@ south strip     14.04       stream ports, dispatcher, clock and reset entry
 
 The cluster has 1,002 signal ports and the supply ports ``VDD`` and
 ``VSS``. Every pin lies on the die boundary. The positions in the
-following table are those placed by the floorplan of the top of record
+following table are those of the current top
 (``flow/proj_cluster/floorplan.tcl``), measured from the die's south-west
-corner in R0. The abstract LEF of the top of record, which would carry the
+corner in R0. The abstract LEF of the current top, which would carry the
 final shapes, has not been written (section 10).
 
 ========================= ===== ===== ================================================
 Ports                     Edge  Layer Position (um)
 ========================= ===== ===== ================================================
-``s_axis_*`` (132)        south M5    x = 79.884 (``s_axis_tdata[0]``) to 259.260
+``s_axis_*`` (132)        south M5    x = 84.876 (``s_axis_tdata[0]``) to 275.676
                                       (``s_axis_tvalid``)
-``clk``                   south M5    x = 262.908
-``rst_n``                 south M5    x = 263.916
-``scan_en``               south M5    x = 264.924
-``m_axis_*`` (131)        south M5    x = 268.620 (``m_axis_tdata[0]``) to 447.996
+``clk``                   south M5    x = 279.420
+``rst_n``                 south M5    x = 280.428
+``scan_en``               south M5    x = 281.436
+``m_axis_*`` (131)        south M5    x = 285.180 (``m_axis_tdata[0]``) to 475.980
                                       (``m_axis_tvalid``)
-``xbus_in[287:0]``        west  M6    y = 270.992 (bit 0) to 357.264 (bit 287)
-``xbus_out[287:0]``       east  M6    y = 270.992 (bit 0) to 357.264 (bit 287)
+``xbus_in[287:0]``        west  M6    y = 267.472 (bit 0) to 350.096 (bit 287)
+``xbus_out[287:0]``       east  M6    y = 267.472 (bit 0) to 350.096 (bit 287)
 scan chains 0 to 29       north M7    ``scan_in`` in the margin or channel west of its
                                       tile (0 to 4), ``scan_out`` east of it,
-                                      x = 2.512 to 526.608
+                                      x = 2.512 to 559.504
 scan chains 30 to 59      south M7    the same beside tiles 5 to 9
-scan chains 60 to 79      south M7    20 pairs spread across the edge, x = 13.200 to
-                                      515.152
+scan chains 60 to 79      south M7    20 pairs spread across the edge, x = 14.032 to
+                                      547.344
 ``VDD``, ``VSS``          east  M8    one pin each, placed by the flow (section 8.1)
 ========================= ===== ===== ================================================
 
 Within each stream group the bits run in index order from west to east.
-The stream pins lie about 1.4 um apart. Bit i of ``xbus_in`` and bit i of
+The stream pins lie about 1.4 um apart. The floorplan of the next build
+(from commit ``1f0a1d8``, not yet routed) places the output stream's pins
+0.384 um apart beside the unload, ``m_axis_tlast``, ``m_axis_tready`` and
+``m_axis_tvalid`` from x = 311.484 um and ``m_axis_tdata[127:0]`` from
+312.636 to 361.404 um. Bit i of ``xbus_in`` and bit i of
 ``xbus_out`` lie at the same height, so that clusters placed side by side
 at the same y meet bit for bit.
 
@@ -165,8 +176,10 @@ crossed the same tiles on M6 (``runs/top_route.rst`` section 1). No route guide 
 tracks, and which ones the router took in the top of record was not
 recorded.
 
-Both ports have a budget of 470 ps (section 9). In the top of record the
-path from ``xbus_in`` misses setup at SS by 20.2 ps, and every output
+Both ports have a budget of 470 ps (section 9). In the current top the
+path from ``xbus_in`` misses setup at SS by 83.6 ps, through a hold cell of
+160.8 ps that the repair put at the port (``runs/top_closure.rst``
+section 14.1). In the top of record it missed by 20.2 ps, and every output
 meets it with +16.6 ps (``runs/top_closure.rst`` section 12.6). In the
 previous top the path from stage 1 to stage 2 had +545.1 ps
 (``runs/unit_slack_top.rst``). The stages now lie within the port skew

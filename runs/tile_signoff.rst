@@ -418,3 +418,26 @@ scan-shift-tile`` passes on all 6 chains. The release bars
 The setup slack fell from +40.1 to +23.7 ps and the stage spread rose to
 106.5 ps with the three kept flops; the paths behind that change were not
 read.
+
+9.3 Whole Run with the Later Bench
+----------------------------------
+
+The bench gained lines for the tile's mutants 21 and 93 and the top's 18
+(commits ``3233044`` to ``2be0db8``, verification section 6.2). The tile's
+whole sign-off run was repeated on commit ``6342dbd`` with the same
+database (``signoff run signoff/proj_tile.toml --record -j 6``, 19:36 to
+19:46, beside the top's repair at global routing):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 614 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+           note: survivor 23 (all): rtl/tile_request_port.v:128: 'read_credit == LINK_CREDITS' stuck at 1, in the logic of u_request_port.credits_home
+   figures: bench_cycles_per_event=10.75 synth_cells=32021 die_area_um2=8474.9 core_area_um2=8265.6 cell_area_um2=4943.7 wire_length_um=1.3858e+05 power_mw=5.582 period_ns=0.9375 setup_slack_ns=0.023665 hold_slack_ns=0.004934 timed_endpoints=19106 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS proj_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every figure equals that of section 9.2; the mutants now give 29 of 30 and
+20 of 20 with 23 as the only survivor. The lagging first voxel of section
+9.1 was believed to need d < 0; lines with d > 0 reach the step too, as
+verification section 6.2 shows, and the design specification's rule
+(section 5.3) covers both.
