@@ -105,11 +105,17 @@ sits at the column's east end on the south, its image SRAM above it, and
 the pins of both, on their west edges, face the column's own logic. A
 4 um strip west of each SRAM's halo is kept free of cells for hold buffers
 on its inputs, and hold repair must release it.
-Channels and side margins in the tile rows carry no cells.
+Channels and side margins in the tile rows carry no cells, and no row lies
+within 3 um above or below a macro, since the core grid's M5 straps stop
+at the tile grid's 2 um halo and rows nearer the tiles were fed from the
+channels alone (``runs/top_closure.rst`` section 14.2).
 
 The crossing bus enters on M6 on the west edge beside the north tile row
 and leaves on the east edge. The streams, clock, reset and scan enable lie
-on the south edge on M5. The scan ports lie on M7: each tile chain's pair
+on the south edge on M5. The output stream's pins stand 0.384 um apart,
+centred on the channel east of the middle tile column below the unload,
+with ``m_axis_tready`` and the other handshake pins at their west end
+(``runs/top_closure.rst`` section 13.5). The scan ports lie on M7: each tile chain's pair
 in the channels beside its tile, on the north edge for the north row and on
 the south edge for the south row, and the top's own chains across the south
 edge. From the south edge, a north tile's scan input had missed the

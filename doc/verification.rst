@@ -805,6 +805,13 @@ proof cannot replace the mutant, because ``s_axis_tready`` moves by a
 cycle. The ratio job check of section 2.5 catches it on the RTL. Tile
 mutant 23 stays as argued above.
 
+The whole sign-off runs of both levels on commit ``6342dbd``
+(``runs/top_closure.rst`` section 14.1, ``runs/tile_signoff.rst`` section
+9.3) drew the same mutants and gave the same figures: 27 of 30 and 19 of
+20 at the top, 26 of 30 by its own testbench, with survivors 0, 7 and 9,
+and 104 in control;
+29 of 30 and 20 of 20 in the tile, with survivor 23.
+
 6.3 Run Times
 -------------
 

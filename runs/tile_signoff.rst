@@ -441,3 +441,17 @@ Every figure equals that of section 9.2; the mutants now give 29 of 30 and
 9.1 was believed to need d < 0; lines with d > 0 reach the step too, as
 verification section 6.2 shows, and the design specification's rule
 (section 5.3) covers both.
+
+9.4 Release Bars
+----------------
+
+``signoff run signoff/proj_tile.toml --release -j 6`` on the same commit
+and database (19:48 to 19:59, its own folder) gave:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS proj_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The tile therefore passes the release bars as well, with the record's
+figures within their tolerance of ``runs/signoff.csv``.

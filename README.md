@@ -37,8 +37,9 @@ its source hash.
   SS, hold +4.9 ps at FF, clock slew 21.334 ps at TT. The run was repeated
   with the bench of commit `6342dbd` (section 9.3): SIGNOFF PASS, 27
   groups, the same figures, and mutants 29 of 30 and 20 of 20 (survivors
-  21 and 93 are now caught, verification section 6.2). Its four own checks
-  and the scan shift of its 6 chains pass.
+  21 and 93 are now caught, verification section 6.2), and its release
+  bars (`--release`) give SIGNOFF PASS with 28 groups (section 9.4). Its
+  four own checks and the scan shift of its 6 chains pass.
 - Top outline: 560.844 x 374.220 um (1.499:1, 209,879 um2 against the
   210,000 um2 ceiling) from a tile core aspect of 0.81, with the crossing
   bus stages at an eighth and seven eighths of the width; the floorplan
