@@ -62,8 +62,8 @@ its source hash.
   from the macros (section 14.2). Built to its repair at global routing,
   not routed: -4.7 ps setup after the tree, +0.2 ps after the repair's
   incremental routes, but -98.1 ps after its closing whole global route,
-  which lengthened the update queues' nets into the ratio banks (section
-  14.3).
+  which lengthened the update queues' nets into the ratio banks; two more
+  repair rounds in scratch reached -50.6 and -43.1 ps (section 14.3).
 - Not yet done for release 1.0: the top signed off (SIGNOFF PASS), `make signoff` end to end (its stages took about 7 h 50
   min in sequence on the previous sources, more than a working session),
   the views of a signed-off top, and the review table's covering runs on a
