@@ -163,5 +163,23 @@ estimate_parasitics -global_routing
 report_state "whole global route"
 utl::info FLW 949 "whole global route took [expr {[clock seconds] - $start}] s"
 
+# The repair reads its own incremental routes, which may end congested, and
+# the whole route then moves nets and gives back much of the gain: on the
+# top of runs/top_closure.rst section 14.3 setup read -98.1 ps after the
+# first round, and -50.6 and -43.1 ps after a second and a third run in
+# scratch. Two more rounds run while setup or hold is below zero.
+for {set round 2} {$round <= 3} {incr round} {
+    if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} break
+    set start [clock seconds]
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+    settle "setup_repair_$round"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    settle "hold_repair_$round"
+    global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_grt_repair_$round.rpt -verbose
+    estimate_parasitics -global_routing
+    report_state "whole global route, round $round"
+    utl::info FLW 949 "repair round $round took [expr {[clock seconds] - $start}] s"
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_repair_electrical.rpt
 write_db $::env(OUTPUT)

@@ -63,7 +63,10 @@ its source hash.
   not routed: -4.7 ps setup after the tree, +0.2 ps after the repair's
   incremental routes, but -98.1 ps after its closing whole global route,
   which lengthened the update queues' nets into the ratio banks; two more
-  repair rounds in scratch reached -50.6 and -43.1 ps (section 14.3).
+  repair rounds in scratch reached -50.6 and -43.1 ps (section 14.3). The
+  stage now repeats its repair up to twice; its second round read -34.0 ps
+  (18 endpoints), and the run was stopped in the third for the session's
+  end (section 14.4), so the next build must run that stage again.
 - Not yet done for release 1.0: the top signed off (SIGNOFF PASS), `make signoff` end to end (its stages took about 7 h 50
   min in sequence on the previous sources, more than a working session),
   the views of a signed-off top, and the review table's covering runs on a
