@@ -91,7 +91,7 @@ that gave each figure.
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (32,021 at 573cd5a) | `make tile-synth` |
 | Top cells | 120,000 | 62,889 at synthesis, TILES = 10 (573cd5a), PASS in sign-off's size group | the top's whole sign-off run (573cd5a, flow eb25832) |
 | Top outline | rectangle about 3:2 (1.4 to 1.6), long west to east; 210,000 um2 | 560.844 x 374.220 um, 1.499:1, 209,879 um2, PASS on the routed top of record | `make check-top` (573cd5a, flow eb25832, `runs/top_closure.rst` section 14.1) |
-| Top setup at SS, next build (not routed) | 0 or more | -4.7 ps after the tree (placement parasitics), -116.4 ps at global route, -98.1 ps after the repair at global routing (85 endpoints; hold -24.3 ps), no overflow (open) | `make top-grt-repair` (573cd5a, flow e7a7f8d, `runs/top_closure.rst` section 14.3) |
+| Top setup at SS, next build (not routed) | 0 or more | -4.7 ps after the tree (placement parasitics), -116.4 ps at global route, -98.1 ps after the repair at global routing (85 endpoints; hold -24.3 ps), no overflow; -34.0 ps after a second repair round (18 endpoints; run stopped in its third) (open) | `make top-grt-repair` (573cd5a, flows e7a7f8d and 48a9c39, `runs/top_closure.rst` sections 14.3 and 14.4) |
 | Tile setup at SS, routed | 0 or more | +23.7 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (573cd5a, flow 185f3d6, `runs/tile_signoff.rst` section 9.2) |
 | Tile hold at FF, routed | 0 or more | +4.9 ps | same run |
 | Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS, worst 0.285 ns at SS); clock slew 21.334 ps at TT | same run |
