@@ -163,14 +163,28 @@ estimate_parasitics -global_routing
 report_state "whole global route"
 utl::info FLW 949 "whole global route took [expr {[clock seconds] - $start}] s"
 
+# Pins over the slew limit on the current parasitics
+proc slew_violations {} {
+    return [sta::max_slew_violation_count]
+}
+
 # The repair reads its own incremental routes, which may end congested, and
 # the whole route then moves nets and gives back much of the gain: on the
 # top of runs/top_closure.rst section 14.3 setup read -98.1 ps after the
 # first round, and -50.6 and -43.1 ps after a second and a third run in
-# scratch. Two more rounds run while setup or hold is below zero.
+# scratch. The whole route also lengthens nets past the slew limit: after
+# the first round of that build, 264 pins read over 0.32 ns (worst 573 ps,
+# buffers of the placement's repair driving 100 um or more), and its routed
+# predecessor of sources 573cd5a kept 200 at SS (section 14.1). Two more
+# rounds, each with the slew repair first, run while setup or hold is below
+# zero or a pin is over the slew limit.
 for {set round 2} {$round <= 3} {incr round} {
-    if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0} break
+    set slews [slew_violations]
+    utl::info FLW 971 "before round $round: $slews pins over the slew limit"
+    if {[sta::worst_slack_cmd max] >= 0.0 && [sta::worst_slack_cmd min] >= 0.0 && $slews == 0} break
     set start [clock seconds]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+    settle "slew_repair_$round"
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
     settle "setup_repair_$round"
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -179,6 +193,19 @@ for {set round 2} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
     report_state "whole global route, round $round"
     utl::info FLW 949 "repair round $round took [expr {[clock seconds] - $start}] s"
+}
+
+# The last whole route may again leave pins over the slew limit: a last slew
+# repair with the incremental route of the nets it changed, then hold, since
+# the new buffers move arrivals
+set slews [slew_violations]
+utl::info FLW 971 "after the rounds: $slews pins over the slew limit"
+if {$slews > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+    settle "slew_repair_last"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    settle "hold_repair_last"
+    utl::info FLW 971 "after the last slew repair: [slew_violations] pins over the slew limit"
 }
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_repair_electrical.rpt
