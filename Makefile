@@ -268,7 +268,7 @@ top-grt-repair: top-grt
 	    SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 $(OPENROAD) flow/proj_cluster/grt_repair.tcl && \
 	    cp $(call results,proj_cluster)/5_1_grt_repair.odb $(call results,proj_cluster)/5_1_grt.odb && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_repair_timing.rpt,slow,global_routing),\
-	    $(call stamp,proj_cluster,grt) flow/proj_cluster/grt_repair.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl \
+	    $(call stamp,proj_cluster,grt) flow/proj_cluster/grt_repair.tcl flow/proj_cluster/si_hold.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl \
 	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc flow/report_timing.tcl)
 

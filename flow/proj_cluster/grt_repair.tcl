@@ -208,5 +208,9 @@ if {$slews > 0} {
     utl::info FLW 971 "after the last slew repair: [slew_violations] pins over the slew limit"
 }
 
+# Hold margin on the scan inputs, which detailed routing moved past the
+# repair's margin on the routed top of sources 573cd5a
+source $root/flow/proj_cluster/si_hold.tcl
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_repair_electrical.rpt
 write_db $::env(OUTPUT)
