@@ -476,10 +476,16 @@ The following points hold for these views:
   every corner is timed on it.
 * The resolved SDC files fix the reference register chosen at SS. Sign-off
   chooses again at each corner.
-* The Liberty models hold one delay an arc without derates. Their earliest
-  clock-to-output arrival can be up to 40 ps later than the database's,
-  so hold at a receiver of these outputs reads optimistic by up to that
-  much.
+* The Liberty models hold one delay an arc, written with the level's own
+  derates in force (``flow/abstract.tcl``): the tile's views carry its
+  late derate of 1.05, measured against flat timing
+  (``runs/top_closure.rst`` section 15.5), and the top's model is written
+  by the same steps, which was not measured. A receiver that applies its
+  own derates to these arcs reads their arrival late, so hold at a
+  receiver of these outputs reads optimistic, by about 10% of the arc
+  (24 ps on a tile output at SS). The arcs also give one delay per arc,
+  so the earliest clock-to-output arrival can be up to 40 ps earlier than
+  the model's.
 * The SRAMs are ``fakeram`` models with abstract views and no layout, and
   stay empty cells in the GDS. A chip needs real macros behind the same
   pins.
