@@ -243,7 +243,7 @@ if {[info exists ::env(LEVEL_RUNS)] && $::env(LEVEL_RUNS) ne ""} {
         set level [dict get $run name]
         set pair {}
         foreach kind {setup hold} {
-            set key ${kind}_slack_func_${corner}_ns
+            set key ${kind}_slack_func_${process}_ns
             lappend pair [expr {[dict exists $figures $key] ? [format %.1f [expr {1000.0 * [dict get $figures $key]}]] : "n/a"}]
         }
         lappend lines [format "%-13s %9s %9s  %s" $level {*}$pair [expr {$level eq "proj_tile" ? "tile" : "top and crossing"}]]
