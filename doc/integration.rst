@@ -22,9 +22,10 @@ packets and transfer rules are given in the Siddon Projector Cluster:
 Interface Specification, and the structure in the Siddon Projector
 Cluster: Design Specification.
 
-The cluster is not signed off. The tile is signed off. The top of record
-left three groups of its sign-off run open, and the routed top of the
-current sources failed one and left three open. Every figure below names
+The cluster is not signed off. The tile is signed off. The current top
+left three groups of its sign-off run open (``slack``, ``clocks``,
+``electrical``), and failed ``ir`` only on a pending row that its drop no
+longer needed. Every figure below names
 the build and run that gave it. The builds are listed in the following table and are named
 by their first column in the rest of this document.
 
@@ -32,7 +33,10 @@ by their first column in the rest of this document.
 Build                  Sources    Flow       Stage reached and outcome       Record
 ====================== ========== ========== =============================== =====================================
 current tile           573cd5a    185f3d6    routed, GDS, SIGNOFF PASS       ``runs/tile_signoff.rst`` section 9.3
-current top            573cd5a    eb25832    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 14
+current top            573cd5a    1068c6b    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 15
+                                             with 25 groups passed, ``ir``
+                                             on a stale pending row
+top of sources 573cd5a 573cd5a    eb25832    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 14
                                              with 25 groups passed
 tile of record         833fcbb    e8c9e36    routed, GDS, SIGNOFF PASS       ``runs/tile_signoff.rst`` section 8.2
 top of record          833fcbb    b125014    routed, GDS, sign-off OPEN      ``runs/top_closure.rst`` section 12.6
@@ -65,7 +69,7 @@ Item                         Value                      Source
 ============================ ========================== =============================================
 die, top of record           527.850 x 381.780 um,      ``runs/top_closure.rst`` section 10,
                              201,523 um2, 1.383:1       sign-off run
-die, current top             560.844 x 374.220 um,      ``runs/top_closure.rst`` section 14,
+die, current top             560.844 x 374.220 um,      ``runs/top_closure.rst`` section 15,
                              209,879 um2, 1.499:1       sign-off run
 outline goal                 about 3:2 (1.4 to 1.6),    ``scripts/check_floorplan.tcl``; the top
                              long west to east          of record lies outside it
@@ -117,8 +121,10 @@ Ports                     Edge  Layer Position (um)
 ``clk``                   south M5    x = 279.420
 ``rst_n``                 south M5    x = 280.428
 ``scan_en``               south M5    x = 281.436
-``m_axis_*`` (131)        south M5    x = 285.180 (``m_axis_tdata[0]``) to 475.980
-                                      (``m_axis_tvalid``)
+``m_axis_*`` (131)        south M5    x = 311.484 (``m_axis_tlast``, then ``m_axis_tready``
+                                      and ``m_axis_tvalid``) and 312.636
+                                      (``m_axis_tdata[0]``) to 361.404
+                                      (``m_axis_tdata[127]``)
 ``xbus_in[287:0]``        west  M6    y = 267.472 (bit 0) to 350.096 (bit 287)
 ``xbus_out[287:0]``       east  M6    y = 267.472 (bit 0) to 350.096 (bit 287)
 scan chains 0 to 29       north M7    ``scan_in`` in the margin or channel west of its
@@ -131,11 +137,9 @@ scan chains 60 to 79      south M7    20 pairs spread across the edge, x = 14.03
 ========================= ===== ===== ================================================
 
 Within each stream group the bits run in index order from west to east.
-The stream pins lie about 1.4 um apart. The floorplan of the next build
-(from commit ``1f0a1d8``, not yet routed) places the output stream's pins
-0.384 um apart beside the unload, ``m_axis_tlast``, ``m_axis_tready`` and
-``m_axis_tvalid`` from x = 311.484 um and ``m_axis_tdata[127:0]`` from
-312.636 to 361.404 um. Bit i of ``xbus_in`` and bit i of
+The input stream's pins lie about 1.4 um apart; the output stream's lie
+0.384 um apart beside the unload, with its handshake at their west end
+(``runs/top_closure.rst`` section 13.5). Bit i of ``xbus_in`` and bit i of
 ``xbus_out`` lie at the same height, so that clusters placed side by side
 at the same y meet bit for bit.
 
@@ -177,14 +181,16 @@ tracks, and which ones the router took in the top of record was not
 recorded.
 
 Both ports have a budget of 470 ps (section 9). In the current top the
-path from ``xbus_in`` misses setup at SS by 83.6 ps, through a hold cell of
-160.8 ps that the repair put at the port (``runs/top_closure.rst``
-section 14.1). In the top of record it missed by 20.2 ps, and every output
+path from ``xbus_in`` misses setup at SS by 86.2 ps, through a hold cell of
+154.3 ps that the repair put at the port, since stage 1 is clocked 133 ps
+before the budget's reference register at SS (``runs/top_closure.rst``
+section 15.3). In the top of record it missed by 20.2 ps, and every output
 meets it with +16.6 ps (``runs/top_closure.rst`` section 12.6). In the
 previous top the path from stage 1 to stage 2 had +545.1 ps
-(``runs/unit_slack_top.rst``). The stages now lie within the port skew
-limit of 46.9 ps of the registers' mean, where the previous top had them
-68 ps early (``runs/top_closure.rst`` sections 10.3 and 12.2).
+(``runs/unit_slack_top.rst``). In the current top the output stage lies
+89.2 ps ahead of the registers' mean at SS, outside the port skew limit
+of 46.9 ps (``runs/top_closure.rst`` section 15.3); the previous top had
+the stages 68 ps early (section 10.3).
 
 5 Clock
 =======
@@ -514,28 +520,33 @@ from the database that the release signs off.
 11.1 Open Items
 ---------------
 
-The cluster is not signed off, since the top of record left three groups
+The cluster is not signed off, since the current top left three groups
 of its sign-off run open. The open items of ``signoff/pending`` are listed
 in the following table with their current figures, all of the routed top
-of sources ``833fcbb`` and flow of commit ``b125014``.
+of sources ``573cd5a`` and flow of commit ``1068c6b``
+(``runs/top_closure.rst`` section 15).
 
 ============================ ==================================================================
 Key                          Open item and current figure
 ============================ ==================================================================
-``proj_cluster:slack``       setup -37.4 ps at SS on 10 endpoints, hold -15.7 ps at FF on 12
-                             endpoints; hold met at SS and TT
-                             (``runs/top_closure.rst`` section 12.6)
-``proj_cluster:clocks``      port skew 56.4 ps at SS against 46.9 ps (129 of 877 port
-                             registers); clock slew passes, 57.402 ps at TT (the same run)
-``proj_cluster:electrical``  65 pins over the 0.32 ns slew limit at SS, worst 0.370 ns
-                             (the same run)
-``clock_skew``               tiles 2 and 8 at +50.3 and +46.9 ps at SS, 27 of 32 SRAMs at SS
-                             and 21 of 32 at FF outside their window (``make check-top``,
-                             ``runs/top_closure.rst`` section 12.6)
-``flat_timing``              both levels together, setup -37.4 ps and hold -7.2 ps at SS,
-                             hold -15.7 ps at FF on the top's paths and -15.8 ps between the
-                             levels (``make flat-timing``, ``runs/top_closure.rst`` section 12.6)
+``proj_cluster:slack``       setup -86.2 ps at SS on 23 endpoints (``xbus_in`` into stage 1);
+                             hold met at SS, -4.5 ps at TT on 5 endpoints and -12.5 ps at FF
+                             on 11 endpoints
+``proj_cluster:clocks``      port skew 89.2 ps at SS against 46.9 ps (448 of 884 port
+                             registers), 55.2 ps at TT, 56.4 ps at FF; clock slew 63.6 ps at
+                             TT on 4 pins
+``proj_cluster:electrical``  3 pins over the 0.32 ns slew limit at SS, worst 0.326 ns; TT and
+                             FF pass
+``clock_skew``               tiles 4 and 5 at -47.6 and -48.4 ps at SS, 24 of 32 SRAMs at SS
+                             and 19 of 32 at FF outside their window (``make check-top``)
+``flat_timing``              both levels together, setup -42.9 ps and hold -12.2 ps at SS and
+                             hold -40.7 ps at FF on the top's paths; between the levels hold
+                             +6.2 ps at SS and +0.5 ps at FF (``make flat-timing``)
 ============================ ==================================================================
+
+The static drop passes: 1.925% on VDD and 1.895% on VSS against the top's
+share of 2.5%, and with the tile's the sum is 2.103%
+on VDD and 2.054% on VSS against 3% (``make ir-split``).
 
 The tile of record is signed off, with setup slack of +35.4 ps at SS and
 hold slack of +6.3 ps at FF (``runs/tile_signoff.rst`` sections 8.1 and

@@ -165,7 +165,17 @@ otherwise keeps out, are free to it, so that a weak flop on a critical
 path can be sized. After the
 edits and after each repair the detailed placer legalises the new cells
 and an incremental global route routes the changed nets
-(``runs/top_closure.rst`` section 12).
+(``runs/top_closure.rst`` section 12). A whole global route of the
+repaired database follows, and up to two more rounds of slew, setup and
+hold repair, each ending with a whole global route, run while setup or
+hold is below zero or a pin is over the slew limit; a last slew and hold
+repair follows the last whole route. Then each scan input whose capture
+register is clocked more than 30 ps after its launch register, with hold
+below 45 ps and setup above 150 ps, gets an HB1xp67 ahead of it
+(``flow/proj_cluster/si_hold.tcl``, up to three passes). Throughout, the
+tile's arcs are taken as nominal (early derate 0.95 / 1.05, late 1.0 on
+the tile's cell), since its views carry its late derate
+(``runs/top_closure.rst`` sections 15.1 and 15.5).
 
 ``make top-eco`` makes the same edits and repair on the routed top's
 extraction (``flow/proj_cluster/eco_route.tcl``), locks the cells that

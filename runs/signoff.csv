@@ -1,17 +1,17 @@
 name,figure,value
 proj_cluster,bench_cycles_per_event,10.75
-proj_cluster,cell_area_um2,13475.5
+proj_cluster,cell_area_um2,13569.4
 proj_cluster,core_area_um2,209273
 proj_cluster,die_area_um2,209879
 proj_cluster,excepted_endpoints,0
 proj_cluster,exceptions,2
-proj_cluster,hold_slack_ns,-0.023306
+proj_cluster,hold_slack_ns,-0.012453
 proj_cluster,period_ns,0.9375
-proj_cluster,power_mw,210.772
-proj_cluster,setup_slack_ns,-0.083636
+proj_cluster,power_mw,210.489
+proj_cluster,setup_slack_ns,-0.086163
 proj_cluster,synth_cells,62889
 proj_cluster,timed_endpoints,85698
-proj_cluster,wire_length_um,1.86123e+06
+proj_cluster,wire_length_um,1.84952e+06
 proj_tile,bench_cycles_per_event,10.75
 proj_tile,cell_area_um2,4943.71
 proj_tile,core_area_um2,8265.59

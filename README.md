@@ -17,9 +17,9 @@ not. The RTL sources are those of commit `573cd5a`: a first voxel that lags
 the line's entry point now steps once, so that no voxel takes kernel weight
 from before the entry (design specification, section 5.5), and the tile's
 weight sum is kept whole in synthesis. The tile was rebuilt and signed off
-on them; the top was rebuilt on the new tile and a 3:2 outline, routed and
-run through sign-off, which it fails (`ir`) with timing, clocks and
-electrical open. Rows name their run; `runs/runs.rst` lists every run with
+on them; the top was rebuilt on the new tile and a 3:2 outline, laid out
+again on the flow of commit `1068c6b`, routed and run through sign-off,
+which leaves timing, clocks and electrical open. Rows name their run; `runs/runs.rst` lists every run with
 its source hash.
 
 - Closed: specification, interface, review table, reference model, Murphi
@@ -45,28 +45,30 @@ its source hash.
   bus stages at an eighth and seven eighths of the width; the floorplan
   check's window is 1.4 to 1.6 again and passes the placed top of
   `573cd5a` (`runs/own_checks.rst` section 4.1).
-- Top of record: the routed top of sources `573cd5a` and flow `eb25832`
-  on the signed-off tile (`runs/top_closure.rst` section 14): detailed
-  routing with 0 violations in 1 h 45 min, GDS written. Its whole sign-off
-  run gave **SIGNOFF FAIL** with 25 groups passed: `ir` failed (VDD drop
-  4.46% against 2.5%, in the rows beside the south tiles that the grid's
-  straps do not reach, section 14.2), and `slack` (setup -83.6 ps at SS,
-  hold -15.5 ps at FF), `clocks` (port skew 91.6 ps, clock slew 95.5 ps at
-  TT) and `electrical` (200 slew pins at SS) stand open in
-  `signoff/pending`, which now also lists `ir`. LVS, DRC, routing, power,
-  equivalence, bench, coverage and mutants pass. The routed top of
-  `833fcbb` (section 12.6, SIGNOFF OPEN, setup -37.4 ps) predates the entry
-  voxel step and lies outside the outline window.
-- Next build of the top (flow of commit `e7a7f8d`): the output stream's
-  pins sit beside the unload (section 13.5) and the taps' rows stop 3 um
-  from the macros (section 14.2). Built to its repair at global routing,
-  not routed: -4.7 ps setup after the tree, +0.2 ps after the repair's
-  incremental routes, but -98.1 ps after its closing whole global route,
-  which lengthened the update queues' nets into the ratio banks; two more
-  repair rounds in scratch reached -50.6 and -43.1 ps (section 14.3). The
-  stage now repeats its repair up to twice; its second round read -34.0 ps
-  (18 endpoints), and the run was stopped in the third for the session's
-  end (section 14.4), so the next build must run that stage again.
+- Top of record: the routed top of sources `573cd5a` on the flow of
+  commit `1068c6b`, on the signed-off tile (`runs/top_closure.rst`
+  section 15): the repair at global routing now starts each round with
+  the slew repair, puts hold buffers ahead of scan inputs that cross clock
+  branches, and takes the tile views' arcs as nominal; detailed routing
+  with 0 violations in 1 h 53 min, GDS written. Its whole sign-off run
+  gave **SIGNOFF FAIL** with 25 groups passed: `ir` failed only on its
+  pending row, which its drop no longer needs (VDD 1.925%, VSS 1.895%
+  against 2.5%, with the taps' rows cut 3 um from the macros), and the
+  row is gone: `signoff run --only ir` with it removed passes (2 of 2
+  items, 887 s). `slack`
+  (setup -86.2 ps at SS, hold -4.5 ps at TT and -12.5 ps at FF), `clocks`
+  (port skew 89.2 ps at SS, clock slew 63.6 ps at TT on 4 pins) and
+  `electrical` (3 slew pins at SS, 0.326 ns) stand open in
+  `signoff/pending`. Hold at SS, and slew at TT and FF, now pass. LVS,
+  DRC, routing, power, equivalence, bench, coverage and mutants pass.
+  Against the routed top of `833fcbb` (section 12.6), setup at SS and port
+  skew are worse, and clock slew at TT and hold at TT fail where it
+  passed (section 15.6 lists the causes).
+- Views: the tile's timing views carry the tile's late derate of 1.05
+  (section 15.5), so the top's sign-off, which times the tiles by these
+  views, reads hold from a tile's outputs about 24 ps optimistic at SS.
+  Writing the views without derates changes every stage of the top and
+  was not built; the repair at global routing allows for it meanwhile.
 - Not yet done for release 1.0: the top signed off (SIGNOFF PASS), `make signoff` end to end (its stages took about 7 h 50
   min in sequence on the previous sources, more than a working session),
   the views of a signed-off top, and the review table's covering runs on a
@@ -83,15 +85,15 @@ that gave each figure.
 | Throughput, `cycles_per_event` | 12 or fewer | 10.750 at TILES = 10; 99.22 M events/s, latency 547.7 cycles mean | `make workload` (2a2ba26, `runs/workload.rst` section 7) |
 | TILES sweep | 12 or fewer | 10.777 (10), 9.027 (12), 7.045 (16) | `make tiles-sweep` (e3f4019) |
 | Bench on RTL | every run passes | 8 of 8, and 8 of 8 white-box runs | the top's whole sign-off run (6342dbd, bench group); `make sim` (6342dbd) |
-| Mutants | sign-off's bars (85% of all, 70% of control) | top: PASS, 27 of 30 and 19 of 20, 26 of 30 (86.7%) by the design's own bench, which meets the release bar; tile: PASS, 29 of 30 (96.7%) and 20 of 20 by its own bench | the two levels' whole sign-off runs (6342dbd, `runs/top_closure.rst` section 14.1, `runs/tile_signoff.rst` section 9.3) |
+| Mutants | sign-off's bars (85% of all, 70% of control) | top: PASS, 27 of 30 and 19 of 20, 26 of 30 (86.7%) by the design's own bench, which meets the release bar; tile: PASS, 29 of 30 (96.7%) and 20 of 20 by its own bench | the two levels' whole sign-off runs (the top's on flow 1068c6b, 27 of 30 and 19 of 20 again, `runs/top_closure.rst` section 15.3; the tile's at 6342dbd, `runs/tile_signoff.rst` section 9.3); the own bench's counts are those of 6342dbd |
 | Coverage | 90% of lines and branches | top 99.9% and 99.6%, tile 100% and 100% | the same runs |
 | Four-state reset | no control output unknown | XCHECK PASS | `make reset-xcheck` (522131b) |
-| Scan shift | every chain shifts | routed tile 6 chains (573cd5a); routed top of record 20 + 60 tile chains (573cd5a, flow eb25832), PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases |
+| Scan shift | every chain shifts | routed tile 6 chains (573cd5a); routed top of record 20 + 60 tile chains (573cd5a, flow 1068c6b), PASS | `make scan-shift-tile`, `make scan-shift-top` on the 6_final databases |
 | Protocol models | no error | 5.45 M and 2.23 M states, no error | `make model` |
 | Tile cells (first synthesis) | 24,000 planned, 72,000 bar | 32,209 (32,021 at 573cd5a) | `make tile-synth` |
-| Top cells | 120,000 | 62,889 at synthesis, TILES = 10 (573cd5a), PASS in sign-off's size group | the top's whole sign-off run (573cd5a, flow eb25832) |
-| Top outline | rectangle about 3:2 (1.4 to 1.6), long west to east; 210,000 um2 | 560.844 x 374.220 um, 1.499:1, 209,879 um2, PASS on the routed top of record | `make check-top` (573cd5a, flow eb25832, `runs/top_closure.rst` section 14.1) |
-| Top setup at SS, next build (not routed) | 0 or more | -4.7 ps after the tree (placement parasitics), -116.4 ps at global route, -98.1 ps after the repair at global routing (85 endpoints; hold -24.3 ps), no overflow; -34.0 ps after a second repair round (18 endpoints; run stopped in its third) (open) | `make top-grt-repair` (573cd5a, flows e7a7f8d and 48a9c39, `runs/top_closure.rst` sections 14.3 and 14.4) |
+| Top cells | 120,000 | 62,889 at synthesis, TILES = 10 (573cd5a), PASS in sign-off's size group | the top's whole sign-off run (573cd5a, flow 1068c6b) |
+| Top outline | rectangle about 3:2 (1.4 to 1.6), long west to east; 210,000 um2 | 560.844 x 374.220 um, 1.499:1, 209,879 um2, PASS on the routed top of record | `make check-top` (573cd5a, flow 1068c6b, `runs/top_closure.rst` section 15.4) |
+| Top setup at SS, repair at global routing | 0 or more | -31.2 ps (16 endpoints, TNS -209.8 ps), hold +20.0 ps, no overflow, 12 slew pins | `make top-final`, the project's report after the stage (573cd5a, flow 1068c6b, `runs/top_closure.rst` section 15.2) |
 | Tile setup at SS, routed | 0 or more | +23.7 ps | `signoff run signoff/proj_tile.toml --record`, SIGNOFF PASS (573cd5a, flow 185f3d6, `runs/tile_signoff.rst` section 9.2) |
 | Tile hold at FF, routed | 0 or more | +4.9 ps | same run |
 | Tile slew | 0.32 ns; clock 60 ps at TT | 0 pins over (electrical PASS, worst 0.285 ns at SS); clock slew 21.334 ps at TT | same run |
@@ -100,17 +102,17 @@ that gave each figure.
 | Tile utilization | 58% within three points | 60.2% routed, 55.4% placed, PASS | `make check-tile`, `make flow-tile` (573cd5a) |
 | Weight pipeline stage slack | spread 110 ps or less | 106.5 ps routed, PASS | `make stage-slack` (573cd5a) |
 | Setup slack by unit and stage | table, no limit | tile worst +35.4 ps (axis setup); top worst -69.8 ps (read queues' offer), not generated again on the later tops | `make unit-slack-tile`, `make unit-slack-top` on the routed databases (833fcbb, top flow 3aceb74, `runs/unit_slack_tile.rst`, `runs/unit_slack_top.rst`) |
-| SLVT share | 28% or less | tile 16.3% routed (573cd5a), top of record 7.5% routed (573cd5a, flow eb25832) | `make check-tile`, `make check-top` |
-| Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 639.8 to 834.2 ps (skew 194.4 ps) at SS; tiles -40.3 to +25.8 ps at SS, -29.4 to -0.9 ps at FF (all within); 19 of 32 SRAMs outside at SS, 11 of 32 at FF (open) | `make check-top` on 6_final.odb (573cd5a, flow eb25832, `runs/top_closure.rst` section 14.1) |
-| Top setup at SS, routed | 0 or more | -83.6 ps (87 endpoints, TNS -3,129.3 ps), worst `xbus_in` into stage 1 through a hold cell (open) | `signoff run signoff/proj_cluster.toml --record -j 7` (`runs/top_closure.rst` section 14.1, 573cd5a, flow eb25832) |
-| Top hold, routed | 0 or more | -23.3 ps at SS (3), -8.3 ps at TT (4), -15.5 ps at FF (116) (open) | same run |
-| Top slew | 0.32 ns | 200 pins over at SS, worst 0.490 ns; 107 at TT, 98 at FF (open) | same run |
-| Top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew 91.6 ps at SS (314 of 886 registers), 83.2 ps at TT, 79.9 ps at FF; clock slew 95.5 ps at TT (28 pins) (open) | same run |
+| SLVT share | 28% or less | tile 16.3% routed (573cd5a), top of record 7.2% routed (573cd5a, flow 1068c6b) | `make check-tile`, `make check-top` |
+| Top clock skew, routed | tiles within 46.9 ps, SRAMs 30 to 60 ps early | registers 606.9 to 773.8 ps (skew 166.8 ps) at SS; tiles -48.4 to -8.1 ps at SS (tiles 4 and 5 beyond), -40.7 to -15.9 ps at FF (all within); 24 of 32 SRAMs outside at SS, 19 of 32 at FF (open) | `make check-top` on 6_final.odb (573cd5a, flow 1068c6b, `runs/top_closure.rst` section 15.4) |
+| Top setup at SS, routed | 0 or more | -86.2 ps (23 endpoints, TNS -643.7 ps), worst `xbus_in` into stage 1 through a hold cell (open) | `signoff run signoff/proj_cluster.toml --record -j 12` (`runs/top_closure.rst` section 15.3, 573cd5a, flow 1068c6b) |
+| Top hold, routed | 0 or more | met at SS; -4.5 ps at TT (5), -12.5 ps at FF (11) (open) | same run |
+| Top slew | 0.32 ns | 3 pins over at SS, worst 0.326 ns; TT and FF pass (open) | same run |
+| Top clocks | port skew 46.9 ps, clock slew 60 ps at TT | port skew 89.2 ps at SS (448 of 884 registers), 55.2 ps at TT, 56.4 ps at FF; clock slew 63.6 ps at TT (4 pins) (open) | same run |
 | Top DRC | no class beyond a stock block's | PASS (258 rules run) | same run |
-| Flat timing, both levels routed | 0 or more | setup -57.4 ps, hold -32.8 ps at SS; hold -34.4 ps at FF on the top's paths, -26.7 ps between the levels (open) | `make flat-timing` (573cd5a, top flow eb25832, `runs/top_closure.rst` section 14.1) |
-| Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations in 1 h 45 min, GDS written; SIGNOFF FAIL, 25 groups passed, `ir` failed, slack, clocks and electrical open (open) | `make top-final`, then the sign-off run above |
-| Top IR drop | 2.5% (top's share) | 4.46% VDD (FAIL), 1.96% VSS | the sign-off run above (section 14.2) |
-| Tile and top IR drop | 3% | 4.637% VDD (FAIL, the top's 4.460%), 2.115% VSS (open) | `make ir-split` on the two sign-off runs above |
+| Flat timing, both levels routed | 0 or more | setup -42.9 ps, hold -12.2 ps at SS on the top's paths; hold -40.7 ps at FF on the top's paths; between the levels +6.2 ps at SS and +0.5 ps at FF (open) | `make flat-timing` (573cd5a, top flow 1068c6b, `runs/top_closure.rst` section 15.4) |
+| Top routing, GDS, sign-off | SIGNOFF PASS | detailed routing 0 violations in 1 h 53 min, GDS written; SIGNOFF FAIL, 25 groups passed, `ir` failed on its stale pending row only, slack, clocks and electrical open (open) | `make top-final`, then the sign-off run above |
+| Top IR drop | 2.5% (top's share) | 1.925% VDD, 1.895% VSS, PASS | the sign-off run above (section 15.3) |
+| Tile and top IR drop | 3% | 2.103% VDD (the top's 1.925%), 2.054% VSS, PASS | `make ir-split` on the two sign-off runs above |
 
 Open items stand in `signoff/pending`. The bench tests every copy of the
 tile where it stands, at the cluster's ports.
