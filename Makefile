@@ -268,7 +268,7 @@ top-grt-repair: top-grt
 	    SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 $(OPENROAD) flow/proj_cluster/grt_repair.tcl && \
 	    cp $(call results,proj_cluster)/5_1_grt_repair.odb $(call results,proj_cluster)/5_1_grt.odb && \
 	    $(call report,proj_cluster,$(call results,proj_cluster)/5_1_grt.odb,grt_repair_timing.rpt,slow,global_routing),\
-	    $(call stamp,proj_cluster,grt) flow/proj_cluster/grt_repair.tcl flow/proj_cluster/si_hold.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl \
+	    $(call stamp,proj_cluster,grt) flow/proj_cluster/grt_repair.tcl flow/proj_cluster/si_hold.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl flow/proj_cluster/tile_view.tcl \
 	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl \
 	    flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc flow/report_timing.tcl)
 
@@ -288,23 +288,34 @@ top-final: top-route
 	    constraints/proj_cluster.func.sdc)
 
 # Repair of the routed top on its extraction (flow/proj_cluster/eco_route.tcl):
-# first the clock edits of flow/proj_cluster/clock_trim.tcl (delay buffers on
-# the crossing bus spine and the tile pins, and the clock nets that
+# first the clock edits of flow/proj_cluster/clock_trim.tcl on the
+# extraction (the crossing bus spine, the tile pins and the port registers
+# aimed at the register mean, and the clock nets that
 # flow/proj_cluster/clock_slew.tcl lists over the TT slew target), then
-# slew, setup and hold at both corners, the new and resized cells legalised
-# around the locked rest, their nets routed again. Its database is the fill
-# step's output of the flow variant eco, whose final report and GDS the
-# flow then makes as for the base variant.
+# slew, hold cells that failing setup paths no longer need, setup, and hold
+# at SS, TT and FF; the new and resized cells are legalised around the
+# locked rest, and every net whose pins changed is routed again. Its
+# database is the fill step's output of the flow variant eco, whose final
+# report and GDS the flow then makes as for the base variant.
+#
+# The stage repairs the routed top that is in the build folder: its inputs
+# are that database's content, the tile's views and the tile's measured
+# clock insertion (make clock-skew-tile), so it runs again whenever the
+# routed top or they change. make top-final builds the routed top first;
+# make signoff runs both.
 ECO_RESULTS = $(call work,proj_cluster)/results/asap7/proj_cluster/eco
 ECO_REPORTS = $(call work,proj_cluster)/reports/asap7/proj_cluster/eco
+TILE_INSERTION_SLOW := $(CHECKS)/proj_tile/insertion_slow.txt
+TILE_INSERTION_FAST := $(CHECKS)/proj_tile/insertion_fast.txt
 
-top-eco: top-final
+top-eco:
 	@$(call stage,proj_cluster,eco,$(ECO_RESULTS)/6_final.gds,\
 	    mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) && \
 	    DATABASE=$(call results,proj_cluster)/6_final.odb SPEF=$(call results,proj_cluster)/6_final.spef \
 	    LIST=$(ECO_REPORTS)/clock_slew.list $(OPENROAD) flow/proj_cluster/clock_slew.tcl && \
 	    DATABASE=$(call results,proj_cluster)/6_final.odb SPEF=$(call results,proj_cluster)/6_final.spef \
 	    CLOCK_SLEW_LIST=$(ECO_REPORTS)/clock_slew.list \
+	    TILE_INSERTION_SLOW=$(TILE_INSERTION_SLOW) TILE_INSERTION_FAST=$(TILE_INSERTION_FAST) \
 	    OUTPUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS=$(ECO_REPORTS) SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 \
 	    openroad -no_splash -threads $(ROUTE_CORES) -exit flow/proj_cluster/eco_route.tcl && \
 	    cp $(call results,proj_cluster)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
@@ -313,8 +324,11 @@ top-eco: top-final
 	        LEVEL=proj_cluster DATABASE=$(ECO_RESULTS)/6_final.odb REPORTS=$(ECO_REPORTS) REPORT=final_timing_$$corner.rpt \
 	        CORNER=$$corner PARASITICS=$(ECO_RESULTS)/6_final.spef CLOCK_TREE=1 $(OPENROAD) flow/report_timing.tcl || exit 1; \
 	    done,\
-	    $(call stamp,proj_cluster,final) flow/proj_cluster/eco_route.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl \
-	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl flow/proj_cluster/flow.sdc \
+	    $(call results,proj_cluster)/6_final.odb $(call results,proj_cluster)/6_final.spef $(call results,proj_cluster)/6_1_fill.sdc \
+	    $(call results,proj_tile)/proj_tile_slow.lib $(call results,proj_tile)/proj_tile_typical.lib $(call results,proj_tile)/proj_tile_fast.lib \
+	    $(TILE_INSERTION_SLOW) $(TILE_INSERTION_FAST) $(TOP_CONFIG) \
+	    flow/proj_cluster/eco_route.tcl flow/proj_cluster/clock_trim.tcl flow/proj_cluster/clock_common.tcl flow/proj_cluster/tile_view.tcl \
+	    flow/proj_cluster/clock_slew.tcl flow/proj_cluster/setup.tcl flow/proj_cluster/grt.tcl flow/proj_cluster/rc.tcl flow/proj_cluster/flow.sdc \
 	    constraints/proj_cluster.func.sdc flow/report_timing.tcl,$(ROUTE_CORES))
 
 # Sign-off's feed points from the top's grid, one at each bump

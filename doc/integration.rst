@@ -482,16 +482,21 @@ The following points hold for these views:
   every corner is timed on it.
 * The resolved SDC files fix the reference register chosen at SS. Sign-off
   chooses again at each corner.
-* The Liberty models hold one delay an arc, written with the level's own
-  derates in force (``flow/abstract.tcl``): the tile's views carry its
-  late derate of 1.05, measured against flat timing
-  (``runs/top_closure.rst`` section 15.5), and the top's model is written
-  by the same steps, which was not measured. A receiver that applies its
-  own derates to these arcs reads their arrival late, so hold at a
-  receiver of these outputs reads optimistic, by about 10% of the arc
-  (24 ps on a tile output at SS). The arcs also give one delay per arc,
-  so the earliest clock-to-output arrival can be up to 40 ps earlier than
-  the model's.
+* The Liberty models hold one delay an arc: ``write_timing_model``
+  (``flow/abstract.tcl``) writes each output's late arc, without derates
+  or clock uncertainty; the tile's views written with both removed came
+  out the same byte for byte (``runs/top_closure.rst`` section 16.1). A
+  receiver that takes these arcs for hold reads the earliest arrival
+  late: the routed tile's ``req_addr[4]`` runs 459.5 ps from ``clk`` on
+  its min path and 475.4 ps on its max path at SS without derates, and its
+  view gives 477.8 ps falling and 479.4 ps rising. With a receiver's early
+  derate of 0.95 the view reads about 20 ps later than flat timing at SS
+  and 12 ps at FF, and the earliest clock-to-output arrival of a port
+  with several paths can lie up to 40 ps before the model's. The top's
+  repair allows for it with an early derate of 0.95 / 1.05 on the tile's
+  cell (``flow/proj_cluster/tile_view.tcl``); the top's sign-off takes the
+  views as they are, so ``make flat-timing`` is the check of hold from the
+  tiles into the top. The top's model is written by the same steps.
 * The SRAMs are ``fakeram`` models with abstract views and no layout, and
   stay empty cells in the GDS. A chip needs real macros behind the same
   pins.

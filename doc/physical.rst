@@ -173,21 +173,36 @@ repair follows the last whole route. Then each scan input whose capture
 register is clocked more than 30 ps after its launch register, with hold
 below 45 ps and setup above 150 ps, gets an HB1xp67 ahead of it
 (``flow/proj_cluster/si_hold.tcl``, up to three passes). Throughout, the
-tile's arcs are taken as nominal (early derate 0.95 / 1.05, late 1.0 on
-the tile's cell), since its views carry its late derate
-(``runs/top_closure.rst`` sections 15.1 and 15.5).
+tile view's arcs, which are its late arcs, take an early derate of
+0.95 / 1.05 on the tile's cell and the constraints' late derate
+(``flow/proj_cluster/tile_view.tcl``, ``runs/top_closure.rst`` section
+16.1). The routed top of record was repaired with a late derate of 1.0 on
+the tile's cell instead, from a reading of the views as derated that
+section 16.1 corrects.
 
-``make top-eco`` makes the same edits and repair on the routed top's
-extraction (``flow/proj_cluster/eco_route.tcl``), locks the cells that
-the repair leaves alone while the new and resized ones are legalised, and
-routes the nets of every new, resized or moved cell, and of the cells
-that abut them, again. The timer drops the extraction of every net whose
-pins change, so these nets are timed without wire until they are routed.
-Its result is the fill step's database of the flow variant ``eco``, which
-sign-off reads with ``-D top_results=`` that variant's results folder. On
-this top its detailed routing routed the whole die again and stopped on
-pins without access (``runs/top_closure.rst`` section 11), so it is not
-part of ``make signoff``.
+``make top-eco`` repairs the routed top on its extraction
+(``flow/proj_cluster/eco_route.tcl``), with the slow, typical and fast
+corners loaded. Its clock edits (``clock_trim.tcl`` on the extraction)
+aim at the register mean itself: delay buffers at the crossing bus
+spine's start, after a buffer ahead of the registers that a split leaf
+left on the leaf itself, so that each row's registers sit behind the same
+number of buffers; delay buffers beside each tile pin by the tile's
+measured mean insertion (``make clock-skew-tile``); a buffer midway on the
+input net of each clock driver whose port registers lie more than 35 ps
+after the mean, or delay buffers ahead of one whose port registers lie
+more than 35 ps before it; and the clock nets over the TT slew target.
+Then come slew repair, the removal of hold cells on failing setup paths
+whose hold slack at their output exceeds their own early delay by the
+hold margin, setup repair, and hold repair at all three corners. The
+cells that the repair leaves alone are locked while the new and resized
+ones are legalised, and every net whose pins changed, or that reaches a
+new, resized or moved cell or a cell that abuts one, is routed again. The
+timer drops the extraction of every net whose pins change, so these nets
+are timed without wire until they are routed. Its result is the fill
+step's database of the flow variant ``eco``. The stage's inputs are the
+routed top's database and extraction, the tile's views and its measured
+insertion, so it runs again whenever the routed top changes;
+``make signoff`` builds ``top-final`` first.
 
 3.3 Top Clock Tree
 ------------------

@@ -48,6 +48,22 @@ proc insertion {view} {
     return $delay
 }
 
+# The tile's mean insertion at a corner, from the file that the project's
+# clock skew check of the routed tile writes (corner, mean, earliest,
+# latest, registers, database)
+proc measured_insertion {path corner} {
+    if {![file readable $path]} {
+        utl::error FLW 934 "the tile's insertion $path is missing"
+    }
+    set file [open $path]
+    lassign [read $file] file_corner mean
+    close $file
+    if {$file_corner ne $corner || ![string is double -strict $mean] || $mean < 100.0 || $mean > 600.0} {
+        utl::error FLW 934 "$path holds no insertion between 100 and 600 ps at $corner"
+    }
+    return $mean
+}
+
 # Input pin of the buffer that insert_buffer put ahead of a load, whose
 # name carries a number that the tool appends
 proc inserted_input {load} {

@@ -18,7 +18,13 @@
 # listed at TT (CLOCK_SLEW_LIST) is mended by the shape of its loads. The
 # new cells are legalised, and their nets routed, with the repair's.
 
+# On the routed top's extraction (eco_route.tcl sets ::trim_on_extraction)
+# no drift to detailed routing is left to allow for: the crossing bus, the
+# tiles and the port registers are aimed at the register mean itself.
 source $::env(PROJECT_ROOT)/flow/proj_cluster/clock_common.tcl
+if {![info exists ::trim_on_extraction]} {
+    set ::trim_on_extraction 0
+}
 
 set trim_cell [lindex [get_lib_cells */BUFx12_ASAP7_75t_L] 0]
 set ::corners {slow fast}
@@ -71,14 +77,88 @@ proc stage_offsets {pins} {
     return $offsets
 }
 lassign [stage_offsets $stage_pins] slow fast
-set count [trim_count $slow $fast {-10.0 -10.0} 0 4]
+if {$::trim_on_extraction} {
+    # Every stage register counts in the port skew, so the count puts the
+    # stage registers' extremes nearest the mean at both corners. A BUFx12
+    # at the spine's start, beside the next one, read 21.1 ps at SS and
+    # 12.7 ps at FF on the extraction of the routed top of sources 573cd5a
+    # (runs/top_closure.rst section 16.2). The clock slew repair at global
+    # routing split leaf nets of that top, so that part of a row sat behind
+    # a buffer of the split and the rest on the leaf itself, 30 to 40 ps
+    # earlier at SS. A row whose leaf drives both gets a buffer ahead of the
+    # registers on the leaf as well, and the count takes those registers at
+    # their row's buffered ones.
+    set equalise {}
+    set predicted {}
+    foreach leaf [get_cells crossing_leaf_*] {
+        set output [get_pins -of_objects $leaf -filter "direction == output"]
+        set direct {}
+        set buffered {}
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set master [get_property [$load instance] ref_name]
+            if {[string match DFF* $master] || [string match SDF* $master]} {
+                lappend direct $load
+            } elseif {[string match BUF* $master]} {
+                set next [get_nets -of_objects [get_pins -of_objects [$load instance] -filter "direction == output"]]
+                lappend buffered {*}[gated_registers $next]
+            }
+        }
+        if {[llength $direct] && [llength $buffered]} {
+            lappend equalise $direct
+            set counted $buffered
+        } else {
+            set counted [concat $direct $buffered]
+        }
+        foreach corner $::corners {
+            foreach pin $counted {
+                dict lappend predicted $corner [expr {[latency $pin $corner] - [dict get $::register_mean $corner]}]
+            }
+        }
+    }
+    set extremes {}
+    foreach corner $::corners {
+        set values [lsort -real [lmap pin $stage_pins {expr {[latency $pin $corner] - [dict get $::register_mean $corner]}}]]
+        utl::info FLW 932 [format "%s: crossing bus stage registers %+.1f to %+.1f ps from the mean as routed" $corner [lindex $values 0] [lindex $values end]]
+        set values [lsort -real [dict get $predicted $corner]]
+        dict set extremes $corner [list [lindex $values 0] [lindex $values end]]
+    }
+    set best {}
+    for {set n 0} {$n <= 6} {incr n} {
+        set cost 0.0
+        foreach {corner step} {slow 21.1 fast 12.7} {
+            foreach value [dict get $extremes $corner] {
+                set cost [expr {max($cost, abs($value + $step * $n))}]
+            }
+        }
+        if {![llength $best] || $cost < [lindex $best 1]} {
+            set best [list $n $cost]
+        }
+    }
+    set count [lindex $best 0]
+    utl::info FLW 935 [format "crossing bus stage registers %+.1f to %+.1f ps slow, %+.1f to %+.1f ps fast from the mean with %d rows evened; %d delay buffers put the worst at %.1f ps" \
+        {*}[dict get $extremes slow] {*}[dict get $extremes fast] [llength $equalise] $count [lindex $best 1]]
+    foreach pins $equalise {
+        set tx 0.0
+        set ty 0.0
+        foreach pin $pins {
+            lassign [place_of $pin] x y
+            set tx [expr {$tx + $x}]
+            set ty [expr {$ty + $y}]
+        }
+        insert_buffer -buffer_cell $trim_cell -load_pins $pins \
+            -location [list [expr {$tx / [llength $pins]}] [expr {$ty / [llength $pins]}]] \
+            -buffer_name crossing_even -net_name crossing_even_net
+    }
+} else {
+    set count [trim_count $slow $fast {-10.0 -10.0} 0 4]
+}
 
 # The spine's first buffer: up from a stage register through the buffers
-# that the tree step named crossing_*
+# that the tree step named crossing_* and the clock slew repair's splits
 set load [lindex $stage_pins 0]
 while 1 {
     set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-    if {![string match crossing_* [get_full_name [$driver instance]]]} break
+    if {![string match crossing_* [get_full_name [$driver instance]]] && ![string match clock_split* [get_full_name [$driver instance]]]} break
     set load [get_pins [get_full_name [$driver instance]]/A]
 }
 for {set stage 0} {$stage < $count} {incr stage} {
@@ -104,7 +184,22 @@ utl::info FLW 961 [format "crossing bus stages at %+.1f ps slow, %+.1f ps fast f
 # 12.6: -19.5 to +18.6 and +4.2 to +25.1 ps here, -2.4 to +50.3 and -13.3
 # to +14.6 ps routed).
 set tile_view $::env(PROJECT_ROOT)/build/flow/proj_tile/$::env(VARIANT)/results/asap7/proj_tile/base
-set insertion [dict create slow [insertion $tile_view/proj_tile_slow.lib] fast [insertion $tile_view/proj_tile_fast.lib]]
+if {$::trim_on_extraction} {
+    # The tile's registers sit at its pin's arrival plus their mean
+    # insertion, as the project's clock skew check takes them; the view's
+    # max_clock_tree_path (379.1 ps at SS on the tile of sources 573cd5a)
+    # lies 19.6 ps above that mean
+    set insertion {}
+    foreach corner $::corners {
+        dict set insertion $corner [measured_insertion $::env(TILE_INSERTION_[string toupper $corner]) $corner]
+    }
+    set tile_target {0.0 0.0}
+    set tile_least 0
+} else {
+    set insertion [dict create slow [insertion $tile_view/proj_tile_slow.lib] fast [insertion $tile_view/proj_tile_fast.lib]]
+    set tile_target {-24.0 14.0}
+    set tile_least 1
+}
 set tiles {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "proj_tile"} {
@@ -118,7 +213,7 @@ foreach tile [lsort -dictionary $tiles] {
     foreach corner $::corners {
         lappend offsets [expr {[latency $pin $corner] + [dict get $insertion $corner] - [dict get $::register_mean $corner]}]
     }
-    set count [trim_count {*}$offsets {-24.0 14.0} 1 4]
+    set count [trim_count {*}$offsets $tile_target $tile_least 4]
     set box [[[[ord::get_db_block] findInst $tile] findITerm clk] getBBox]
     set load $pin
     for {set stage 0} {$stage < $count} {incr stage} {
@@ -174,6 +269,120 @@ foreach gate {u_stream_in.u_gate.u_icg} {
     }
     utl::info FLW 969 [format "%s: %d registers at %+.1f ps slow, %+.1f ps fast from the mean: %d delay buffers" \
         $gate [llength $registers] {*}$offsets $count]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers far from the mean, on the extraction
+# ----------------------------------------------------------------------------
+
+# Sign-off's port skew takes every register that a port reaches or that
+# reaches a port, against the registers' mean. On the routed top of sources
+# 573cd5a (flow 1068c6b) the unload's beat registers read 54 ps after the
+# mean at SS and 59 ps at FF, because their leaf buffer hangs at the far end
+# of a 39 fF net (116 ps from the buffer before it at SS), and some of the
+# unload's registers read 50 ps before it at SS (runs/top_closure.rst
+# section 16.2). The crossing bus stages and the stream input's gated
+# registers are trimmed above. Of the others, grouped by the buffer or gate
+# that drives their clock pins:
+# - a group more than 35 ps after the mean at either corner, whose driver's
+#   input net runs more than 40 um, gets a buffer midway on that net, which
+#   halves the wire's delay;
+# - a group more than 35 ps before the mean gets the delay buffers ahead of
+#   its driver that bring its extremes nearest the mean at both corners.
+proc clock_input {inst} {
+    set master [get_property $inst ref_name]
+    if {[string match BUF* $master]} {
+        return [get_pins [get_full_name $inst]/A]
+    }
+    if {[string match ICG* $master]} {
+        return [get_pins [get_full_name $inst]/CLK]
+    }
+    return {}
+}
+if {$::trim_on_extraction} {
+    set port_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend port_inputs $port
+        }
+    }
+    set port_outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend port_outputs $port
+        }
+    }
+    set handled {}
+    foreach pin $stage_pins {
+        dict set handled [get_full_name [$pin instance]] 1
+    }
+    dict for {unit registers} $port_gates {
+        foreach pin $registers {
+            dict set handled [get_full_name [$pin instance]] 1
+        }
+    }
+    set port_registers {}
+    foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] [get_fanin -to $port_outputs -startpoints_only -flat]] {
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+        set inst [$pin instance]
+        set master [get_property $inst ref_name]
+        if {![string match DFF* $master] && ![string match SDF* $master]} continue
+        set name [get_full_name $inst]
+        if {[dict exists $handled $name]} continue
+        dict set port_registers $name [get_pins $name/CLK]
+    }
+    set groups {}
+    dict for {name pin} $port_registers {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        dict lappend groups [get_full_name [$driver instance]] $pin
+    }
+    set mids 0
+    set delays 0
+    dict for {driver pins} $groups {
+        set extremes {}
+        foreach corner $::corners {
+            set values [lsort -real [lmap pin $pins {expr {[latency $pin $corner] - [dict get $::register_mean $corner]}}]]
+            dict set extremes $corner [list [lindex $values 0] [lindex $values end]]
+        }
+        lassign [dict get $extremes slow] slow_low slow_high
+        lassign [dict get $extremes fast] fast_low fast_high
+        set input [clock_input [get_cells $driver]]
+        if {$input eq ""} continue
+        if {max($slow_high, $fast_high) > 35.0} {
+            set source [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+            lassign [place_of $source] sx sy
+            lassign [place_of $input] lx ly
+            set distance [expr {abs($lx - $sx) + abs($ly - $sy)}]
+            if {$distance <= 40.0} continue
+            insert_buffer -buffer_cell $trim_cell -load_pins $input \
+                -location [list [expr {($sx + $lx) / 2.0}] [expr {($sy + $ly) / 2.0}]] \
+                -buffer_name port_mid -net_name port_mid_net
+            incr mids
+            utl::info FLW 936 [format "%s: %d port registers at %+.1f to %+.1f ps slow, %+.1f to %+.1f ps fast; a buffer midway on its %.1f um input net" \
+                $driver [llength $pins] $slow_low $slow_high $fast_low $fast_high $distance]
+        } elseif {min($slow_low, $fast_low) < -35.0} {
+            set best {}
+            for {set n 0} {$n <= 3} {incr n} {
+                set cost [expr {max(abs($slow_low + 18.0 * $n), abs($slow_high + 18.0 * $n), \
+                                    abs($fast_low + 11.0 * $n), abs($fast_high + 11.0 * $n))}]
+                if {![llength $best] || $cost < [lindex $best 1]} {
+                    set best [list $n $cost]
+                }
+            }
+            set count [lindex $best 0]
+            lassign [place_of $input] lx ly
+            set load $input
+            for {set stage 0} {$stage < $count} {incr stage} {
+                insert_buffer -buffer_cell $trim_cell -load_pins $load -location [list $lx $ly] \
+                    -buffer_name port_delay -net_name port_delay_net
+                set load [inserted_input $load]
+                incr delays
+            }
+            utl::info FLW 936 [format "%s: %d port registers at %+.1f to %+.1f ps slow, %+.1f to %+.1f ps fast; %d delay buffers ahead of it" \
+                $driver [llength $pins] $slow_low $slow_high $fast_low $fast_high $count]
+        }
+    }
+    utl::info FLW 937 "[dict size $port_registers] port registers besides the crossing bus stages and the stream input's gated registers, under [dict size $groups] clock drivers: $mids buffers midway, $delays delay buffers"
 }
 
 # ----------------------------------------------------------------------------

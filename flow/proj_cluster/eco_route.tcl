@@ -3,17 +3,22 @@
 # ============================================================================
 
 # DATABASE (the routed, filled top), SPEF (its extraction), OUTPUT (the
-# repaired database) and REPORTS come from the environment. ROUTE = 0 stops
-# after the repair and legalisation, so that a trial can be judged on the
-# extraction for unchanged nets and the resizer's estimates for new ones.
-# THREADS gives the router's threads.
+# repaired database) and REPORTS come from the environment, with the flow's
+# SLEW_MARGIN, SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN, CLOCK_SLEW_LIST
+# (clock_slew.tcl's list of clock nets over the TT slew target) and
+# TILE_INSERTION_SLOW / TILE_INSERTION_FAST (the routed tile's mean clock
+# insertion, from make clock-skew-tile). ROUTE = 0 stops after the repair
+# and legalisation, so that a trial can be judged on the extraction for
+# unchanged nets and the resizer's estimates for new ones.
 #
-# Both corners are loaded: the slow one for slew and setup, the fast one
-# for hold. The clock edits of clock_trim.tcl (CLOCK_SLEW_LIST names the
-# clock nets over the TT slew target) come first, so that the repair
-# starts from the trimmed tree. Cells that the repair leaves alone are locked while the new and
-# resized ones are legalised, and only nets whose pins changed or moved are
-# routed again.
+# The slow, typical and fast corners are loaded: sign-off judges hold at
+# all three, and the routed top of sources 573cd5a on flow 1068c6b, whose
+# repair timed SS and FF only, missed hold at TT alone on 5 endpoints. The
+# clock edits of clock_trim.tcl come first, on the extraction
+# (::trim_on_extraction), so that the repair starts from the trimmed tree.
+# Cells that the repair leaves alone are locked while the new and resized
+# ones are legalised, and only nets whose pins changed or moved are routed
+# again.
 
 set root      $::env(PROJECT_ROOT)
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -25,8 +30,8 @@ file mkdir $reports
 
 source $platform/liberty_suppressions.tcl
 
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+define_corners slow typical fast
+foreach {corner process} {slow SS typical TT fast FF} {
     foreach flavour {L R SL} {
         foreach name [list \
             AO_${flavour}VT_${process}_nldm_211120.lib.gz \
@@ -37,7 +42,7 @@ foreach {corner process} {slow SS fast FF} {
             read_liberty -corner $corner $libraries/asap7sc7p5t_$name
         }
     }
-    # The SRAMs have a typical view only, which serves both corners
+    # The SRAMs have a typical view only, which serves every corner
     read_liberty -corner $corner $libraries/fakeram_256x64.lib
     read_liberty -corner $corner $libraries/fakeram_256x128.lib
     read_liberty -corner $corner $tile_view/proj_tile_$corner.lib
@@ -50,10 +55,13 @@ source $root/flow/proj_cluster/rc.tcl
 # Parasitics ahead of the constraints, which measure the tree's mean arrival
 # for the port budgets
 read_spef -corner slow $::env(SPEF)
+read_spef -corner typical $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $root/flow/proj_cluster/flow.sdc
 set_propagated_clock [all_clocks]
+source $root/flow/proj_cluster/tile_view.tcl
+tile_view_derates
 
 # The flow's list of barred cells, but for the hold buffers HB1xp67 to
 # HB4xp67, whose delay per cell is larger than a buffer's
@@ -64,6 +72,8 @@ foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
     }
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# As at global routing (grt_repair.tcl), scan flops may be sized
+unset_dont_use [get_lib_cells */SDFHx*_ASAP7_75t_*]
 
 proc report_state {label} {
     utl::info FLW 970 [format "%s: setup %.1f ps, hold %.1f ps, %d setup and %d hold endpoints below zero" \
@@ -71,11 +81,28 @@ proc report_state {label} {
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
-# Instances and their masters and places as routed
+# Instances and their masters and places as routed, and each signal net's
+# pins, so that nets whose pins change in any way (a buffer inserted or
+# removed by the clock edits or the repair) lose their wires below
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set net_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set net_before [$net getName] [net_pins $net]
 }
 
 report_state "routed"
@@ -84,11 +111,69 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source $root/flow/proj_cluster/grt.tcl
 global_route -start_incremental
 
+set ::trim_on_extraction 1
 source $root/flow/proj_cluster/clock_trim.tcl
+tile_view_derates
 report_state "clock edits"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+report_state "slew repair"
+
+# Hold cells on failing setup paths that hold no longer needs. On the
+# routed top of sources 573cd5a (flow 1068c6b) the worst setup path at SS,
+# xbus_in[24] into its stage register (-86.2 ps), ran through an HB4xp67 of
+# 154.3 ps that an earlier round's hold repair had put there, while the
+# same endpoint's hold at FF had about 100 ps to spare after the clock
+# edits moved the stage (runs/top_closure.rst section 16.2). A hold cell on
+# such a path is removed when the hold slack at its output, at the worst
+# corner, exceeds its own early delay there by the hold margin; the hold
+# repair below then mends what the estimate missed.
+proc hold_cell_delay {inst} {
+    set input [get_pins [get_full_name $inst]/A]
+    set output [get_pins [get_full_name $inst]/Y]
+    set delay {}
+    foreach edge {rise fall} {
+        set value [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+        if {$delay eq "" || $value > $delay} {
+            set delay $value
+        }
+    }
+    return $delay
+}
+# The paths' pins are read first, as names: timing the hold side while the
+# setup paths are still held stopped the session on a stale graph edge in
+# a trial
+set candidates {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {![string match HB*xp67_* [get_property $inst ref_name]]} continue
+        if {[get_property $pin direction] ne "output"} continue
+        dict set candidates [get_full_name $inst] 1
+    }
+}
+set relieved {}
+foreach name [dict keys $candidates] {
+    set inst [get_cells $name]
+    set hold [get_property [get_pins $name/Y] slack_min]
+    set delay [hold_cell_delay $inst]
+    if {![string is double -strict $hold] || ![string is double -strict $delay] || abs($hold) > 1e6} continue
+    if {$hold > $delay + $::env(HOLD_SLACK_MARGIN)} {
+        dict set relieved $name [list $hold $delay]
+    }
+}
+utl::info FLW 938 "[dict size $candidates] hold cells on failing setup paths, [dict size $relieved] of them with hold slack to spare"
+dict for {name figures} $relieved {
+    utl::info FLW 929 [format "hold cell %s on a failing setup path: hold slack %.1f ps at its output, %.1f ps of early delay; removed" $name {*}$figures]
+}
+if {[dict size $relieved]} {
+    remove_buffers [get_cells [dict keys $relieved]]
+}
+report_state "hold cells removed"
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+report_state "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_state "repaired"
 
@@ -114,6 +199,14 @@ check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires
 set touched {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+utl::info FLW 939 "[dict size $touched] nets with other pins than as routed"
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
@@ -178,6 +271,7 @@ utl::info FLW 972 "[llength $changed] cells new, resized or moved, $neighbours c
 report_state "legalised"
 
 if {!$route} {
+    write_db $::env(OUTPUT)
     exit
 }
 

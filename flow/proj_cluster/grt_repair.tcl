@@ -60,22 +60,9 @@ source $root/flow/proj_cluster/grt.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
 
-# The tile's views were written with the tile's own derates in force, so
-# their clock-to-output arcs carry its late derate of 1.05: flat timing of
-# the routed top of sources 573cd5a read tile 0's request port into its
-# ingress register 24 ps shorter than the view with the top's early derate
-# (430.3 against 477.8 x 0.95 ps at SS), and missed hold there by 32.8 ps
-# at SS and 26.7 ps at FF (runs/top_closure.rst section 14.1). The repair
-# takes the view's arcs as nominal: 0.95 / 1.05 early and 1.05 / 1.05 late
-# on the tile's cell, after each reading of the constraints.
-proc tile_view_derates {} {
-    set tile_cells [get_lib_cells */proj_tile]
-    if {![llength $tile_cells]} {
-        utl::error FLW 979 "no proj_tile cell among the libraries"
-    }
-    set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay $tile_cells
-    set_timing_derate -late 1.0 -cell_delay $tile_cells
-}
+# The tile view's arcs are its late arcs (tile_view.tcl), so its cell takes
+# an early derate of its own after each reading of the constraints
+source $root/flow/proj_cluster/tile_view.tcl
 
 read_sdc $root/flow/proj_cluster/flow.sdc
 set_propagated_clock [all_clocks]

@@ -64,11 +64,13 @@ its source hash.
   Against the routed top of `833fcbb` (section 12.6), setup at SS and port
   skew are worse, and clock slew at TT and hold at TT fail where it
   passed (section 15.6 lists the causes).
-- Views: the tile's timing views carry the tile's late derate of 1.05
-  (section 15.5), so the top's sign-off, which times the tiles by these
-  views, reads hold from a tile's outputs about 24 ps optimistic at SS.
-  Writing the views without derates changes every stage of the top and
-  was not built; the repair at global routing allows for it meanwhile.
+- Views: the tile's timing views hold each output's late arc alone,
+  without derates (`runs/top_closure.rst` section 16.1; an earlier record
+  read this as a late derate of 1.05 in the views, which was wrong), so
+  the top's sign-off, which times the tiles by these views, reads hold
+  from a tile's outputs about 20 ps optimistic at SS and 12 ps at FF.
+  The top's repair allows for it (`flow/proj_cluster/tile_view.tcl`), and
+  `make flat-timing` checks those paths.
 - Not yet done for release 1.0: the top signed off (SIGNOFF PASS), `make signoff` end to end (its stages took about 7 h 50
   min in sequence on the previous sources, more than a working session),
   the views of a signed-off top, and the review table's covering runs on a
