@@ -191,9 +191,9 @@ measured mean insertion (``make clock-skew-tile``); a buffer midway on the
 input net of each clock driver whose port registers lie more than 35 ps
 after the mean, or delay buffers ahead of one whose port registers lie
 more than 35 ps before it; and the clock nets over the TT slew target.
-Then come slew repair, the removal of hold cells on failing setup paths
-whose hold slack at their output exceeds their own early delay by the
-hold margin, setup repair, and hold repair at all three corners. The
+Then come slew repair, a BUFx2 in place of each hold cell on a failing
+setup path whose hold slack at its output exceeds its own early delay by
+the hold margin, setup repair, and hold repair at all three corners. The
 cells that the repair leaves alone are locked while the new and resized
 ones are legalised, and every net whose pins changed, or that reaches a
 new, resized or moved cell or a cell that abuts one, is routed again. The

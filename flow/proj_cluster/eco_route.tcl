@@ -125,9 +125,9 @@ report_state "slew repair"
 # 154.3 ps that an earlier round's hold repair had put there, while the
 # same endpoint's hold at FF had about 100 ps to spare after the clock
 # edits moved the stage (runs/top_closure.rst section 16.2). A hold cell on
-# such a path is removed when the hold slack at its output, at the worst
-# corner, exceeds its own early delay there by the hold margin; the hold
-# repair below then mends what the estimate missed.
+# such a path becomes a plain BUFx2 when the hold slack at its output, at
+# the worst corner, exceeds its own early delay there by the hold margin;
+# the hold repair below then mends what the estimate missed.
 proc hold_cell_delay {inst} {
     set input [get_pins [get_full_name $inst]/A]
     set output [get_pins [get_full_name $inst]/Y]
@@ -165,12 +165,15 @@ foreach name [dict keys $candidates] {
 }
 utl::info FLW 938 "[dict size $candidates] hold cells on failing setup paths, [dict size $relieved] of them with hold slack to spare"
 dict for {name figures} $relieved {
-    utl::info FLW 929 [format "hold cell %s on a failing setup path: hold slack %.1f ps at its output, %.1f ps of early delay; removed" $name {*}$figures]
+    utl::info FLW 929 [format "hold cell %s on a failing setup path: hold slack %.1f ps at its output, %.1f ps of early delay; replaced by a BUFx2" $name {*}$figures]
 }
-if {[dict size $relieved]} {
-    remove_buffers [get_cells [dict keys $relieved]]
+# A BUFx2 takes the cell's place: remove_buffers under the incremental
+# global route stopped the session with GRT-0703 in a trial, while a swap
+# of the cell is the resizer's own kind of change
+foreach name [dict keys $relieved] {
+    replace_cell [get_cells $name] BUFx2_ASAP7_75t_R
 }
-report_state "hold cells removed"
+report_state "hold cells replaced"
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 report_state "setup repair"
