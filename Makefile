@@ -294,7 +294,8 @@ top-final: top-route
 # flow/proj_cluster/clock_slew.tcl lists over the TT slew target), then
 # slew, hold cells that failing setup paths no longer need, setup, and hold
 # at SS, TT and FF; the new and resized cells are legalised around the
-# locked rest, and every net whose pins changed is routed again. Its
+# locked rest, and every signal net is routed again from a whole global
+# route. Its
 # database is the fill step's output of the flow variant eco, whose final
 # report and GDS the flow then makes as for the base variant.
 #
@@ -349,23 +350,25 @@ flow-top: top-report top-check
 # ----------------------------------------------------------------------------
 
 # Every level to GDS, then sign-off of both levels and every own check.
-# The top's repair runs at global routing (top-grt-repair); the repair of
-# the routed top (top-eco) is not part of this build, since its detailed
-# routing costs a whole route of the die (runs/top_closure.rst section
-# 11). Stages restart from the first whose inputs' content changed. The tile is signed off first, since the top's
-# levels group reads its verdict. A failing check does not stop the ones
-# after it, and the target fails if any of them failed.
+# The top's repair runs at global routing (top-grt-repair) and again on the
+# routed top's extraction (top-eco, whose database sign-off and the top's
+# own checks read). Stages restart from the first whose inputs' content
+# changed. The tile is signed off first, since the top's levels group reads
+# its verdict. A failing check does not stop the ones after it, and the
+# target fails if any of them failed.
 SIGNOFF_JOBS := 4
-SIGNOFF_TOP  := TOP_RUN=build/signoff/proj_cluster
+SIGNOFF_TILE := SCAN_TILE_DATABASE=$(call results,proj_tile)/6_final.odb
+SIGNOFF_TOP  := TOP_RUN=build/signoff/proj_cluster TOP_RESULTS=$(ECO_RESULTS) \
+                SCAN_TOP_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_TILE_DATABASE=$(call results,proj_tile)/6_final.odb
 
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory flow-tile tile-final tile-abstract top-power-sources top-final || exit 1; \
+	@$(MAKE) --no-print-directory flow-tile tile-final tile-abstract top-power-sources top-final clock-skew-tile top-eco || exit 1; \
 	status=0; \
 	signoff run signoff/proj_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_tile || status=1; \
 	signoff run signoff/proj_cluster.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_cluster || status=1; \
 	for target in check-tile scan-shift-tile reset-xcheck model-check; do \
-	    $(MAKE) --no-print-directory $$target || status=1; \
+	    $(MAKE) --no-print-directory $$target $(SIGNOFF_TILE) || status=1; \
 	done; \
 	for target in check-top flat-timing ir-split scan-shift-top; do \
 	    $(MAKE) --no-print-directory $$target $(SIGNOFF_TOP) || status=1; \

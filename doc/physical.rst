@@ -195,10 +195,12 @@ Then come slew repair, a BUFx2 in place of each hold cell on a failing
 setup path whose hold slack at its output exceeds its own early delay by
 the hold margin, setup repair, and hold repair at all three corners. The
 cells that the repair leaves alone are locked while the new and resized
-ones are legalised, and every net whose pins changed, or that reaches a
-new, resized or moved cell or a cell that abuts one, is routed again. The
-timer drops the extraction of every net whose pins change, so these nets
-are timed without wire until they are routed. Its result is the fill
+ones are legalised, and every signal net is then routed again from a
+whole global route: routed with the old wires in place, the touched nets
+left pins of untouched scan flops without an access point, and detailed
+routing stopped (``DRT-1231``, ``runs/top_closure.rst`` section 16.3).
+The timer drops the extraction of every net whose pins change, so these
+nets are timed without wire until they are routed. Its result is the fill
 step's database of the flow variant ``eco``. The stage's inputs are the
 routed top's database and extraction, the tile's views and its measured
 insertion, so it runs again whenever the routed top changes;

@@ -17,8 +17,8 @@
 # clock edits of clock_trim.tcl come first, on the extraction
 # (::trim_on_extraction), so that the repair starts from the trimmed tree.
 # Cells that the repair leaves alone are locked while the new and resized
-# ones are legalised, and only nets whose pins changed or moved are routed
-# again.
+# ones are legalised; then every signal net is routed again from a whole
+# global route (see the routing below).
 
 set root      $::env(PROJECT_ROOT)
 set platform  $::env(FLOW_HOME)/platforms/asap7
@@ -200,7 +200,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires
+# Nets whose pins changed or moved, counted for the log: every signal net is
+# routed again below
 set touched {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -225,7 +226,8 @@ foreach inst [$block getInsts] {
 # that reaches such a cell's pin from before then stops detailed routing
 # (DRT-1231: the first run of this stage stopped 34 minutes into its first
 # pass on the SE pin of an untouched register). The nets of every cell in
-# the same abutting run of a row as a changed cell lose their wires too.
+# the same abutting run of a row as a changed cell were routed again in
+# those runs; they are counted here.
 set rows {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
@@ -279,16 +281,33 @@ if {!$route} {
 }
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets
+# Routing
 # ----------------------------------------------------------------------------
 
-dict for {name net} $touched {
+# Every signal net is routed again, from a whole global route. The first
+# run of this stage on the routed top of sources 573cd5a (flow 1068c6b)
+# routed only the touched nets, and its detailed routing stopped at its
+# third pass with DRT-1231 on the SI pin of an untouched SDFHx1, whose nets
+# then lost their wires for a second attempt, which stopped at the same
+# pass on the SE pin of another untouched SDFHx1 (runs/top_closure.rst
+# section 16.3; section 11.3 met the same on this top's predecessor). Pin
+# access is worked out with the old wires in place, so pins of untouched
+# nets can be left without an access point, which the router meets only
+# when it rips such a net up. Each attempt cost about an hour and ten
+# minutes to that pass, about as much as routing the die afresh (1 h 53
+# min on the flow's own run).
+global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-global_route -end_incremental
+utl::info FLW 928 "$destroyed signal nets lose their wires for a whole route"
+global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
 # A pin that still has no access point stops the router (DRT-1231), whose
 # error names it only in the log: its cell's nets then lose their wires too
 # and the router starts again, at most twice
