@@ -319,7 +319,7 @@ top-eco:
 	    TILE_INSERTION_SLOW=$(TILE_INSERTION_SLOW) TILE_INSERTION_FAST=$(TILE_INSERTION_FAST) \
 	    OUTPUT=$(ECO_RESULTS)/6_1_fill.odb REPORTS=$(ECO_REPORTS) SLEW_MARGIN=20 SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=12 \
 	    openroad -no_splash -threads $(ROUTE_CORES) -exit flow/proj_cluster/eco_route.tcl && \
-	    cp $(call results,proj_cluster)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	    cp $(call results,proj_cluster)/5_route.sdc $(call results,proj_cluster)/6_1_fill.sdc $(ECO_RESULTS)/ && \
 	    $(call orfs,proj_cluster,FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds) && \
 	    for corner in slow fast; do \
 	        LEVEL=proj_cluster DATABASE=$(ECO_RESULTS)/6_final.odb REPORTS=$(ECO_REPORTS) REPORT=final_timing_$$corner.rpt \

@@ -196,9 +196,9 @@ setup path whose hold slack at its output exceeds its own early delay by
 the hold margin, setup repair, and hold repair at all three corners. The
 cells that the repair leaves alone are locked while the new and resized
 ones are legalised, and every signal net is then routed again from a
-whole global route: routed with the old wires in place, the touched nets
-left pins of untouched scan flops without an access point, and detailed
-routing stopped (``DRT-1231``, ``runs/top_closure.rst`` section 16.3).
+whole global route: with the old wires in place, detailed routing of the
+touched nets twice met a pin of an untouched scan flop without an access
+point and stopped (``DRT-1231``, ``runs/top_closure.rst`` section 16.3).
 The timer drops the extraction of every net whose pins change, so these
 nets are timed without wire until they are routed. Its result is the fill
 step's database of the flow variant ``eco``. The stage's inputs are the

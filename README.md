@@ -19,7 +19,9 @@ from before the entry (design specification, section 5.5), and the tile's
 weight sum is kept whole in synthesis. The tile was rebuilt and signed off
 on them; the top was rebuilt on the new tile and a 3:2 outline, laid out
 again on the flow of commit `1068c6b`, routed and run through sign-off,
-which leaves timing, clocks and electrical open. Rows name their run; `runs/runs.rst` lists every run with
+which leaves timing, clocks and electrical open. That routed top was then
+repaired on its extraction and routed again (`make top-eco`, flow of
+commit `4b0bd97`); the repaired top has not been through sign-off yet. Rows name their run; `runs/runs.rst` lists every run with
 its source hash.
 
 - Closed: specification, interface, review table, reference model, Murphi
@@ -75,9 +77,26 @@ its source hash.
   min in sequence on the previous sources, more than a working session),
   the views of a signed-off top, and the review table's covering runs on a
   release build. No commit is tagged.
-- Scripts kept outside `make signoff`: `make top-eco` (repair of the routed
-  top, which ran at commit `bd071aa` and stopped in its detailed route,
-  `runs/top_closure.rst` section 11).
+- Repair of the routed top (`make top-eco`, flow of commit `4b0bd97`,
+  `runs/top_closure.rst` section 16): on the extraction of the top of
+  record at SS, TT and FF, clock edits aimed at the register mean (the
+  crossing bus rows evened and its spine delayed, delay buffers at the
+  tile pins by the tile's measured insertion, buffers midway on the long
+  clock nets of late port registers, 3 clock nets split), then slew,
+  hold cells that failing setup paths no longer need swapped for BUFx2,
+  setup, and hold at all three corners: setup +6.5 ps and hold +4.1 ps
+  with no endpoint below zero before routing, on 399 changed cells.
+  Routed with the old wires in place, it twice stopped in detailed
+  routing on pins without access (section 16.3), so it routes every
+  signal net again from a whole global route, which costs a whole
+  detailed route: 0 violations in 2 h 0 min 19 s on 14 threads,
+  1,862,768 um (section 16.4). The stage then stopped at the flow's final
+  step on an SDC copy that its recipe missed (now mended), so it wrote no
+  stamp and `make top-eco` runs it again from the start.
+  It is part of `make signoff`, and sign-off and the top's own checks
+  read its database (flow variant `eco`). Its sign-off run and the own
+  checks on it have not been made, so the figures of the table below are
+  still those of the top of record.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
