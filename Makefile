@@ -302,8 +302,7 @@ top-final: top-route
 # The stage repairs the routed top that is in the build folder: its inputs
 # are that database's content, the tile's views and the tile's measured
 # clock insertion (make clock-skew-tile), so it runs again whenever the
-# routed top or they change. make top-final builds the routed top first;
-# make signoff runs both.
+# routed top or they change. make top-final builds the routed top first.
 ECO_RESULTS = $(call work,proj_cluster)/results/asap7/proj_cluster/eco
 ECO_REPORTS = $(call work,proj_cluster)/reports/asap7/proj_cluster/eco
 TILE_INSERTION_SLOW := $(CHECKS)/proj_tile/insertion_slow.txt
@@ -350,20 +349,21 @@ flow-top: top-report top-check
 # ----------------------------------------------------------------------------
 
 # Every level to GDS, then sign-off of both levels and every own check.
-# The top's repair runs at global routing (top-grt-repair) and again on the
-# routed top's extraction (top-eco, whose database sign-off and the top's
-# own checks read). Stages restart from the first whose inputs' content
+# The top's repair runs at global routing (top-grt-repair). The repair of
+# the routed top (top-eco) is not part of this build: its routed result of
+# runs/top_closure.rst section 16.4 timed worse than the top it repaired.
+# Stages restart from the first whose inputs' content
 # changed. The tile is signed off first, since the top's levels group reads
 # its verdict. A failing check does not stop the ones after it, and the
 # target fails if any of them failed.
 SIGNOFF_JOBS := 4
 SIGNOFF_TILE := SCAN_TILE_DATABASE=$(call results,proj_tile)/6_final.odb
-SIGNOFF_TOP  := TOP_RUN=build/signoff/proj_cluster TOP_RESULTS=$(ECO_RESULTS) \
-                SCAN_TOP_DATABASE=$(ECO_RESULTS)/6_final.odb SCAN_TILE_DATABASE=$(call results,proj_tile)/6_final.odb
+SIGNOFF_TOP  := TOP_RUN=build/signoff/proj_cluster \
+                SCAN_TOP_DATABASE=$(call results,proj_cluster)/6_final.odb SCAN_TILE_DATABASE=$(call results,proj_tile)/6_final.odb
 
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory flow-tile tile-final tile-abstract top-power-sources top-final clock-skew-tile top-eco || exit 1; \
+	@$(MAKE) --no-print-directory flow-tile tile-final tile-abstract top-power-sources top-final || exit 1; \
 	status=0; \
 	signoff run signoff/proj_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_tile || status=1; \
 	signoff run signoff/proj_cluster.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/proj_cluster || status=1; \

@@ -35,7 +35,8 @@ Build                  Sources    Flow       Stage reached and outcome       Rec
 current tile           573cd5a    185f3d6    routed, GDS, SIGNOFF PASS       ``runs/tile_signoff.rst`` section 9.3
 repaired top           573cd5a    4b0bd97    the current top repaired on     ``runs/top_closure.rst`` section 16
                                              its extraction and routed
-                                             again; no sign-off run yet
+                                             again: setup -120.3 ps at SS,
+                                             not signed off
 current top            573cd5a    1068c6b    routed, GDS, sign-off FAIL      ``runs/top_closure.rst`` section 15
                                              with 25 groups passed, ``ir``
                                              on a stale pending row
@@ -561,8 +562,8 @@ hold slack of +6.3 ps at FF (``runs/tile_signoff.rst`` sections 8.1 and
 8.2). The top's repair runs at global routing, ahead of detailed routing,
 and again on the routed top's extraction (``make top-eco``, the repaired
 top of the builds table, ``runs/top_closure.rst`` section 16), whose
-database sign-off now reads; that build has not been signed off, so the
-figures above are the current top's.
+routed result timed worse than the current top's and was not signed off;
+the figures above are the current top's.
 
 11.2 Estimates and What Was Not Run
 -----------------------------------

@@ -203,8 +203,10 @@ The timer drops the extraction of every net whose pins change, so these
 nets are timed without wire until they are routed. Its result is the fill
 step's database of the flow variant ``eco``. The stage's inputs are the
 routed top's database and extraction, the tile's views and its measured
-insertion, so it runs again whenever the routed top changes;
-``make signoff`` builds ``top-final`` first.
+insertion, so it runs again whenever the routed top changes; ``make
+top-final`` builds the routed top first. Its routed result timed worse
+than the top it repaired (``runs/top_closure.rst`` section 16.4), so it is
+not part of ``make signoff``.
 
 3.3 Top Clock Tree
 ------------------

@@ -78,6 +78,7 @@ top, 10 tiles global route  rtl 573cd5a -116.4 -3,827.9   -66  0 gc     n/a see 
 top, 10 tiles grt repair    rtl 573cd5a -98.1  -2,408.8   -24  0 gc     n/a see record    ``top_closure.rst``
 top, 10 tiles grt repair    rtl 573cd5a -31.2  -209.8     +20  0 gc     n/a see record    ``top_closure.rst``
 top, 10 tiles routed, GDS   rtl 573cd5a -86.2  -643.7     +3   n/a      0   132,582 (63%) ``top_closure.rst``
+top, 10 tiles eco, routed   rtl 573cd5a -120.3 -493.3     -26  n/a      0   see record    ``top_closure.rst``
 ============= ============= =========== ====== ========== ==== ======== === ============= ========================
 
 The row of ``522131b`` after the two tile placements is a trial of the
@@ -91,6 +92,6 @@ rows, with the clock wires estimated on M5 in the report. The two rows
 after them are the top on the signed-off tile with the crossing bus
 stages placed ahead of global placement and the gated branches balanced
 (flow of commit ``88e31de``), and the last two the same top on the flow
-of commit ``609314d`` (stage spine, SRAM buffers, gates balanced first). The last row is that global route routed, with its sign-off run's figures (hold at FF, DRC of the judged rules; flow of commit ``3aceb74``). The row after it is the routed repair with its clock edits on that top (``make top-eco``, flow of commit ``bd071aa``): the resizer's figures on the extraction before routing, with new and changed nets timed without wire; its detailed routing stopped twice on ``DRT-1231``, so it has no routed figures (``top_closure.rst`` section 11). The row after it is the repair at global routing (``make top-grt-repair``, flow of commit ``b125014``), read as the global-route rows: the project's report at SS on global-route parasitics after the stage (``top_closure.rst`` section 12). The row after it is that global route routed, with its sign-off run's figures (hold at FF), read as the routed row of ``3aceb74`` (``top_closure.rst`` section 12.6). The next four rows are the tile with the entry voxel step (its sign-off run's slack, hold at FF and cell area, ``tile_signoff.rst`` section 9.1) and the top on it and on the 3:2 outline through its tree, global route and repair at global routing (flow of commit ``185f3d6``, read as the earlier rows, ``top_closure.rst`` section 13); the row after them is the signed-off tile of ``573cd5a`` (section 9.2), the next three the top on it through the same steps (flow of commit ``eb25832``, whose repair ends with a whole global route; ``top_closure.rst`` section 13.3). The row after them is that repaired global route routed, with the final report's and sign-off's figures (hold at SS, ``top_closure.rst`` section 14.1), and the last three the top of the same sources on the flow of commit ``e7a7f8d`` (output stream pins beside the unload, taps' rows cut 3 um from the macros) through its tree, global route and repair at global routing (section 14.3). The last two rows are the same global route repaired again on the flow of commit ``1068c6b`` (repair rounds with the slew repair first, scan input hold buffers, the tile's arcs as nominal) and routed, read as the rows before (hold at SS; ``top_closure.rst`` sections 15.2 and 15.3). The trials of the grid and of the tree
+of commit ``609314d`` (stage spine, SRAM buffers, gates balanced first). The last row is that global route routed, with its sign-off run's figures (hold at FF, DRC of the judged rules; flow of commit ``3aceb74``). The row after it is the routed repair with its clock edits on that top (``make top-eco``, flow of commit ``bd071aa``): the resizer's figures on the extraction before routing, with new and changed nets timed without wire; its detailed routing stopped twice on ``DRT-1231``, so it has no routed figures (``top_closure.rst`` section 11). The row after it is the repair at global routing (``make top-grt-repair``, flow of commit ``b125014``), read as the global-route rows: the project's report at SS on global-route parasitics after the stage (``top_closure.rst`` section 12). The row after it is that global route routed, with its sign-off run's figures (hold at FF), read as the routed row of ``3aceb74`` (``top_closure.rst`` section 12.6). The next four rows are the tile with the entry voxel step (its sign-off run's slack, hold at FF and cell area, ``tile_signoff.rst`` section 9.1) and the top on it and on the 3:2 outline through its tree, global route and repair at global routing (flow of commit ``185f3d6``, read as the earlier rows, ``top_closure.rst`` section 13); the row after them is the signed-off tile of ``573cd5a`` (section 9.2), the next three the top on it through the same steps (flow of commit ``eb25832``, whose repair ends with a whole global route; ``top_closure.rst`` section 13.3). The row after them is that repaired global route routed, with the final report's and sign-off's figures (hold at SS, ``top_closure.rst`` section 14.1), and the last three the top of the same sources on the flow of commit ``e7a7f8d`` (output stream pins beside the unload, taps' rows cut 3 um from the macros) through its tree, global route and repair at global routing (section 14.3). The last two rows are the same global route repaired again on the flow of commit ``1068c6b`` (repair rounds with the slew repair first, scan input hold buffers, the tile's arcs as nominal) and routed, read as the rows before (hold at SS; ``top_closure.rst`` sections 15.2 and 15.3). The last row is that routed top repaired on its extraction and routed again from a whole global route (``make top-eco``, flow of commit ``4b0bd97``; the flow's final step and the project's final report made by hand on its database, hold at FF; ``top_closure.rst`` section 16.4). The trials of the grid and of the tree
 without the tiles, which give no row of this kind, are in
 ``top_closure.rst``.

@@ -11,9 +11,9 @@ patience = 4
 [vars]
 tile_views = "build/flow/proj_tile/base/results/asap7/proj_tile/base"
 
-# The top's final database and GDS: the repair of the routed top (flow
-# variant eco, make top-eco); -D top_results=.../base reads the flow's own
-top_results = "build/flow/proj_cluster/base/results/asap7/proj_cluster/eco"
+# The top's final database and GDS: the flow's own (variant base), or the
+# routed repair's (-D top_results=.../eco, see make top-eco)
+top_results = "build/flow/proj_cluster/base/results/asap7/proj_cluster/base"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -21,7 +21,8 @@ on them; the top was rebuilt on the new tile and a 3:2 outline, laid out
 again on the flow of commit `1068c6b`, routed and run through sign-off,
 which leaves timing, clocks and electrical open. That routed top was then
 repaired on its extraction and routed again (`make top-eco`, flow of
-commit `4b0bd97`); the repaired top has not been through sign-off yet. Rows name their run; `runs/runs.rst` lists every run with
+commit `4b0bd97`), which timed worse (setup -120.3 ps at SS) and was not
+signed off. Rows name their run; `runs/runs.rst` lists every run with
 its source hash.
 
 - Closed: specification, interface, review table, reference model, Murphi
@@ -92,11 +93,13 @@ its source hash.
   detailed route: 0 violations in 2 h 0 min 19 s on 14 threads,
   1,862,768 um (section 16.4). The stage then stopped at the flow's final
   step on an SDC copy that its recipe missed (now mended), so it wrote no
-  stamp and `make top-eco` runs it again from the start.
-  It is part of `make signoff`, and sign-off and the top's own checks
-  read its database (flow variant `eco`). Its sign-off run and the own
-  checks on it have not been made, so the figures of the table below are
-  still those of the top of record.
+  stamp and `make top-eco` runs it again from the start; that step and
+  the project's final report were made by hand on its database. The whole
+  route moved every net, and the repaired top times worse than the top it
+  repaired: setup -120.3 ps at SS (ratio lanes into the unload), hold
+  -2.7 ps at SS and -26.1 ps at FF on 287 endpoints. It was not signed
+  off, is not the top of record, and stays outside `make signoff`; the
+  table's figures are those of the top of record.
 
 The table gives the targets against what has been measured, with the run
 that gave each figure.
