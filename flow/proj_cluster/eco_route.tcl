@@ -290,12 +290,14 @@ if {!$route} {
 # third pass with DRT-1231 on the SI pin of an untouched SDFHx1, whose nets
 # then lost their wires for a second attempt, which stopped at the same
 # pass on the SE pin of another untouched SDFHx1 (runs/top_closure.rst
-# section 16.3; section 11.3 met the same on this top's predecessor). Pin
-# access is worked out with the old wires in place, so pins of untouched
-# nets can be left without an access point, which the router meets only
-# when it rips such a net up. Each attempt cost about an hour and ten
+# section 16.3; section 11.3 met the same on this top's predecessor). The
+# likely cause, not confirmed: pin access is worked out with the old wires
+# in place, so pins of untouched nets can be left without an access point,
+# which the router meets only when it rips such a net up. Each attempt cost about an hour and ten
 # minutes to that pass, about as much as routing the die afresh (1 h 53
-# min on the flow's own run).
+# min on the flow's own run). The whole route moves every net, so the
+# repair's margins, taken on the old extraction, did not hold on the
+# routed result (section 16.4).
 global_route -end_incremental
 set destroyed 0
 foreach net [$block getNets] {
